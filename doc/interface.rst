@@ -1,0 +1,165 @@
+Alassio-SMI interface
+=====================
+
+This document gives everything that can be seen at the ports of Alassio-SMI:
+the ports, the three handshakes, the registers, the resets and the order in
+which a report runs. A testbench written from it alone must be able to check
+the block. The arithmetic of the data is in ``doc/spec.rst``.
+
+Ports
+-----
+
+=================  ====  =====  =========  ======================================
+Port               Dir   Width  Clock      Function
+=================  ====  =====  =========  ======================================
+``clk``            in    1                 Core clock, 1.0625 GHz
+``rst_n``          in    1      async      Core reset, active low
+``reg_clk``        in    1                 Register clock, 100 MHz, asynchronous
+``reg_rst_n``      in    1      async      Register reset, active low
+``grp_valid``      in    1      clk        Grouped beat valid
+``grp_ready``      out   1      clk        Grouped beat accepted
+``grp_data``       in    128    clk        Four rows of one column
+``tone_valid``     out   1      clk        Output beat valid
+``tone_ready``     in    1      clk        Writer accepts the beat
+``tone_data``      out   128    clk        Four rows of one column
+``tone_last``      out   1      clk        Last beat of the report
+``reg_req``        in    1      reg_clk    Register request
+``reg_write``      in    1      reg_clk    1 for a write, 0 for a read
+``reg_addr``       in    8      reg_clk    Byte address
+``reg_wdata``      in    32     reg_clk    Write data
+``reg_ack``        out   1      reg_clk    Request completes
+``reg_rdata``      out   32     reg_clk    Read data, valid with ``reg_ack``
+``scan_en``        in    1      clk        Scan shift enable, 0 in function
+``scan_in``        in    16     clk        Scan chain inputs
+``scan_out``       out   16     clk        Scan chain outputs
+=================  ====  =====  =========  ======================================
+
+Chain 15 runs on ``reg_clk`` and chains 0 to 14 on ``clk``. ``scan_en`` must
+be 0 in functional mode.
+
+Streams
+-------
+
+Both streams use the same rule: a beat moves on every rising edge of ``clk``
+at which valid and ready are both high. Beat order is defined in
+``doc/spec.rst`` (columns in order, half 0 then half 1).
+
+Grouped stream. ``grp_ready`` is low while the core is idle or in reset. After
+a start it is high while the block can take a beat, for exactly
+``Ng * 2 * Nc`` beats, and then low until the next start. ``grp_ready`` comes
+from a flop, so a sender may wait for it before raising ``grp_valid``, or
+hold ``grp_valid`` high and wait. Beats of one group fill one matrix; bits of
+rows ``n`` to 7 are ignored.
+
+Output stream. The block sends ``T * 2 * Nc`` beats and raises ``tone_last``
+with the last one. ``tone_data`` and ``tone_last`` are stable while
+``tone_valid`` is high and ``tone_ready`` is low. The writer must never make
+``tone_ready`` depend on ``tone_valid``. The block reacts to ``tone_ready``
+one cycle late, so a writer that holds ``tone_ready`` low stops the output,
+then the datapath, and after at most two further beats the grouped stream.
+
+Register port
+-------------
+
+A transfer is a request held by the host and a one-cycle acknowledge.
+
+1. The host sets ``reg_write``, ``reg_addr`` and, for a write,
+   ``reg_wdata``, and raises ``reg_req``. It holds them until the
+   acknowledge.
+2. The block raises ``reg_ack`` for one ``reg_clk`` cycle, in the cycle after
+   it first samples ``reg_req`` high. For a read ``reg_rdata`` is valid while
+   ``reg_ack`` is high, and is zero otherwise.
+3. The transfer completes on the rising edge at which ``reg_req`` and
+   ``reg_ack`` are both high. A write takes effect on that edge.
+
+The host may lower ``reg_req`` after that edge, or keep it high to present
+the next request, which the block takes in the next cycle. So one transfer
+takes at least two ``reg_clk`` cycles. Reads of an address not listed below
+return zero, and writes to one are acknowledged and ignored.
+
+Registers
+---------
+
+=======  ============  ====  ======================================  ==========
+Address  Name          Type  Fields                                  Reset
+=======  ============  ====  ======================================  ==========
+0x00     CAPABILITY    RO    [7:0] LANES (4)                         0x00000004
+0x04     DIMS          RW    [3:0] rows, [10:8] cols                 0x00000208
+0x08     MODE          RW    [0] grp16, [1] smooth                   0x00000000
+0x0C     GROUPS        RW    [8:0] groups                            0x00000001
+0x10     TONES         RW    [12:0] tones                            0x00000001
+0x14     CONTROL       WO    [0] START                               reads 0
+0x18     STATUS        RO    [0] busy, [1] pending                   0x00000001
+=======  ============  ====  ======================================  ==========
+
+Fields read back as written. Bits outside the fields are ignored on write
+and read as zero.
+
+Writes to DIMS, MODE, GROUPS and TONES are ignored while STATUS.busy or
+STATUS.pending is set, so the configuration is stable while the core copies
+it. A write of 1 to CONTROL.START when neither is set sets pending; at any
+other time it is ignored. Pending clears once the core reports busy.
+
+STATUS.busy is the core's "busy or in reset" level seen through a two-stage
+synchronizer. It is 1 from two or three ``reg_clk`` cycles after the core
+takes a start until two or three cycles after the last output beat, and
+while the core is held in reset. So a report has ended when STATUS reads
+busy 0 and pending 0 after a start.
+
+When the core takes a start, it clamps the configuration into range: rows 0
+is read as 1 and rows above 8 as 8; cols 0 as 1 and above 4 as 4; groups 0
+as 1 and above 256 (128 when cols > 2) as that limit; tones 0 as 1 and
+above ``groups * Ngrp`` as that product.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released on its own clock through
+a two-stage synchronizer. No port completes a transfer while the logic
+behind it is in reset: ``grp_ready`` and ``tone_valid`` are low while the
+core is in reset, from the moment ``rst_n`` falls, and ``reg_ack`` is low
+while the register block is in reset.
+
+==============  ========================  ===================================
+Reset           Minimum low time          Outcome
+==============  ========================  ===================================
+``rst_n``       40 ns (four ``reg_clk``   The report in progress is aborted.
+                periods)                  All core state returns to idle and
+                                          both stores are left undefined. The
+                                          register block reads busy while the
+                                          core is in reset and for up to
+                                          three ``reg_clk`` cycles after. A
+                                          pending start is dropped, so the
+                                          host must write START again once
+                                          busy reads 0.
+``reg_rst_n``   40 ns (four ``reg_clk``   The registers return to their reset
+                periods)                  values and pending clears. A report
+                                          in progress runs to its end with
+                                          the configuration it took at start.
+                                          STATUS.busy reads 1 for the first
+                                          two cycles after the reset ends,
+                                          then the core's real state.
+Both            40 ns                     Everything is idle, as after power
+                                          up.
+==============  ========================  ===================================
+
+An access on the first cycle after a reset ends is allowed on every port:
+a register request on the first ``reg_clk`` cycle after ``reg_rst_n`` rises
+is acknowledged normally, and ``tone_ready`` and ``grp_valid`` are
+simply sampled. The grouped stream stays closed until a start, so after a
+core reset the first grouped beat is taken only after a new START.
+
+Ordering
+--------
+
+Requests that can meet on one resource resolve as follows.
+
+* START written while a report runs, or while a start is pending, is
+  ignored. The host sees this in STATUS.
+* A configuration write in the same transfer sequence as a START takes
+  effect only if it completes before the START transfer.
+* The core takes a start only on a request that it has seen low since its
+  own reset ended or since it took the previous start. A request that is
+  still high when a short report ends is therefore never taken twice.
+* A register reset during a report does not touch the report. A core reset
+  during a register transfer does not touch the transfer.

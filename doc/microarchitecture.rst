@@ -1,0 +1,239 @@
+Alassio-SMI microarchitecture
+=============================
+
+This is the block's plan below the port level: the units, their pipelines,
+the memories, and the contracts between the RTL modules. Names here are the
+RTL's names.
+
+Modules
+-------
+
+====================  ==========  ===================================================
+Module                Clock       Contents
+====================  ==========  ===================================================
+``alassio_smi``       both        Top: ports, reset synchronizers, unit instances
+``reset_sync``        any         Two-stage reset synchronizer, async assert
+``sync_2ff``          any         Two-stage level synchronizer
+``clock_gate``        any         ICG cell wrapper, test enable on ``scan_en``
+``sram_256x128``      clk         Macro wrapper with the read hold register
+``smi_regs``          reg_clk     Register port, configuration, start request
+``smi_core_ctrl``     clk         Start take, configuration copy and clamp, busy
+``smi_input_writer``  clk         Two-entry input buffer, grouped-store writes
+``smi_group_store``   clk         Four grouped-store macros and their arbitration
+``smi_aligner``       clk         Phase aligner, 22-cycle frame
+``smi_normalize``     clk         ``norm()`` of the specification, combinational
+``smi_rsqrt``         clk         Reciprocal square root, six-cycle pipeline
+``smi_rsqrt_table``   none        Generated tables T0 and T3
+``smi_tone_engine``   clk         Sequencer, lanes, scalar unit, expanded store, output
+``smi_sequencer``     clk         Batches, passes, window fill, expanded-store addressing
+``smi_lane``          clk         One lane: window, interpolation, Gram-Schmidt step
+``smi_scalar_unit``   clk         Lane reduction, scalar step, 128-entry scalar table
+``smi_output_stage``  clk         Ready register, two-entry output skid, port flops
+====================  ==========  ===================================================
+
+Clocking and stall
+------------------
+
+``tone_ready`` is captured by one flop in ``smi_output_stage``. Its output,
+inverted, is ``stall``. Every unit whose registers form the datapath runs on
+a gated clock from its own ``clock_gate`` with the enable
+``(active & ~stall) | rst``, where ``active`` is the core's busy level. A
+stalled unit therefore sees no clock edge at all, and a unit in reset always
+does. Logic that must keep moving during a stall runs on ``clk`` with plain
+enables: the output stage, the input buffer and ``grp_ready``, the stall
+flop, and the read hold registers of the macro wrappers.
+
+Every macro access is qualified as ``ce_in = request & ~stall``. A module
+that issues a request in a cycle in which ``stall`` is high is itself frozen
+at the next edge, so it simply presents the request again.
+
+``rst`` is active high, synchronous to ``clk``, and asserts asynchronously
+with ``rst_n``. Control registers take it synchronously; datapath registers
+have no reset. ``grp_ready`` and ``tone_valid`` are ANDed with ``~rst`` after
+their flops, and ``reg_ack`` with ``~reg_rst``.
+
+Macro wrapper
+-------------
+
+``sram_256x128`` has the pins ``clk, ce, we, addr[7:0], wdata[127:0],
+stall, rdata[127:0]``. ``ce`` must already include ``~stall``. A read issued
+on edge ``e`` gives ``rdata`` during the cycle after ``e``. If ``stall`` is
+high in that cycle, the wrapper copies the macro's output into its hold
+register on the next edge and returns the held word until the first edge at
+which ``stall`` is low. The consumer, being frozen too, takes the word on
+that edge. Writes are whole words. Reading and writing one address on one
+edge is not used.
+
+Grouped store
+-------------
+
+``gs_ram0`` to ``gs_ram3``. Address ``a`` of macro ``k`` holds rows
+``4*(k%2)`` to ``4*(k%2)+3`` of column ``2*cp + k/2`` of a group, where the
+group's address is ``g`` for ``Nc <= 2`` and ``2g + cp`` for ``Nc > 2``
+(column pair ``cp`` is 0 or 1).
+
+``smi_group_store`` serves three requesters, with fixed priority per macro:
+
+=========  =======================================================  =================================
+Requester  Request                                                  Read data
+=========  =======================================================  =================================
+aligner    ``aln_req, aln_we, aln_pair, aln_addr, aln_wdata[255:0]``  ``aln_rdata[255:0]``, next cycle
+filler     ``fill_req, fill_addr`` (reads all four macros)          ``fill_rdata[511:0]``, next cycle
+writer     ``wr_req, wr_macro[1:0], wr_addr, wr_wdata[127:0]``       none
+=========  =======================================================  =================================
+
+The aligner is always granted (no grant signal, and its frame never makes
+two accesses in one cycle). ``aln_pair`` selects macros ``2*pair`` (rows 0
+to 3, data bits [127:0]) and ``2*pair+1`` (rows 4 to 7, bits [255:128]).
+``fill_gnt`` is high when no aligner access touches any macro in that cycle
+and ``stall`` is low. ``wr_gnt`` is high when neither of the others uses the
+writer's macro and ``stall`` is low. A request with a grant is performed on
+that edge. ``fill_rdata`` holds macro ``k`` in bits ``[128k+127:128k]``.
+
+Input writer
+------------
+
+The input buffer (two entries) and ``grp_ready`` run on ``clk``. ``grp_ready``
+is registered: it is high in the next cycle if at most one entry will be in
+use, the report is open and beats remain. The drain writes the head entry
+when ``wr_gnt`` is high. Beat ``b`` of group ``g`` is column ``c = b/2``, half
+``h = b%2``, written to macro ``2*(c%2) + h`` at the group's address for
+column pair ``c/2``. Rows at or above ``n`` are written as zero.
+``written_count`` counts groups whose last beat has been written.
+
+Phase aligner
+-------------
+
+``smi_aligner`` runs a fixed frame of 22 cycles. In each frame it processes
+one group, if ``written_count`` has passed it and groups remain. Column ``c``
+starts at offset ``o[c]`` = 0, 2, 10, 12 in the frame, so that the inner
+product slots (``o+2``, ``o+3``), the rotation slots (``o+18``, ``o+19``)
+of the four shared complex multipliers, and each macro pair's read (``o``)
+and write-back (``o+21``, modulo 22) never collide. Column ``c`` of the
+next group is read at ``o[c] + 22``, one cycle after its reference was
+loaded at ``o[c] + 21``.
+
+=========  ===========================================================
+Cycles     Step (relative to the column's offset)
+=========  ===========================================================
+0 to 1     Read address at the macros, capture the column
+2 to 4     Products rows 0 to 3, then 4 to 7, two-stage multipliers
+5 to 6     Sum tree
+7 to 9     ``norm(p)``, ``|q|^2``
+10 to 15   ``rsqrt``, six-cycle latency
+16 to 17   ``u`` from ``q`` and the root
+18 to 20   Rotation, rounding and saturation
+21         Reference and write-back registers loaded; write issued
+=========  ===========================================================
+
+Each complex product uses three real multipliers. The column is kept in a
+column register from cycle 1 until the rotation. Group 0 and a zero ``p``
+take the bypass, so the column is written back unchanged.
+``aligned_count`` counts groups whose columns have all been written back.
+
+Tone engine
+-----------
+
+``smi_tone_engine`` holds ``smi_sequencer``, four ``smi_lane`` instances,
+``smi_scalar_unit``, the expanded store (``xs_ram0``, ``xs_ram1``) and
+``smi_output_stage``.
+
+Sequencer
+~~~~~~~~~
+
+Tones move in batches of ``B`` = 64 (``Nc <= 2``) or 32 (``Nc > 2``) tones,
+the last batch holding the rest. A batch makes passes ``p = 0 .. Nc``. In a
+pass, the sequencer issues one token a cycle: for each tone, for each column
+``j``, half 0 then half 1. Pass ``p`` reads the expanded store ``xs_ram[(p-1)
+% 2]`` (for ``p >= 1``) and writes ``xs_ram[p % 2]`` (for ``p < Nc``). The
+expanded-store address of (tone, column, half) is ``{tone[5:0], j[0], h}``
+for ``Nc <= 2`` and ``{tone[4:0], j[1:0], h}`` for ``Nc > 2``. The scalar
+table is read for every token of a pass ``p >= 1`` at slot ``j``.
+
+Pass ``p >= 1`` starts only after every lane result of pass ``p - 1`` has
+been written and the scalar unit has returned all of that pass's tones. Pass
+0 of the next batch may follow pass ``Nc`` without a drain, since every
+read of pass ``Nc`` precedes the write of the same address. A pass-0 token
+for tone ``t`` is issued only when the window slots of groups ``g`` and
+``min(g+1, Ng-1)`` are complete.
+
+The window filler builds smoothed group ``b`` into slot ``b % 3`` once
+``aligned_count`` exceeds ``min(b+1, Ng-1)`` and no token in flight still
+uses that slot (that is, pass 0 has moved past group ``b - 3``). With
+smoothing on, it reads groups ``max(b-1,0)``, ``b``, ``min(b+1,Ng-1)`` with
+weights 1, 2, 1 (shifts 0, 1, 0); with smoothing off, group ``b`` with
+weight 4 (shift 2). For ``Nc > 2`` each group read is two reads, one per
+column pair.
+
+Lane contract
+~~~~~~~~~~~~~
+
+``smi_lane #(.INDEX(i))`` owns rows ``i`` and ``i+4``. Every input is driven
+from a flop in the sequencer and registered again on entry to the lane;
+every output leaves the lane from a flop.
+
+Token inputs, one per cycle:
+
+==================  ===================================================
+Signal              Meaning
+==================  ===================================================
+``tok_valid``       A token is present
+``tok_pass[2:0]``   Pass ``p``
+``tok_final``       ``p == Nc``
+``tok_col[1:0]``    Column ``j``
+``tok_half``        Half ``h``; the lane's row is ``4h + i``
+``tok_tone[5:0]``   Tone within the batch
+``tok_first``       First token of the tone in this pass
+``tok_last``        Last token of the tone in this pass
+``tok_weight[3:0]`` Interpolation weight ``w`` (pass 0)
+``tok_slot_lo[1:0]`` Window slot of ``s[g]`` (pass 0)
+``tok_slot_hi[1:0]`` Window slot of ``s[min(g+1,Ng-1)]`` (pass 0)
+``tok_src[31:0]``   The lane's element read from the expanded store (p >= 1)
+``tok_k[35:0]``     Coefficient ``{e[3:0], m.im[15:0], m.re[15:0]}`` (p >= 1)
+==================  ===================================================
+
+Fill inputs: ``fill_valid``, ``fill_slot[1:0]``, ``fill_pair``,
+``fill_shift[1:0]``, ``fill_first`` and ``fill_data[127:0]`` holding the
+lane's four elements, in order: column ``2*pair`` row ``i``, column
+``2*pair`` row ``i+4``, column ``2*pair+1`` row ``i``, column ``2*pair+1`` row
+``i+4``. Each window element is an accumulator of two 18-bit parts:
+``acc = (fill_first ? 0 : acc) + (G << fill_shift)``. The window value used
+for interpolation is ``(acc + 2) >> 2``.
+
+The lane's operation per token follows the specification: in pass 0 the
+element is ``H[t]`` of the window; in pass ``1 <= p < Nc``, ``y = x`` for
+``j < p`` and ``sat16(x - mulK(c[p-1], K))`` for ``j >= p``, where the lane
+keeps ``c[p-1]`` for both of its rows from the tokens of column ``p - 1``;
+in pass ``Nc``, ``y = sat16(mulK(x, K))``. For ``p < Nc`` it accumulates
+``E``, ``P[j]`` and ``L`` over its two rows as defined there, holding
+``c[p]`` from the tokens of column ``p``.
+
+Outputs: ``y_valid``, ``y[31:0]`` with the token's ``pass``, ``final``,
+``col``, ``half`` and ``tone`` carried along, at a fixed latency; and, once a
+tone of a pass ``p < Nc`` is complete, a one-cycle ``red_valid`` with
+``red_pass``, ``red_tone``, ``red_e[32:0]`` (unsigned), ``red_p0..red_p2``
+(each ``{im[33:0], re[33:0]}``, signed, for ``j = p+1 .. p+3``),
+``red_l[31:0]`` and ``red_l_valid`` (this lane holds row ``n - 1``).
+
+Scalar unit contract
+~~~~~~~~~~~~~~~~~~~~
+
+``smi_scalar_unit`` takes the four lanes' reduction outputs, registers them,
+adds them, and performs the scalar step of the specification for pass ``p``.
+It writes ``scale[p]`` to slot ``p`` and ``coef[p][j]`` to slot ``j`` for each
+``j > p`` of the tone's entry. The table has 128 entries of 36 bits, indexed
+``{tone[5:0], slot[0]}`` for ``Nc <= 2`` and ``{tone[4:0], slot[1:0]}`` for
+``Nc > 2``. It accepts one reduction every ``2*Nc`` cycles and pulses
+``sc_done`` once for each, after the last table write for that tone. The read
+port (``rd_tone``, ``rd_slot`` in, ``rd_k`` out) has one cycle of latency.
+
+Output stage
+~~~~~~~~~~~~
+
+``smi_output_stage`` takes a word from the sequencer on every edge where
+``push`` is high; the sequencer raises ``push`` only with ``~stall``. It has
+two entries. ``tone_data``, ``tone_last`` and ``tone_valid`` come straight
+from the head entry's flops (``tone_valid`` through one AND with ``~rst``).
+The head moves on every edge where ``tone_valid`` and ``tone_ready`` are
+high. Raw ``tone_ready`` feeds only the head's load enable and the ready
+flop.
