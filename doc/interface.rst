@@ -89,27 +89,37 @@ Address  Name          Type  Fields                                  Reset
 0x0C     GROUPS        RW    [8:0] groups                            0x00000001
 0x10     TONES         RW    [12:0] tones                            0x00000001
 0x14     CONTROL       WO    [0] START                               reads 0
-0x18     STATUS        RO    [0] busy, [1] pending                   0x00000001
+0x18     STATUS        RO    [0] busy, [1] pending, [2] dropped,     0x00000009
+                              [3] core_reset
 =======  ============  ====  ======================================  ==========
 
 Fields read back as written. Bits outside the fields are ignored on write
 and read as zero.
 
-Writes to DIMS, MODE, GROUPS and TONES are ignored while STATUS.busy or
-STATUS.pending is set, so the configuration is stable while the core copies
-it. A write of 1 to CONTROL.START when neither is set sets pending; at any
-other time it is ignored. Pending clears once the core reports busy.
+Writes to DIMS, MODE, GROUPS and TONES are ignored while STATUS.pending is
+set, so the configuration is stable while the core copies it. They are
+accepted while a report runs and apply to the next START.
 
-STATUS.busy is the core's "busy or in reset" level seen through a two-stage
-synchronizer. It is 1 from two or three ``reg_clk`` cycles after the core
-takes a start until two or three cycles after the last output beat, and
-while the core is held in reset. So a report has ended when STATUS reads
-busy 0 and pending 0 after a start.
+A write of 1 to CONTROL.START when busy and pending are both 0 sets pending
+and clears dropped. At any other time it is ignored and sets dropped.
+Pending clears when the core reports busy, which means the start was taken.
+If the core is reset while a start is pending, pending clears and dropped is
+set. Dropped is sticky, so a host that polls STATUS after a START learns
+whether that START was lost.
 
-When the core takes a start, it clamps the configuration into range: rows 0
-is read as 1 and rows above 8 as 8; cols 0 as 1 and above 4 as 4; groups 0
-as 1 and above 256 (128 when cols > 2) as that limit; tones 0 as 1 and
-above ``groups * Ngrp`` as that product.
+STATUS.busy is the core's "busy or in reset" level and STATUS.core_reset
+its "in reset" level, each seen through a two-stage synchronizer. Busy is 1
+from two or three ``reg_clk`` cycles after the core takes a start until two
+or three cycles after the report ends, and while the core is held in reset.
+A report ends when its last output beat has been taken and every grouped
+beat has been written. So a START has run to its end when STATUS reads busy
+0, pending 0 and dropped 0 after it.
+
+When the core takes a start, it clamps the configuration into range, in
+this order: rows 0 is read as 1 and rows above 8 as 8; cols 0 as 1 and above
+4 as 4; then groups 0 as 1 and groups above 256 (128 when the clamped cols
+is above 2) as that limit; then tones 0 as 1 and tones above the clamped
+groups times ``Ngrp`` as that product.
 
 Resets
 ------
@@ -136,9 +146,16 @@ Reset           Minimum low time          Outcome
                 periods)                  values and pending clears. A report
                                           in progress runs to its end with
                                           the configuration it took at start.
-                                          STATUS.busy reads 1 for the first
-                                          two cycles after the reset ends,
-                                          then the core's real state.
+                                          STATUS reads busy 1 and core_reset
+                                          1 until the core's real state has
+                                          crossed, at most five ``reg_clk``
+                                          cycles after ``reg_rst_n`` rises.
+                                          A register reset while a start is
+                                          pending either starts the report
+                                          with the configuration written
+                                          before the reset, or starts
+                                          nothing. STATUS.busy then tells
+                                          which.
 Both            40 ns                     Everything is idle, as after power
                                           up.
 ==============  ========================  ===================================
@@ -155,9 +172,10 @@ Ordering
 Requests that can meet on one resource resolve as follows.
 
 * START written while a report runs, or while a start is pending, is
-  ignored. The host sees this in STATUS.
-* A configuration write in the same transfer sequence as a START takes
-  effect only if it completes before the START transfer.
+  ignored, and STATUS.dropped is set.
+* A configuration write takes effect for a START only if it completes
+  before the START transfer. One that completes while the start is pending
+  is ignored.
 * The core takes a start only on a request that it has seen low since its
   own reset ended or since it took the previous start. A request that is
   still high when a short report ends is therefore never taken twice.

@@ -37,13 +37,18 @@ Clocking and stall
 ``tone_ready`` is captured by one flop in ``smi_output_stage``. Its output,
 inverted, is ``stall``. Every unit whose registers form the datapath runs on
 a gated clock from its own ``clock_gate`` with the enable
-``(active & ~stall) | rst``, where ``active`` is the core's busy level. A
+``(active & ~stall) | rst | start``, where ``active`` is the core's busy level
+and ``start`` the one-cycle pulse with which the core takes a start. A
 stalled unit therefore sees no clock edge at all, and a unit in reset always
-does. Logic that must keep moving during a stall runs on ``clk`` with plain
+does. Every unit clears its per-report state (counters, frame, slots, batch
+and pass) on ``start``, which reaches it even when the writer holds
+``tone_ready`` low at that moment. Logic that must keep moving during a stall runs on ``clk`` with plain
 enables: the output stage, the input buffer and ``grp_ready``, the stall
 flop, and the read hold registers of the macro wrappers.
 
-Every macro access is qualified as ``ce_in = request & ~stall``. A module
+Every macro access is qualified as ``ce_in = request & ~stall & ~rst``, and
+the wrapper lowers ``ce_in`` while ``scan_en`` is high, so no macro is
+written during reset or scan shift. A module
 that issues a request in a cycle in which ``stall`` is high is itself frozen
 at the next edge, so it simply presents the request again.
 
@@ -51,6 +56,21 @@ at the next edge, so it simply presents the request again.
 with ``rst_n``. Control registers take it synchronously; datapath registers
 have no reset. ``grp_ready`` and ``tone_valid`` are ANDed with ``~rst`` after
 their flops, and ``reg_ack`` with ``~reg_rst``.
+
+Core control
+------------
+
+``smi_core_ctrl`` sees the start request through ``sync_2ff``. When the core
+is idle and the request is high after having been seen low (since reset or
+since the last take), it copies the register-side configuration and waits
+three cycles. If the request is still high then, it clamps the copy, pulses
+``start`` and raises ``active``. If the request has fallen, a register reset
+struck during the copy, so the copy is discarded and the core stays idle.
+``active`` falls when the tone engine's ``done`` has been seen and
+``written_count`` has reached the group count, whichever comes last.
+
+Two levels cross back to ``reg_clk``: busy (``active``, or a start taken
+while the request is still high, or reset) and ``rst`` alone.
 
 Macro wrapper
 -------------
@@ -126,8 +146,9 @@ Cycles     Step (relative to the column's offset)
 21         Reference and write-back registers loaded; write issued
 =========  ===========================================================
 
-Each complex product uses three real multipliers. The column is kept in a
-column register from cycle 1 until the rotation. Group 0 and a zero ``p``
+Each complex product uses three real multipliers. Each column is kept in
+its own column register from cycle 1 until the rotation, and all four are in
+use in cycles 13 to 19 of a four-column frame (1,024 flops). Group 0 and a zero ``p``
 take the bypass, so the column is written back unchanged.
 ``aligned_count`` counts groups whose columns have all been written back.
 
@@ -232,8 +253,8 @@ Output stage
 
 ``smi_output_stage`` takes a word from the sequencer on every edge where
 ``push`` is high; the sequencer raises ``push`` only with ``~stall``. It has
-two entries. ``tone_data``, ``tone_last`` and ``tone_valid`` come straight
-from the head entry's flops (``tone_valid`` through one AND with ``~rst``).
+two entries, whose valid and last flops are reset. ``tone_data``,
+``tone_last`` and ``tone_valid`` come straight from the head entry's flops (``tone_valid`` through one AND with ``~rst``).
 The head moves on every edge where ``tone_valid`` and ``tone_ready`` are
 high. Raw ``tone_ready`` feeds only the head's load enable and the ready
 flop.

@@ -26,8 +26,10 @@ copied into core registers and the core becomes busy. Only then does
 columns, two beats a column. The block writes them into the grouped store,
 aligns them, interpolates and orthonormalizes the tones in batches, and sends
 ``T`` tones of ``2*Nc`` beats each on the output stream. The core stays busy
-until the last beat has been taken by the writer, after which ``grp_ready``
-stays low until the next start.
+until the last output beat has been taken by the writer and every grouped
+beat of the report has been written, after which ``grp_ready`` stays low
+until the next start. A report whose tones need only the first groups
+therefore still takes all ``Ng`` groups from the decoder.
 
 Configuration
 -------------
@@ -43,9 +45,8 @@ Field        Range          Meaning
 ``tones``    1 to 4096      Tone count ``T``, at most ``Ng * Ngrp``
 ===========  =============  ==========================================
 
-``Ngrp`` is 4 or 16. A configuration outside these ranges is not supported;
-the register block clamps each field to its range as listed in
-``doc/interface.rst``, so the core never sees an out-of-range value.
+``Ngrp`` is 4 or 16. The core clamps the configuration into these ranges
+when it takes a start, in the order given in ``doc/interface.rst``.
 
 Data format
 -----------
@@ -171,7 +172,9 @@ accumulates over the rows:
   ``c[j]`` after this pass's update,
 * ``L = c[p][n-1]``, the last configured row.
 
-The scalar step then forms, with ``(R, h) = rsqrt(E >> 4)``:
+The scalar step takes the root of ``E`` in 32 bits: ``(R, h') = rsqrt(E)``
+and ``h = h' + 2`` when ``E < 2^32``, else ``(R, h) = rsqrt(E >> 4)``. It
+then forms:
 
 * ``R2 = (R*R + 2^15) >> 16``.
 * For each ``j > p``: if ``P[j]`` or ``R`` is zero, ``coef[p][j]`` is zero;
@@ -185,9 +188,9 @@ The scalar step then forms, with ``(R, h) = rsqrt(E >> 4)``:
   ``m' = (u * R + 2^15) >> 16`` on each part and ``scale[p] = K(m', h - 2)``.
 
 ``coef[p][j]`` is about ``P[j] / E`` and ``scale[p]`` is about
-``conj(L)/|L| / sqrt(E)``, in real units. Note that an ``E`` from 1 to 15
-gives ``R = 0``, so a column with that little energy leaves as zero and
-projects nothing from the later columns. In the last pass, ``Nc``, each
+``conj(L)/|L| / sqrt(E)``, in real units. Only a zero ``E`` gives ``R = 0``,
+and such a column leaves as zero and projects nothing from the later
+columns. In the last pass, ``Nc``, each
 output element is ``sat16(mulK(c[j][r], scale[j]))``.
 
 Rows from ``n`` to 7 are zero throughout, so they add nothing to the sums and

@@ -139,7 +139,11 @@ def interpolate(lo, hi, w):
 
 def scalar_step(e, p_list, l_elem):
     """Scalar step of one pass: returns (scale, [coef for each entry of p_list])."""
-    r, h = rsqrt(e >> 4)
+    if e < (1 << 32):
+        r, h = rsqrt(e)
+        h += 2
+    else:
+        r, h = rsqrt(e >> 4)
     if r == 0:
         return ZERO_K, [ZERO_K for _ in p_list]
     r2 = (r * r + (1 << 15)) >> 16
