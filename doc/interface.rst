@@ -160,10 +160,11 @@ Both            40 ns                     Everything is idle, as after power
                                           up.
 ==============  ========================  ===================================
 
-An access on the first cycle after a reset ends is allowed on every port:
-a register request on the first ``reg_clk`` cycle after ``reg_rst_n`` rises
-is acknowledged normally, and ``tone_ready`` and ``grp_valid`` are
-simply sampled. The grouped stream stays closed until a start, so after a
+An access on the first cycle after a reset ends is allowed on every port.
+The register block samples ``reg_req`` from the third rising edge of
+``reg_clk`` after ``reg_rst_n`` rises, so a request raised earlier is held by
+the host and acknowledged in the cycle after that edge. ``tone_ready`` and
+``grp_valid`` are simply sampled. The grouped stream stays closed until a start, so after a
 core reset the first grouped beat is taken only after a new START.
 
 Ordering

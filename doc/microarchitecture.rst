@@ -69,8 +69,12 @@ struck during the copy, so the copy is discarded and the core stays idle.
 ``active`` falls when the tone engine's ``done`` has been seen and
 ``written_count`` has reached the group count, whichever comes last.
 
-Two levels cross back to ``reg_clk``: busy (``active``, or a start taken
-while the request is still high, or reset) and ``rst`` alone.
+Two levels cross back to ``reg_clk``, each through its own
+``sync_2ff``: the core's busy level (``active``, or a start taken while the
+request is still high) and ``rst``. STATUS.busy is their OR, and a pending
+start that meets ``rst`` is marked dropped. Crossing reset on its own keeps
+a start lost to a core reset from reading as taken, which could happen if
+busy arrived one ``reg_clk`` cycle before the reset level.
 
 Macro wrapper
 -------------
@@ -230,11 +234,17 @@ in pass ``Nc``, ``y = sat16(mulK(x, K))``. For ``p < Nc`` it accumulates
 ``c[p]`` from the tokens of column ``p``.
 
 Outputs: ``y_valid``, ``y[31:0]`` with the token's ``pass``, ``final``,
-``col``, ``half`` and ``tone`` carried along, at a fixed latency; and, once a
+``col``, ``half`` and ``tone`` carried along, six cycles after the token
+enters the lane; and, ten cycles after a tone's last token, once a
 tone of a pass ``p < Nc`` is complete, a one-cycle ``red_valid`` with
 ``red_pass``, ``red_tone``, ``red_e[32:0]`` (unsigned), ``red_p0..red_p2``
 (each ``{im[33:0], re[33:0]}``, signed, for ``j = p+1 .. p+3``),
-``red_l[31:0]`` and ``red_l_valid`` (this lane holds row ``n - 1``).
+``red_l[31:0]`` and ``red_l_valid`` (this lane holds row ``n - 1``). The
+reduction values are the accumulator flops themselves, so they hold only in
+the ``red_valid`` cycle, which is when the scalar unit takes them. A token
+sees every fill issued up to and including its own cycle at the lane's
+input, and no later one, so the sequencer only has to keep a fill off the
+slots of tokens already issued.
 
 Scalar unit contract
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,28 @@
+#!/bin/sh
+# Scalar unit bench. Usage: run_scalar_bench.sh [seed ...]
+set -e
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/scalar
+mkdir -p "$out"
+
+verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -I"$root/rtl" "$root/rtl/smi_scalar_unit.v"
+
+iverilog -g2005 -Wall -Wno-timescale -s tb_smi_scalar_unit -o "$out/tb_smi_scalar_unit.vvp" \
+    "$root/tests/unit/scalar/tb_smi_scalar_unit.v" \
+    "$root/rtl/smi_scalar_unit.v" \
+    "$root/rtl/smi_scalar_mult.v" \
+    "$root/rtl/smi_scalar_round.v" \
+    "$root/rtl/smi_scalar_shape.v" \
+    "$root/rtl/smi_normalize.v" \
+    "$root/rtl/smi_rsqrt.v" \
+    "$root/rtl/smi_rsqrt_table.v"
+
+status=0
+for seed in ${*:-1 2 3}; do
+    mkdir -p "$out/seed$seed"
+    python3 "$root/tests/unit/scalar/gen_scalar_vectors.py" --seed "$seed" --out "$out/seed$seed"
+    (cd "$out/seed$seed" && vvp -n ../tb_smi_scalar_unit.vvp) | tee "$out/seed$seed/bench.log"
+    grep -q "^PASS" "$out/seed$seed/bench.log" || status=1
+done
+exit $status
