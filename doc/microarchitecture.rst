@@ -8,28 +8,34 @@ RTL's names.
 Modules
 -------
 
-====================  ==========  ===================================================
-Module                Clock       Contents
-====================  ==========  ===================================================
-``alassio_smi``       both        Top: ports, reset synchronizers, unit instances
-``reset_sync``        any         Two-stage reset synchronizer, async assert
-``sync_2ff``          any         Two-stage level synchronizer
-``clock_gate``        any         ICG cell wrapper, test enable on ``scan_en``
-``sram_256x128``      clk         Macro wrapper with the read hold register
-``smi_regs``          reg_clk     Register port, configuration, start request
-``smi_core_ctrl``     clk         Start take, configuration copy and clamp, busy
-``smi_input_writer``  clk         Two-entry input buffer, grouped-store writes
-``smi_group_store``   clk         Four grouped-store macros and their arbitration
-``smi_aligner``       clk         Phase aligner, 22-cycle frame
-``smi_normalize``     clk         ``norm()`` of the specification, combinational
-``smi_rsqrt``         clk         Reciprocal square root, six-cycle pipeline
-``smi_rsqrt_table``   none        Generated tables T0 and T3
-``smi_tone_engine``   clk         Sequencer, lanes, scalar unit, expanded store, output
-``smi_sequencer``     clk         Batches, passes, window fill, expanded-store addressing
-``smi_lane``          clk         One lane: window, interpolation, Gram-Schmidt step
-``smi_scalar_unit``   clk         Lane reduction, scalar step, 128-entry scalar table
-``smi_output_stage``  clk         Ready register, two-entry output skid, port flops
-====================  ==========  ===================================================
+========================  =======  =======================================================
+Module                    Clock    Contents
+========================  =======  =======================================================
+``alassio_smi``           both     Top: ports, reset synchronizers, unit instances
+``reset_sync``            any      Two-stage reset synchronizer, async assert
+``sync_2ff``              any      Two-stage level synchronizer
+``clock_gate``            any      ICG cell wrapper, test enable on ``scan_en``
+``sram_256x128``          clk      Macro wrapper with the read hold register
+``smi_regs``              reg_clk  Register port, configuration, start request
+``smi_core_ctrl``         clk      Start take, configuration copy and clamp, busy
+``smi_input_writer``      clk      Two-entry input buffer, grouped-store writes
+``smi_group_store``       clk      Four grouped-store macros and their arbitration
+``smi_aligner``           clk      Phase aligner, 22-cycle frame
+``smi_normalize``         none     ``norm()`` of the specification, combinational
+``smi_scalar_normalize``  clk      ``norm()`` over two cycles, for 36-bit projections
+``smi_rsqrt``             clk      Reciprocal square root, six-cycle pipeline
+``smi_rsqrt_table``       none     Generated tables T0 and T3
+``smi_cmul``              clk      Complex product from three real multipliers, two stages
+``smi_tone_engine``       clk      Sequencer, lanes, scalar unit, expanded store, output
+``smi_sequencer``         clk      Batches, passes, window fill, expanded-store addressing
+``smi_lane``              clk      One lane: window, interpolation, Gram-Schmidt step
+``smi_lane_window``       clk      Three window slots and the interpolation of a lane
+``smi_scalar_unit``       clk      Lane reduction, scalar step, 128-entry scalar table
+``smi_scalar_mult``       clk      Real 17x17 product in two stages
+``smi_scalar_round``      clk      Rounding shift and saturation of the scalar step
+``smi_scalar_shape``      clk      Coefficient exponent clamp, ``K(m', e)``
+``smi_output_stage``      clk      Ready register, two-entry output skid, port flops
+========================  =======  =======================================================
 
 Clocking and stall
 ------------------
@@ -130,10 +136,11 @@ Phase aligner
 
 ``smi_aligner`` runs a fixed frame of 22 cycles. In each frame it processes
 one group, if ``written_count`` has passed it and groups remain. Column ``c``
-starts at offset ``o[c]`` = 0, 2, 10, 12 in the frame, so that the inner
-product slots (``o+2``, ``o+3``), the rotation slots (``o+18``, ``o+19``)
+starts at offset ``o[c]`` = 0, 2, 11, 13 in the frame, so that the inner
+product slots (``o+2``, ``o+3``), the rotation slots (``o+17``, ``o+18``)
 of the four shared complex multipliers, and each macro pair's read (``o``)
-and write-back (``o+21``, modulo 22) never collide. Column ``c`` of the
+and write-back (``o+21``, modulo 22) never collide. Reads fall on frame
+slots 0, 2, 11 and 13 and write-backs on 21, 1, 10 and 12. Column ``c`` of the
 next group is read at ``o[c] + 22``, one cycle after its reference was
 loaded at ``o[c] + 21``.
 
@@ -143,14 +150,19 @@ Cycles     Step (relative to the column's offset)
 0 to 1     Read address at the macros, capture the column
 2 to 4     Products rows 0 to 3, then 4 to 7, two-stage multipliers
 5 to 6     Sum tree
-7 to 9     ``norm(p)``, ``|q|^2``
-10 to 15   ``rsqrt``, six-cycle latency
-16 to 17   ``u`` from ``q`` and the root
-18 to 20   Rotation, rounding and saturation
-21         Reference and write-back registers loaded; write issued
+6          ``norm(p)``
+7 to 8     ``|q|^2``
+9 to 14    ``rsqrt``, six-cycle latency
+15 to 16   ``u`` from ``q`` and the root, rotation operands of rows 0 to 3
+17 to 20   Rotation (inputs at 17 and 18), rounding and saturation
+21         Write issued; reference loaded on the same edge
 =========  ===========================================================
 
-Each complex product uses three real multipliers. Each column is kept in
+Each complex product uses three real multipliers. All four shared
+multipliers form ``conj(a) * b``: the rotation feeds ``u`` with its parts
+swapped, which gives the exact product without negating a Q1.15 value
+(negating -32768 would overflow). The aligner's gate enable includes
+``start`` like every other unit's. Each column is kept in
 its own column register from cycle 1 until the rotation, and all four are in
 use in cycles 13 to 19 of a four-column frame (1,024 flops). Group 0 and a zero ``p``
 take the bypass, so the column is written back unchanged.
@@ -257,6 +269,11 @@ It writes ``scale[p]`` to slot ``p`` and ``coef[p][j]`` to slot ``j`` for each
 ``Nc > 2``. It accepts one reduction every ``2*Nc`` cycles and pulses
 ``sc_done`` once for each, after the last table write for that tone. The read
 port (``rd_tone``, ``rd_slot`` in, ``rd_k`` out) has one cycle of latency.
+``sc_done`` comes ``20 + (Nc - p - 1)`` cycles after the ``red_valid`` cycle,
+and the last table write lands on the edge that starts it. ``sc_busy`` is
+high from the cycle after ``red_valid`` until that cycle. ``rd_tone`` and
+``rd_slot`` must come straight from flops, because the index select and the
+128-to-1 read multiplexer take nearly the whole cycle.
 
 Output stage
 ~~~~~~~~~~~~

@@ -35,7 +35,9 @@ module smi_scalar_shape (
     assign left_amount = (excess > 8'd16) ? 5'd16 : excess[4:0];
     assign widened = {{16{mantissa[15]}}, mantissa};
     assign shifted = widened <<< left_amount;
-    assign saturated = (shifted > 32'sd32767) ? 16'sh7FFF : ((shifted < -32'sd32768) ? 16'sh8000 : shifted[15:0]);
+    assign saturated = (shifted > 32'sd32767) ? 16'sh7FFF
+                     : (shifted < -32'sd32768) ? 16'sh8000
+                     : shifted[15:0];
 
     assign result = below ? rounded : (above ? saturated : mantissa);
 

@@ -118,10 +118,25 @@ module smi_scalar_unit (
     wire signed [35:0] projection_total_re;
     wire signed [35:0] projection_total_im;
 
-    assign energy_total = {2'd0, entry_energy[0]} + {2'd0, entry_energy[1]} + {2'd0, entry_energy[2]} + {2'd0, entry_energy[3]};
-    assign last_selected = ({32{entry_last_valid[0]}} & entry_last[0]) | ({32{entry_last_valid[1]}} & entry_last[1]) | ({32{entry_last_valid[2]}} & entry_last[2]) | ({32{entry_last_valid[3]}} & entry_last[3]);
-    assign projection_total_re = {{2{entry_projection[0][33]}}, entry_projection[0][33:0]} + {{2{entry_projection[3][33]}}, entry_projection[3][33:0]} + {{2{entry_projection[6][33]}}, entry_projection[6][33:0]} + {{2{entry_projection[9][33]}}, entry_projection[9][33:0]};
-    assign projection_total_im = {{2{entry_projection[0][67]}}, entry_projection[0][67:34]} + {{2{entry_projection[3][67]}}, entry_projection[3][67:34]} + {{2{entry_projection[6][67]}}, entry_projection[6][67:34]} + {{2{entry_projection[9][67]}}, entry_projection[9][67:34]};
+    assign energy_total = {2'd0, entry_energy[0]}
+                        + {2'd0, entry_energy[1]}
+                        + {2'd0, entry_energy[2]}
+                        + {2'd0, entry_energy[3]};
+
+    assign last_selected = ({32{entry_last_valid[0]}} & entry_last[0])
+                         | ({32{entry_last_valid[1]}} & entry_last[1])
+                         | ({32{entry_last_valid[2]}} & entry_last[2])
+                         | ({32{entry_last_valid[3]}} & entry_last[3]);
+
+    assign projection_total_re = {{2{entry_projection[0][33]}}, entry_projection[0][33:0]}
+                               + {{2{entry_projection[3][33]}}, entry_projection[3][33:0]}
+                               + {{2{entry_projection[6][33]}}, entry_projection[6][33:0]}
+                               + {{2{entry_projection[9][33]}}, entry_projection[9][33:0]};
+
+    assign projection_total_im = {{2{entry_projection[0][67]}}, entry_projection[0][67:34]}
+                               + {{2{entry_projection[3][67]}}, entry_projection[3][67:34]}
+                               + {{2{entry_projection[6][67]}}, entry_projection[6][67:34]}
+                               + {{2{entry_projection[9][67]}}, entry_projection[9][67:34]};
 
     reg [34:0] energy_1;
     reg [31:0] last_1;
@@ -135,7 +150,7 @@ module smi_scalar_unit (
         projection_im_1 <= projection_total_im;
     end
 
-    // cycle 2: root operand and normalization
+    // cycle 2: root operand, normalization
     // An energy below 2^32 goes to the root whole and its exponent gains 2 in cycle 11.
     // Larger ones are shifted right by 4.
     reg [31:0] energy_delay [2:4];
@@ -174,7 +189,9 @@ module smi_scalar_unit (
         .zero (last_zero)
     );
 
-    smi_normalize #(.W(36)) projection_normalize (
+    // The projection takes two cycles, so its result is registered in cycle 3.
+    smi_scalar_normalize #(.W(36)) projection_normalize (
+        .clk  (clk),
         .v_re (projection_re_1),
         .v_im (projection_im_1),
         .q_re (projection_q_re),
@@ -188,7 +205,7 @@ module smi_scalar_unit (
     reg [32:0] last_delay [2:11];
     reg        last_zero_12;
     reg        last_zero_13;
-    reg [38:0] projection_delay [2:15];
+    reg [38:0] projection_delay [3:15];
 
     always @(posedge clk) begin
         last_delay[2] <= {last_zero, last_q_im, last_q_re};
@@ -197,8 +214,8 @@ module smi_scalar_unit (
         end
         last_zero_12 <= last_delay[11][32];
         last_zero_13 <= last_zero_12;
-        projection_delay[2] <= {projection_zero, projection_k[5:0], projection_q_im, projection_q_re};
-        for (stage = 3; stage < 16; stage = stage + 1) begin
+        projection_delay[3] <= {projection_zero, projection_k[5:0], projection_q_im, projection_q_re};
+        for (stage = 4; stage < 16; stage = stage + 1) begin
             projection_delay[stage] <= projection_delay[stage - 1];
         end
     end
@@ -336,8 +353,9 @@ module smi_scalar_unit (
     );
 
     // cycle 14: scale issue, then one coefficient a cycle
-    // The coefficient registers are loaded with the scale issue. The next reduction reaches
-    // cycle 14 at least 2*Nc cycles later, after the last of its at most Nc - 1 coefficients.
+    // The coefficient registers are loaded at the scale issue and hold for the coefficients
+    // that follow. They are free again in time, because the next scale issue comes at least
+    // 2*Nc cycles later and a reduction has at most Nc - 1 coefficients.
     wire [2:0]  pass_14;
     wire [5:0]  tone_14;
     wire [1:0]  count_14;
@@ -381,27 +399,40 @@ module smi_scalar_unit (
         end
     end
 
-    // shared multiplier, scale or coefficient
+    // shared multiplier operands, registered after the choice to keep the select
+    // fanout out of the first multiplier stage
     wire        issue_coefficient;
     wire        projection_zero_15;
     wire signed [5:0] projection_k_15;
     wire signed [7:0] scale_exponent;
     wire signed [7:0] coefficient_exponent;
-    wire signed [16:0] shared_re_operand;
-    wire signed [16:0] shared_im_operand;
-    wire signed [16:0] shared_root;
-    wire signed [33:0] shared_re_product;
-    wire signed [33:0] shared_im_product;
 
     assign issue_coefficient = (coefficient_left != 2'd0);
     assign projection_zero_15 = projection_delay[15][38];
     assign projection_k_15 = projection_delay[15][37:32];
     assign scale_exponent = {3'd0, half_14} - 8'd2;
-    assign coefficient_exponent = {{2{projection_k_15[5]}}, projection_k_15} + {2'd0, coefficient_half, 1'b0} - 8'd19;
+    assign coefficient_exponent = {{2{projection_k_15[5]}}, projection_k_15}
+                                + {2'd0, coefficient_half, 1'b0}
+                                - 8'd19;
 
-    assign shared_re_operand = issue_scale ? {phase_re_14[15], phase_re_14} : {projection_delay[15][15], projection_delay[15][15:0]};
-    assign shared_im_operand = issue_scale ? {phase_im_14[15], phase_im_14} : {projection_delay[15][31], projection_delay[15][31:16]};
-    assign shared_root = issue_scale ? {1'b0, root_14} : {1'b0, coefficient_root_square};
+    reg signed [16:0] shared_re_operand;
+    reg signed [16:0] shared_im_operand;
+    reg signed [16:0] shared_root;
+
+    always @(posedge clk) begin
+        if (issue_scale) begin
+            shared_re_operand <= {phase_re_14[15], phase_re_14};
+            shared_im_operand <= {phase_im_14[15], phase_im_14};
+            shared_root <= {1'b0, root_14};
+        end else begin
+            shared_re_operand <= {projection_delay[15][15], projection_delay[15][15:0]};
+            shared_im_operand <= {projection_delay[15][31], projection_delay[15][31:16]};
+            shared_root <= {1'b0, coefficient_root_square};
+        end
+    end
+
+    wire signed [33:0] shared_re_product;
+    wire signed [33:0] shared_im_product;
 
     smi_scalar_mult shared_re_mult (
         .clk    (clk),
@@ -419,60 +450,64 @@ module smi_scalar_unit (
         .p      (shared_im_product)
     );
 
-    // issue tags, two stages alongside the multiplier
-    reg [1:0]  write_pipe;
-    reg [1:0]  last_pipe;
-    reg [1:0]  slot_pipe [0:1];
-    reg [5:0]  tone_pipe [0:1];
-    reg signed [7:0] exponent_pipe [0:1];
-    reg [1:0]  zero_pipe;
+    // issue tags, alongside the operands and the two multiplier stages
+    reg [2:0]  write_pipe;
+    reg [2:0]  last_pipe;
+    reg [1:0]  slot_pipe [0:2];
+    reg [5:0]  tone_pipe [0:2];
+    reg signed [7:0] exponent_pipe [0:2];
+    reg [2:0]  zero_pipe;
 
     always @(posedge clk) begin
         if (rst) begin
-            write_pipe <= 2'd0;
-            last_pipe <= 2'd0;
+            write_pipe <= 3'd0;
+            last_pipe <= 3'd0;
         end else begin
-            write_pipe <= {write_pipe[0], issue_scale | issue_coefficient};
-            last_pipe <= {last_pipe[0], issue_scale ? (count_14 == 2'd0) : (coefficient_left == 2'd1)};
+            write_pipe <= {write_pipe[1:0], issue_scale | issue_coefficient};
+            last_pipe <= {last_pipe[1:0], issue_scale ? (count_14 == 2'd0) : (coefficient_left == 2'd1)};
         end
     end
 
     always @(posedge clk) begin
         slot_pipe[0] <= issue_scale ? pass_14[1:0] : coefficient_slot;
-        slot_pipe[1] <= slot_pipe[0];
         tone_pipe[0] <= issue_scale ? tone_14 : coefficient_tone;
-        tone_pipe[1] <= tone_pipe[0];
         exponent_pipe[0] <= issue_scale ? scale_exponent : coefficient_exponent;
-        exponent_pipe[1] <= exponent_pipe[0];
         zero_pipe[0] <= issue_scale ? (root_14 == 16'd0) : (coefficient_root_zero | projection_zero_15);
-        zero_pipe[1] <= zero_pipe[0];
+        for (stage = 1; stage < 3; stage = stage + 1) begin
+            slot_pipe[stage] <= slot_pipe[stage - 1];
+            tone_pipe[stage] <= tone_pipe[stage - 1];
+            exponent_pipe[stage] <= exponent_pipe[stage - 1];
+            zero_pipe[stage] <= zero_pipe[stage - 1];
+        end
     end
 
-    // issue + 2: exponent range 0 to 15
+    // issue + 3: exponent range 0 to 15
     wire signed [15:0] shaped_re;
     wire signed [15:0] shaped_im;
     wire [3:0]         shaped_exponent;
 
     smi_scalar_shape shape_re (
         .mantissa (shared_re_product[31:16]),
-        .exponent (exponent_pipe[1]),
+        .exponent (exponent_pipe[2]),
         .result   (shaped_re)
     );
 
     smi_scalar_shape shape_im (
         .mantissa (shared_im_product[31:16]),
-        .exponent (exponent_pipe[1]),
+        .exponent (exponent_pipe[2]),
         .result   (shaped_im)
     );
 
-    assign shaped_exponent = exponent_pipe[1][7] ? 4'd0 : ((exponent_pipe[1] > 8'sd15) ? 4'd15 : exponent_pipe[1][3:0]);
+    assign shaped_exponent = exponent_pipe[2][7] ? 4'd0
+                           : (exponent_pipe[2] > 8'sd15) ? 4'd15
+                           : exponent_pipe[2][3:0];
 
     // table write register
     wire       wide_table;
     wire [6:0] write_index;
 
     assign wide_table = (cfg_cols > 3'd2);
-    assign write_index = wide_table ? {tone_pipe[1][4:0], slot_pipe[1]} : {tone_pipe[1], slot_pipe[1][0]};
+    assign write_index = wide_table ? {tone_pipe[2][4:0], slot_pipe[2]} : {tone_pipe[2], slot_pipe[2][0]};
 
     reg        table_write;
     reg        table_last;
@@ -484,14 +519,14 @@ module smi_scalar_unit (
             table_write <= 1'b0;
             table_last <= 1'b0;
         end else begin
-            table_write <= write_pipe[1];
-            table_last <= write_pipe[1] & last_pipe[1];
+            table_write <= write_pipe[2];
+            table_last <= write_pipe[2] & last_pipe[2];
         end
     end
 
     always @(posedge clk) begin
         table_index <= write_index;
-        table_data <= zero_pipe[1] ? 36'd0 : {shaped_exponent, shaped_im, shaped_re};
+        table_data <= zero_pipe[2] ? 36'd0 : {shaped_exponent, shaped_im, shaped_re};
     end
 
     // scalar table and read port

@@ -85,8 +85,9 @@ def from_spread(rng, nc, p):
 
 def lane_inputs(rng, nc, p):
     kind = rng.choices(
-        ["columns", "spread", "zero_e", "tiny_e", "zero_p", "cancel_p", "zero_l", "full", "full_real"],
-        weights=[30, 30, 4, 4, 6, 6, 6, 4, 4],
+        ["columns", "spread", "zero_e", "tiny_e", "zero_p", "cancel_p", "zero_l", "full", "full_real",
+         "small_p", "large_p"],
+        weights=[30, 30, 4, 4, 6, 6, 6, 4, 4, 5, 5],
     )[0]
     if kind == "columns":
         energy, projection, last, owner = from_columns(rng, nc, p)
@@ -110,6 +111,19 @@ def lane_inputs(rng, nc, p):
         projection[1][m] = b
         projection[2][m] = (-a[0], -a[1])
         projection[3][m] = (-b[0], -b[1])
+    elif kind == "small_p":
+        # large energy over a small projection gives exponents far below 0
+        energy = [spread_unsigned(rng, 33) | (1 << 32) for _ in range(LANES)]
+        for lane in range(LANES):
+            for m in range(3):
+                projection[lane][m] = (spread_signed(rng, 10), spread_signed(rng, 10))
+    elif kind == "large_p":
+        # small energy under a large projection gives exponents far above 15
+        energy = [rng.randint(0, 3) for _ in range(LANES)]
+        energy[0] |= 1
+        for lane in range(LANES):
+            for m in range(3):
+                projection[lane][m] = (rng.randint(-(1 << 33), (1 << 33) - 1), rng.randint(-(1 << 33), (1 << 33) - 1))
     elif kind == "zero_l":
         last[owner] = (0, 0)
     elif kind == "full":
@@ -125,6 +139,31 @@ def lane_inputs(rng, nc, p):
         projection = [[(1 << 32, 0)] * 3 for _ in range(LANES)]
         last[owner] = (-32768, -32768)
     return kind, energy, projection, last, owner
+
+
+def coefficient_exponent(total_e, projection):
+    """Exponent k + 2h - 19 before it is brought into 0 to 15, or None for a zero coefficient."""
+    if total_e < (1 << 32):
+        r, h = nm.rsqrt(total_e)
+        h += 2
+    else:
+        r, h = nm.rsqrt(total_e >> 4)
+    found = nm.norm(projection)
+    if r == 0 or found is None:
+        return None
+    return found[1] + 2 * h - 19
+
+
+def exponent_class(exponent):
+    if exponent is None:
+        return "zero"
+    if exponent <= -16:
+        return "below -15"
+    if exponent < 0:
+        return "-15 to -1"
+    if exponent <= 15:
+        return "0 to 15"
+    return "above 15"
 
 
 def table_index(nc, tone, slot):
@@ -160,6 +199,7 @@ def main():
     ops = []
     image = {}
     kinds = {}
+    classes = {}
 
     for segment, nc in enumerate(SEGMENTS):
         most = 64 if nc <= 2 else 32
@@ -179,6 +219,11 @@ def main():
                         totals.append((sum(projection[lane][m][0] for lane in range(LANES)),
                                        sum(projection[lane][m][1] for lane in range(LANES))))
                     scale, coefs = nm.scalar_step(total_e, totals, last[owner])
+                    for total in totals:
+                        name = exponent_class(coefficient_exponent(total_e, total))
+                        classes[name] = classes.get(name, 0) + 1
+                    if total_e >= (1 << 32):
+                        classes["E from 2^32"] = classes.get("E from 2^32", 0) + 1
 
                     # wait for an idle unit at every pass start, as the sequencer does
                     wait = 1 if tone == 0 else 0
@@ -236,6 +281,8 @@ def main():
             handle.write("%08x\n" % word)
     summary = ", ".join("%s %d" % (k, kinds[k]) for k in sorted(kinds))
     print("reductions %d, sweeps %d (%s)" % (len(reductions), len(sweeps), summary))
+    summary = ", ".join("%s %d" % (k, classes[k]) for k in sorted(classes))
+    print("coefficient exponents: %s" % summary)
 
 
 if __name__ == "__main__":

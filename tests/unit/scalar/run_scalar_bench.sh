@@ -14,6 +14,7 @@ iverilog -g2005 -Wall -Wno-timescale -s tb_smi_scalar_unit -o "$out/tb_smi_scala
     "$root/rtl/smi_scalar_mult.v" \
     "$root/rtl/smi_scalar_round.v" \
     "$root/rtl/smi_scalar_shape.v" \
+    "$root/rtl/smi_scalar_normalize.v" \
     "$root/rtl/smi_normalize.v" \
     "$root/rtl/smi_rsqrt.v" \
     "$root/rtl/smi_rsqrt_table.v"

@@ -7,7 +7,7 @@ module tb_smi_scalar_unit;
     localparam MAX_OPS = 8192;
     localparam WORDS = 24;
     localparam QUEUE = 1024;
-    localparam BASE_LATENCY = 19;
+    localparam BASE_LATENCY = 20;
 
     reg [71:0] reduction_mem [0:MAX_REDUCTIONS*WORDS-1];
     reg [55:0] write_mem [0:MAX_REDUCTIONS*4-1];
@@ -100,8 +100,9 @@ module tb_smi_scalar_unit;
     integer entries_checked;
     integer latency_min;
     integer latency_max;
-    integer issue_cycle [0:MAX_REDUCTIONS-1];
-    integer issue_count [0:MAX_REDUCTIONS-1];
+    integer issue_cycle [0:MAX_REDUCTIONS+16-1];
+    integer issue_count [0:MAX_REDUCTIONS+16-1];
+    integer issue_record [0:MAX_REDUCTIONS+16-1];
 
     reg        check_pending;
     reg [35:0] check_value;
@@ -140,9 +141,9 @@ module tb_smi_scalar_unit;
                         latency_max = latency;
                     end
                     for (entry = 0; entry < issue_count[done_count]; entry = entry + 1) begin
-                        queue_tone[queue_tail % QUEUE] = write_mem[done_count * 4 + entry][45:40];
-                        queue_slot[queue_tail % QUEUE] = write_mem[done_count * 4 + entry][37:36];
-                        queue_value[queue_tail % QUEUE] = write_mem[done_count * 4 + entry][35:0];
+                        queue_tone[queue_tail % QUEUE] = write_mem[issue_record[done_count] * 4 + entry][45:40];
+                        queue_slot[queue_tail % QUEUE] = write_mem[issue_record[done_count] * 4 + entry][37:36];
+                        queue_value[queue_tail % QUEUE] = write_mem[issue_record[done_count] * 4 + entry][35:0];
                         queue_tail = queue_tail + 1;
                     end
                     done_count = done_count + 1;
@@ -199,12 +200,51 @@ module tb_smi_scalar_unit;
         end
     endtask
 
-    reg [31:0] op;
     reg [71:0] control;
     integer base;
-    integer op_index;
     integer last_issue;
     integer lane;
+
+    // One red_valid cycle for a reduction record, no earlier than its gap allows
+    task issue_reduction;
+        input integer record;
+        begin
+            base = record * WORDS;
+            control = reduction_mem[base];
+            while (cycle - last_issue < control[19:12]) begin
+                @(posedge clk);
+                #0.2;
+            end
+
+            red_valid = 1'b1;
+            red_pass = control[10:8];
+            red_tone = control[5:0];
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                red_e[lane] = reduction_mem[base + 1 + lane][32:0];
+                red_l[lane] = reduction_mem[base + 17 + lane][31:0];
+            end
+            for (lane = 0; lane < 12; lane = lane + 1) begin
+                red_p[lane] = reduction_mem[base + 5 + lane][67:0];
+            end
+            red_l_valid = reduction_mem[base + 21][3:0];
+            issue_cycle[issued] = cycle;
+            issue_count[issued] = reduction_mem[base + 22];
+            issue_record[issued] = record;
+            issued = issued + 1;
+            last_issue = cycle;
+
+            @(posedge clk);
+            #0.2;
+            red_valid = 1'b0;
+            scramble;
+        end
+    endtask
+
+    reg [31:0] op;
+    integer record;
+    integer delay;
+    integer op_index;
+    integer entry_index;
     integer sweeps_done;
     integer sweep_entries;
 
@@ -252,46 +292,22 @@ module tb_smi_scalar_unit;
         op = op_mem[0];
         while (op[31:28] != 4'hF) begin
             if (op[31:28] == 4'h1) begin
-                base = op[27:0] * WORDS;
-                control = reduction_mem[base];
+                record = op[27:0];
+                control = reduction_mem[record * WORDS];
                 if (control[20]) begin
                     wait_idle;
                     cfg_cols = control[26:24];
                 end
-                while (cycle - last_issue < control[19:12]) begin
-                    @(posedge clk);
-                    #0.2;
-                end
-
-                red_valid = 1'b1;
-                red_pass = control[10:8];
-                red_tone = control[5:0];
-                for (lane = 0; lane < 4; lane = lane + 1) begin
-                    red_e[lane] = reduction_mem[base + 1 + lane][32:0];
-                    red_l[lane] = reduction_mem[base + 17 + lane][31:0];
-                end
-                for (lane = 0; lane < 12; lane = lane + 1) begin
-                    red_p[lane] = reduction_mem[base + 5 + lane][67:0];
-                end
-                red_l_valid = reduction_mem[base + 21][3:0];
-                issue_cycle[issued] = cycle;
-                issue_count[issued] = reduction_mem[base + 22];
-                issued = issued + 1;
-                last_issue = cycle;
-
-                @(posedge clk);
-                #0.2;
-                red_valid = 1'b0;
-                scramble;
+                issue_reduction(record);
             end else begin
                 // full table read-back, when idle
                 wait_idle;
                 base = op[27:0] * 128;
-                for (lane = 0; lane < 128; lane = lane + 1) begin
-                    if (sweep_mem[base + lane][48]) begin
-                        queue_tone[queue_tail % QUEUE] = sweep_mem[base + lane][45:40];
-                        queue_slot[queue_tail % QUEUE] = sweep_mem[base + lane][37:36];
-                        queue_value[queue_tail % QUEUE] = sweep_mem[base + lane][35:0];
+                for (entry_index = 0; entry_index < 128; entry_index = entry_index + 1) begin
+                    if (sweep_mem[base + entry_index][48]) begin
+                        queue_tone[queue_tail % QUEUE] = sweep_mem[base + entry_index][45:40];
+                        queue_slot[queue_tail % QUEUE] = sweep_mem[base + entry_index][37:36];
+                        queue_value[queue_tail % QUEUE] = sweep_mem[base + entry_index][35:0];
                         queue_tail = queue_tail + 1;
                         sweep_entries = sweep_entries + 1;
                     end
@@ -303,6 +319,30 @@ module tb_smi_scalar_unit;
             op = op_mem[op_index];
         end
 
+        // Reset with three reductions in flight, at every stage of the pipeline: no
+        // done may follow the reset, and the next reduction must complete.
+        for (delay = 1; delay < 24; delay = delay + 1) begin
+            wait_idle;
+            issue_reduction(record);
+            issue_reduction(record);
+            issue_reduction(record);
+            repeat (delay) @(posedge clk);
+            #0.2;
+            rst = 1'b1;
+            @(posedge clk);
+            #0.2;
+            rst = 1'b0;
+            done_count = issued;
+            queue_head = queue_tail;
+            check_pending = 1'b0;
+            if (sc_busy !== 1'b0) begin
+                errors = errors + 1;
+                $display("ERROR after reset in flight: sc_busy %b", sc_busy);
+            end
+            repeat (30) @(posedge clk);
+            #0.2;
+        end
+        issue_reduction(record);
         wait_idle;
         repeat (4) @(posedge clk);
 
