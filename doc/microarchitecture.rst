@@ -147,9 +147,10 @@ loaded at ``o[c] + 21``.
 =========  ===========================================================
 Cycles     Step (relative to the column's offset)
 =========  ===========================================================
-0 to 1     Read address at the macros, capture the column
-2 to 4     Products rows 0 to 3, then 4 to 7, two-stage multipliers
-5 to 6     Sum tree
+0          Read request at the macros
+1 to 2     Column captured, operands of rows 0 to 3 then 4 to 7
+2 to 5     ``conj(ref) * v`` in the four shared multipliers
+4 to 5     Sum over the rows
 6          ``norm(p)``
 7 to 8     ``|q|^2``
 9 to 14    ``rsqrt``, six-cycle latency
