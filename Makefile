@@ -1,0 +1,154 @@
+# alassio_smi: synthesis, layout, hand-off views and sign-off
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     ?= build/flow
+NUM_CORES ?= 8
+export FLOW_HOME BUILD NUM_CORES
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+SIGNOFF_CONFIG = signoff/alassio_smi.toml
+
+.PHONY: all synth floorplan place cts route eco final views signoff ci-place check scan-sim vt-share unit FORCE
+all: final views
+
+# A stage's key holds the hash of its inputs and is rewritten only when the
+# hash changes, so a stage reruns on new content and never on a new date.
+define key
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+SETUP = flow/setup.tcl flow/linked.tcl constraints/flow.sdc constraints/func.sdc
+
+# synthesis
+ORFS_WORK    = $(abspath $(BUILD))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/alassio_smi/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/alassio_smi/base
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL
+
+$(BUILD)/synth.key: $(RTL) flow/config.mk flow/synth.tcl constraints/flow.sdc constraints/func.sdc FORCE
+	$(key)
+
+$(BUILD)/synth.v: $(BUILD)/synth.key
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	    VERILOG_FILES="$(RTL)" NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/reports/synth_stat.txt
+	# OpenSTA reads no signed ports, which the kept module boundaries carry.
+	sed -E 's/^(\s*(input|output|inout|wire|reg))\s+signed\b/\1/' $(ORFS_RESULTS)/1_2_yosys.v > $@
+
+synth: $(BUILD)/synth.v
+
+# floorplan, scan flops and power grid
+$(BUILD)/floorplan.key: flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_replace.tcl $(SETUP) FORCE
+	$(key)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.key
+	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# placement
+$(BUILD)/place_global.key: flow/place_global.tcl flow/pins.tcl flow/scan_stitch.tcl $(SETUP) FORCE
+	$(key)
+
+$(BUILD)/3_1_place_global.odb: $(BUILD)/2_floorplan.odb $(BUILD)/place_global.key
+	$(OPENROAD) -log $(BUILD)/logs/3_1_place_global.log flow/place_global.tcl
+	scripts/check_log.sh $(BUILD)/logs/3_1_place_global.log
+
+$(BUILD)/place.key: flow/place.tcl $(SETUP) FORCE
+	$(key)
+
+$(BUILD)/3_place.odb: $(BUILD)/3_1_place_global.odb $(BUILD)/place.key
+	$(OPENROAD) -log $(BUILD)/logs/3_place.log flow/place.tcl
+
+place: $(BUILD)/3_place.odb
+
+# clock tree
+$(BUILD)/cts.key: flow/cts.tcl $(SETUP) FORCE
+	$(key)
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(BUILD)/cts.key
+	$(OPENROAD) -log $(BUILD)/logs/4_cts.log flow/cts.tcl
+
+cts: $(BUILD)/4_cts.odb
+
+# routing
+$(BUILD)/route.key: flow/route.tcl $(SETUP) FORCE
+	$(key)
+
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key
+	$(OPENROAD) -log $(BUILD)/logs/5_route.log flow/route.tcl
+
+route: $(BUILD)/5_route.odb
+
+# timing repair on the routed database, with extracted parasitics
+$(BUILD)/eco.key: flow/eco.tcl flow/extract.tcl $(SETUP) FORCE
+	$(key)
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key
+	DB=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef $(OPENROAD) -log $(BUILD)/logs/5_extract.log flow/extract.tcl
+	$(OPENROAD) -log $(BUILD)/logs/5_eco.log flow/eco.tcl
+
+eco: $(BUILD)/5_eco.odb
+
+# fill, final database and GDS
+$(BUILD)/final.key: flow/final.tcl flow/extract.tcl $(SETUP) FORCE
+	$(key)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_eco.odb $(BUILD)/final.key
+	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
+	DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef $(OPENROAD) -log $(BUILD)/logs/6_extract.log flow/extract.tcl
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(BUILD) \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# The macro has no layout of its own, so its cell stays empty in the GDS.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=alassio_smi -rd in_def=$(BUILD)/6_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
+
+final: $(BUILD)/6_final.gds
+
+# hand-off views, each Liberty corner in a session of its own
+VIEWS = $(BUILD)/views
+$(VIEWS)/alassio_smi.lef: $(BUILD)/6_final.odb flow/views.tcl constraints/func.sdc
+	mkdir -p $(VIEWS)
+	VIEW=lef $(OPENROAD) -log $(BUILD)/logs/views_lef.log flow/views.tcl
+	VIEW=ss $(OPENROAD) -log $(BUILD)/logs/views_ss.log flow/views.tcl
+	VIEW=ff $(OPENROAD) -log $(BUILD)/logs/views_ff.log flow/views.tcl
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(VIEWS)/
+	cp constraints/func.sdc $(VIEWS)/alassio_smi.sdc
+
+views: $(VIEWS)/alassio_smi.lef
+
+# checks of our own
+ci-place: $(BUILD)/3_1_place_global.odb
+
+check: $(BUILD)/3_1_place_global.odb
+	DB=$< $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+scan-sim: $(BUILD)/6_final.odb
+	scripts/scan_sim.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
+
+vt-share: $(BUILD)/6_final.odb
+	DB=$< $(OPENROAD) -log $(BUILD)/logs/vt_share.log scripts/vt_share.tcl
+
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	$(MAKE) scan-sim vt-share check
+
+unit:
+	@for bench in tests/unit/*/run.sh; do \
+	    [ -x "$$bench" ] || continue; \
+	    echo "== $$bench"; "$$bench" || exit 1; \
+	done
+
+FORCE:

@@ -1,0 +1,53 @@
+# Repair round on the routed database, timed with extracted parasitics
+
+read_db $::env(BUILD)/5_route.odb
+source flow/setup.tcl
+source flow/linked.tcl
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_spef -corner ss $build/5_route.spef
+read_spef -corner ff $build/5_route.spef
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+
+if {$setup < 0 || $hold < 0} {
+    # Only the cells that the repair adds or resizes may move, and only
+    # their nets are routed again.
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5
+    repair_timing -hold -hold_margin 5
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "LOCKED"} continue
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/5_eco_drc.rpt -verbose 1
+}
+
+write_db $build/5_eco.odb

@@ -1,0 +1,16 @@
+# Fill, supply connections and the final database, DEF and netlist
+
+read_db $::env(BUILD)/5_eco.odb
+source flow/setup.tcl
+source flow/linked.tcl
+
+# Decap cells placed after routing can break spacing to the wires, so the
+# rows are filled with plain filler.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v

@@ -1,0 +1,35 @@
+# Global route, repair on routed estimates, antennas and detailed route
+
+read_db $::env(BUILD)/4_cts.odb
+source flow/setup.tcl
+source flow/linked.tcl
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+
+# Signals stay on M2 to M7, clocks on M4 to M7. M8 and M9 carry power.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 10 -max_utilization 78
+repair_timing -hold -hold_margin 10 -max_utilization 80
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ASAP7's LEF has no antenna rules, so this finds nothing unless the kit
+# gains them.
+repair_antennas -iterations 3
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+check_antennas
+
+write_db $build/5_route.odb

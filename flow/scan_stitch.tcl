@@ -1,0 +1,107 @@
+# Scan chains stitched by placement: 0 to 14 on clk, 15 on reg_clk
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The port that clocks a net, through buffers, inverters and clock gates
+proc clock_source {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    return ""
+}
+
+proc net_of {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set core_flops {}
+set register_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    switch $source {
+        clk { lappend core_flops [list $inst $x $y] }
+        reg_clk { lappend register_flops [list $inst $x $y] }
+        default { error "scan: [$inst getName] is clocked from '$source'" }
+    }
+}
+
+# Columns of equal count from west to east, one per core chain. Each chain
+# runs north along the west half of its column and back south along the
+# east half, so both ends sit near the south edge.
+proc snake {flops} {
+    set flops [lsort -real -index 1 $flops]
+    set half [expr {[llength $flops] / 2}]
+    set up [lsort -real -index 2 [lrange $flops 0 [expr {$half - 1}]]]
+    set down [lsort -real -decreasing -index 2 [lrange $flops $half end]]
+    return [concat $up $down]
+}
+set core_flops [lsort -real -index 1 $core_flops]
+set chains {}
+set total [llength $core_flops]
+for {set chain 0} {$chain < 15} {incr chain} {
+    set first [expr {$chain * $total / 15}]
+    set last [expr {($chain + 1) * $total / 15 - 1}]
+    lappend chains [snake [lrange $core_flops $first $last]]
+}
+lappend chains [snake $register_flops]
+
+# Stitch, and drive each scan_out through a buffer from its last flop
+set report [open $build/scan_chains.txt w]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $input connect $previous
+    }
+    foreach flop [lindex $chains $chain] {
+        set inst [lindex $flop 0]
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} { $si disconnect }
+        $si connect $previous
+        set previous [net_of [$inst findITerm QN] "[$inst getName]_qn"]
+    }
+
+    # The RTL's tie may drive several scan_out ports on one net, so each
+    # port gets a net of its own and the tie goes once nothing is left on it.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    $port disconnect
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+        foreach iterm [$tied getITerms] {
+            set tie [$iterm getInst]
+            if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+        }
+        if {[llength [$tied getITerms]] == 0} { odb::dbNet_destroy $tied }
+    }
+    set output_net [odb::dbNet_create $block "scan_out_$chain"]
+    $port connect $output_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output_net
+    $buffer setLocation {*}[[lindex $flop 0] getLocation]
+    $buffer setPlacementStatus PLACED
+
+    puts $report "$chain [llength [lindex $chains $chain]]"
+}
+close $report
+global_connect
+puts "scan: [llength $core_flops] clk flops in 15 chains, [llength $register_flops] reg_clk flops in chain 15"

@@ -1,0 +1,16 @@
+Runs
+====
+
+One row per flow run that decided something. WNS, TNS and hold are the
+flow's own figures at the SS corner (hold at the worse of SS and FF) in ps,
+overflow is the global router's, DRC is the detailed router's count, and
+area is the standard-cell area in um2.
+
+====  ==============================  ===============  =======  ==========  ======  ========  =====  ========  ==============================
+Run   Record                          Stage reached    WNS      TNS         Hold    Overflow  DRC    Area      Outcome
+====  ==============================  ===============  =======  ==========  ======  ========  =====  ========  ==============================
+1     :doc:`synth_first`              synthesis        -28      -420        n/a     n/a       n/a    37,193    332,144 cells, over the size
+                                                                                                               limit
+2     :doc:`synth_first`              synthesis        -271     -144,664    n/a     n/a       n/a    27,105    full-adder map, slower and
+                                                                                                               still too large
+====  ==============================  ===============  =======  ==========  ======  ========  =====  ========  ==============================
