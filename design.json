@@ -5,6 +5,9 @@
         "rtl/clock_gate.v",
         "rtl/reset_sync.v",
         "rtl/smi_aligner.v",
+        "rtl/smi_aligner_cmul.v",
+        "rtl/smi_aligner_normalize.v",
+        "rtl/smi_aligner_rsqrt.v",
         "rtl/smi_cmul.v",
         "rtl/smi_core_ctrl.v",
         "rtl/smi_group_store.v",

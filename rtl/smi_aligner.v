@@ -1,8 +1,8 @@
 // Phase aligner. Every group column is rotated so that its inner product with
 // the same column of the previous aligned group is real and positive, written
 // back to the grouped store and kept in flops as the next reference. Groups
-// run in a fixed 22-cycle frame, with the columns entering at slots 0, 2, 11
-// and 13, so the shared multipliers and the store port never see two users.
+// run in a fixed 22-cycle frame, with the columns entering at slots 0, 2, 4
+// and 6, so the shared multipliers and the store port never see two users.
 module smi_aligner (
     input          clk,
     input          rst,
@@ -22,24 +22,24 @@ module smi_aligner (
     input  [255:0] aln_rdata
 );
 
-    // Frame of one column, in cycles t after its read request:
-    //   t0       read request
-    //   t1       column captured, operands rows 0-3
-    //   t2       operands rows 4-7
-    //   t2-t5    conj(ref) * v in the four shared multipliers
-    //   t4-t5    sum over the rows
-    //   t6       norm(p)
-    //   t7-t8    |q|^2
-    //   t9-t14   rsqrt
-    //   t14      q of the column picked for u
-    //   t15-t16  unit phase u, rotation operands rows 0-3
-    //   t17      rotation operands rows 4-7
-    //   t17-t20  v * u, rounding and saturation
-    //   t21      write-back issued, reference loaded
-    // Multiplier inputs (t2, t3, t17, t18), store accesses (t0, t21) and the
-    // column read muxes (t2, t16, t17 and t19, t20) never meet modulo 22.
+    // Frame of one column, by the cycle t after its read request at whose
+    // end each step is registered:
+    //   t1        column captured
+    //   t2, t3    multiplier operands and pre-adds, rows 0-3 then 4-7
+    //   t3-t5     conj(ref) * v
+    //   t5, t6    sum over the rows
+    //   t7, t8    norm(p)
+    //   t9, t10   |q|^2
+    //   t11-t13   root, and q of the column picked
+    //   t14, t15  unit phase u
+    //   t16, t17  rotation operands, rows 0-3 then 4-7
+    //   t17-t19   v * u with its rounding constant
+    //   t19, t20  write-back register, write request
+    //   t21       write performed, reference loaded
+    // Multiplier operands (t2, t3, t16, t17), store accesses (t0, t21) and the
+    // write-back register (t19, t20) never meet modulo 22.
     localparam [4:0]  FRAME_LAST = 5'd21;
-    localparam [19:0] OFFSETS = {5'd13, 5'd11, 5'd2, 5'd0};
+    localparam [19:0] OFFSETS = {5'd6, 5'd4, 5'd2, 5'd0};
 
     // {hit, column} of the column that is at cycle t of its frame in this slot
     function [2:0] column_at;
@@ -54,6 +54,30 @@ module smi_aligner (
                 if ({27'd0, slot_now} == target) begin
                     column_at = {1'b1, column[1:0]};
                 end
+            end
+        end
+    endfunction
+
+    // one-hot {column, half} pick of a stage decode
+    function [7:0] half_pick;
+        input [2:0] at;
+        input       half;
+        begin
+            half_pick = 8'd0;
+            half_pick[{at[1:0], half}] = at[2];
+        end
+    endfunction
+
+    // element of one lane from the four columns, by a one-hot pick
+    function [31:0] pick_element;
+        input [7:0]    pick;
+        input [1023:0] source;
+        input integer  lane;
+        integer        index;
+        begin
+            pick_element = 32'd0;
+            for (index = 0; index < 8; index = index + 1) begin
+                pick_element = pick_element | ({32{pick[index]}} & source[128*index + 32*lane +: 32]);
             end
         end
     endfunction
@@ -204,20 +228,16 @@ module smi_aligner (
 
     // Stage decode
     wire [2:0] capture_at;
-    wire [2:0] second_at;
     wire [2:0] norm_at;
     wire [2:0] phase_at;
-    wire [2:0] rotate_low_at;
-    wire [2:0] rotate_high_at;
+    wire [2:0] phase_hold_at;
     wire [2:0] result_low_at;
     wire [2:0] result_high_at;
 
     assign capture_at = column_at(slot, 1);
-    assign second_at = column_at(slot, 2);
-    assign norm_at = column_at(slot, 6);
-    assign phase_at = column_at(slot, 14);
-    assign rotate_low_at = column_at(slot, 16);
-    assign rotate_high_at = column_at(slot, 17);
+    assign norm_at = column_at(slot, 8);
+    assign phase_at = column_at(slot, 13);
+    assign phase_hold_at = column_at(slot, 15);
     assign result_low_at = column_at(slot, 19);
     assign result_high_at = column_at(slot, 20);
 
@@ -242,57 +262,94 @@ module smi_aligner (
 
     assign aln_wdata = write_back;
 
-    // Multiplier operands
-    wire [1:0]   operand_column;
-    wire         operand_half;
-    wire [255:0] operand_source;
-    wire [1:0]   reference_column;
-    wire [255:0] reference_source;
-    wire [127:0] column_half;
-    wire [127:0] reference_half;
-    wire [31:0]  phase_swapped;
+    // Operand picks, one-hot over {column, half} and registered a cycle ahead
+    wire [2:0] inner_high_next;
+    wire [2:0] rotate_low_next;
+    wire [2:0] rotate_high_next;
+    wire [7:0] column_pick_next;
+    wire [7:0] reference_pick_next;
+    wire       phase_pick_next;
 
-    assign operand_column = second_at[2] ? second_at[1:0] : (rotate_low_at[2] ? rotate_low_at[1:0] : rotate_high_at[1:0]);
-    assign operand_half = ~rotate_low_at[2];
-    assign operand_source = column_data[256*operand_column +: 256];
-    assign column_half = operand_half ? operand_source[255:128] : operand_source[127:0];
-    assign reference_column = capture_at[2] ? capture_at[1:0] : second_at[1:0];
-    assign reference_source = reference[256*reference_column +: 256];
-    assign reference_half = capture_at[2] ? reference_source[127:0] : reference_source[255:128];
+    assign inner_high_next = column_at(slot, 2);
+    assign rotate_low_next = column_at(slot, 15);
+    assign rotate_high_next = column_at(slot, 16);
+    assign reference_pick_next = half_pick(capture_at, 1'b0) | half_pick(inner_high_next, 1'b1);
+    assign column_pick_next = reference_pick_next | half_pick(rotate_low_next, 1'b0) | half_pick(rotate_high_next, 1'b1);
+    assign phase_pick_next = rotate_low_next[2] | rotate_high_next[2];
 
-    reg [127:0] operand_a;
-    reg [127:0] operand_b;
+    reg [7:0] column_pick;
+    reg [7:0] reference_pick;
+    reg       phase_pick;
+    reg       operand_round;
 
     always @(posedge gated_clk) begin
-        if (capture_at[2] | second_at[2]) begin
-            operand_a <= reference_half;
-        end else if (rotate_low_at[2]) begin
-            operand_a <= {4{phase_swapped}};
-        end
-        if (capture_at[2]) begin
-            operand_b <= aln_rdata[127:0];
-        end else if (second_at[2] | rotate_low_at[2] | rotate_high_at[2]) begin
-            operand_b <= column_half;
-        end
+        column_pick <= column_pick_next;
+        reference_pick <= reference_pick_next;
+        phase_pick <= phase_pick_next;
+        operand_round <= phase_pick;
     end
 
-    // Four shared multipliers, conj(a) * b. The inner product uses a = ref.
-    // The rotation uses a = swap(u), which gives conj(swap(u)) * v =
-    // Im(u v) + j (-Re(u v)), so u never needs a negated part.
-    wire [131:0] product_re;
-    wire [131:0] product_im;
+    // Unit phase, held from the cycle after it is formed through both
+    // rotation operand loads
+    reg signed [15:0] phase_re;
+    reg signed [15:0] phase_im;
+
+    // Multiplier operands with their pre-adds. Both steps form conj(a) * b
+    // with b = v. The inner product uses a = ref. The rotation uses
+    // a = swap(u), which gives conj(swap(u)) * v = Im(v u) - j Re(v u), so u
+    // never needs a negated part (negating -32768 would overflow).
+    reg [63:0]  operand_a_re;
+    reg [63:0]  operand_a_im;
+    reg [67:0]  operand_a_diff;
+    reg [63:0]  operand_b_re;
+    reg [67:0]  operand_b_diff;
+    reg [67:0]  operand_b_sum;
 
     genvar lane;
     generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : operands
+            wire [31:0]        reference_element;
+            wire [31:0]        column_element;
+            wire signed [15:0] a_re;
+            wire signed [15:0] a_im;
+            wire signed [15:0] b_re;
+            wire signed [15:0] b_im;
+
+            assign reference_element = pick_element(reference_pick, reference, lane);
+            assign column_element = pick_element(column_pick, column_data, lane);
+            assign a_re = reference_element[15:0] | ({16{phase_pick}} & phase_im);
+            assign a_im = reference_element[31:16] | ({16{phase_pick}} & phase_re);
+            assign b_re = column_element[15:0];
+            assign b_im = column_element[31:16];
+
+            always @(posedge gated_clk) begin
+                operand_a_re[16*lane +: 16] <= a_re;
+                operand_a_im[16*lane +: 16] <= a_im;
+                operand_a_diff[17*lane +: 17] <= a_re - a_im;
+                operand_b_re[16*lane +: 16] <= b_re;
+                operand_b_diff[17*lane +: 17] <= b_im - b_re;
+                operand_b_sum[17*lane +: 17] <= b_re + b_im;
+            end
+        end
+    endgenerate
+
+    // Four shared multipliers
+    wire [131:0] product_re;
+    wire [131:0] product_im;
+
+    generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : multiplier
-            smi_cmul #(.CONJ_A(1)) cmul (
-                .clk  (gated_clk),
-                .a_re (operand_a[32*lane +: 16]),
-                .a_im (operand_a[32*lane+16 +: 16]),
-                .b_re (operand_b[32*lane +: 16]),
-                .b_im (operand_b[32*lane+16 +: 16]),
-                .p_re (product_re[33*lane +: 33]),
-                .p_im (product_im[33*lane +: 33])
+            smi_aligner_cmul cmul (
+                .clk    (gated_clk),
+                .a_re   (operand_a_re[16*lane +: 16]),
+                .a_im   (operand_a_im[16*lane +: 16]),
+                .a_diff (operand_a_diff[17*lane +: 17]),
+                .b_re   (operand_b_re[16*lane +: 16]),
+                .b_diff (operand_b_diff[17*lane +: 17]),
+                .b_sum  (operand_b_sum[17*lane +: 17]),
+                .round  (operand_round),
+                .p_re   (product_re[33*lane +: 33]),
+                .p_im   (product_im[33*lane +: 33])
             );
         end
     endgenerate
@@ -328,18 +385,17 @@ module smi_aligner (
         inner_im <= partial_im + product_im0 + product_im1 + product_im2 + product_im3;
     end
 
-    // Normalization
+    // Normalization over two cycles
     wire signed [15:0] norm_re;
     wire signed [15:0] norm_im;
-    wire signed [7:0]  norm_shift;
     wire               norm_zero;
 
-    smi_normalize #(.W(36)) normalize (
+    smi_aligner_normalize normalize (
+        .clk  (gated_clk),
         .v_re (inner_re),
         .v_im (inner_im),
         .q_re (norm_re),
         .q_im (norm_im),
-        .k    (norm_shift),
         .zero (norm_zero)
     );
 
@@ -364,8 +420,8 @@ module smi_aligner (
         end
     endgenerate
 
-    // |q|^2, at most 2^31 since both parts lie in [-2^15, 2^15). Each square
-    // is split on its low byte like the multipliers.
+    // |q|^2 lies in [2^28, 2^31] because the larger part of q is at least
+    // 2^14 in magnitude. Each square is split on its low byte.
     wire signed [8:0]  q_re_low;
     wire signed [7:0]  q_re_high;
     wire signed [8:0]  q_im_low;
@@ -405,84 +461,72 @@ module smi_aligner (
         magnitude <= magnitude_sum[31:0];
     end
 
-    // Reciprocal square root
-    wire [15:0] root;
-    wire [3:0]  root_half;
+    // Reciprocal square root, R * 2^h
+    wire [16:0] root;
 
-    smi_rsqrt rsqrt (
-        .clk (gated_clk),
-        .x   (magnitude),
-        .r   (root),
-        .h   (root_half)
+    smi_aligner_rsqrt rsqrt (
+        .clk  (gated_clk),
+        .x    (magnitude),
+        .root (root)
     );
 
-    // Unit phase. |q|^2 lies in [2^28, 2^31], so h is 0 or 1, and R * 2^h
-    // turns the rounding shift 16 - h into a fixed shift by 16.
+    // Unit phase u = conj(q) * R * 2^h / 2^16, rounded. The column's q is
+    // picked while the root is formed, to keep the mux off the multipliers.
     reg  [31:0]        phase_q;
     wire signed [15:0] phase_q_re;
     wire signed [15:0] phase_q_im;
-    wire [16:0]        root_scaled;
     wire signed [8:0]  root_low;
     wire signed [9:0]  root_high;
 
-    // q is picked a cycle early to keep the column mux off the multiplier path
     always @(posedge gated_clk) begin
         phase_q <= q_hold[32*phase_at[1:0] +: 32];
     end
 
     assign phase_q_re = phase_q[15:0];
     assign phase_q_im = phase_q[31:16];
-    assign root_scaled = root_half[0] ? {root, 1'b0} : {1'b0, root};
-    assign root_low = {1'b0, root_scaled[7:0]};
-    assign root_high = {1'b0, root_scaled[16:8]};
+    assign root_low = {1'b0, root[7:0]};
+    assign root_high = {1'b0, root[16:8]};
 
-    reg signed [25:0] phase_re_low;
+    reg signed [24:0] phase_re_low;
     reg signed [25:0] phase_re_high;
-    reg signed [25:0] phase_im_low;
+    reg signed [24:0] phase_im_low;
     reg signed [25:0] phase_im_high;
 
     always @(posedge gated_clk) begin
-        phase_re_low <= phase_q_re * root_low + 26'sd32768;
+        phase_re_low <= phase_q_re * root_low;
         phase_re_high <= phase_q_re * root_high;
-        phase_im_low <= 26'sd32768 - phase_q_im * root_low;
+        phase_im_low <= phase_q_im * root_low;
         phase_im_high <= phase_q_im * root_high;
     end
 
-    wire signed [33:0] phase_re_high_weighted;
-    wire signed [33:0] phase_im_high_weighted;
-    wire signed [33:0] phase_re_low_extended;
-    wire signed [33:0] phase_im_low_extended;
+    // rnd(-P, 16) is taken as the inverse of (P - 2^15 - 1) >> 16, which
+    // needs no negation after the sum.
     wire signed [33:0] phase_re_sum;
     wire signed [33:0] phase_im_sum;
-    wire signed [15:0] phase_re;
-    wire signed [15:0] phase_im;
 
-    assign phase_re_high_weighted = {phase_re_high, 8'd0};
-    assign phase_im_high_weighted = {phase_im_high, 8'd0};
-    assign phase_re_low_extended = {{8{phase_re_low[25]}}, phase_re_low};
-    assign phase_im_low_extended = {{8{phase_im_low[25]}}, phase_im_low};
-    assign phase_re_sum = phase_re_high_weighted + phase_re_low_extended;
-    assign phase_im_sum = phase_im_low_extended - phase_im_high_weighted;
-    assign phase_re = saturate18(phase_re_sum[33:16]);
-    assign phase_im = saturate18(phase_im_sum[33:16]);
-    assign phase_swapped = {phase_re, phase_im};
+    assign phase_re_sum = {phase_re_high, 8'd0} + {{9{phase_re_low[24]}}, phase_re_low} + 34'sd32768;
+    assign phase_im_sum = {phase_im_high, 8'd0} + {{9{phase_im_low[24]}}, phase_im_low} - 34'sd32769;
 
-    // Rotation result: rnd(v * u, 15) with saturation
+    always @(posedge gated_clk) begin
+        if (phase_hold_at[2]) begin
+            phase_re <= saturate18(phase_re_sum[33:16]);
+            phase_im <= saturate18(~phase_im_sum[33:16]);
+        end
+    end
+
+    // Rotation result rnd(v * u, 15) with saturation. The multipliers have
+    // added the rounding constants, so re is the inverse of the shifted im.
     wire [127:0] rotated;
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : rounding
-            wire signed [32:0] lane_re;
-            wire signed [32:0] lane_im;
-            wire signed [33:0] real_sum;
-            wire signed [33:0] imag_sum;
+            wire [32:0] lane_re;
+            wire [32:0] lane_im;
 
             assign lane_re = product_re[33*lane +: 33];
             assign lane_im = product_im[33*lane +: 33];
-            assign real_sum = 34'sd16384 - lane_im;
-            assign imag_sum = lane_re + 34'sd16384;
-            assign rotated[32*lane +: 16] = saturate18(real_sum[32:15]);
-            assign rotated[32*lane+16 +: 16] = saturate18(imag_sum[32:15]);
+            assign rotated[32*lane +: 16] = saturate18(~lane_im[32:15]);
+            assign rotated[32*lane+16 +: 16] = saturate18(lane_re[32:15]);
         end
     endgenerate
 

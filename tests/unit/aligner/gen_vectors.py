@@ -75,6 +75,34 @@ def rsqrt_vectors(rng, count):
     return rows
 
 
+def aligner_rsqrt_vectors(rng, count):
+    # |q|^2 of a normalized q lies in [2^28, 2^31]: both ends of every table
+    # index under either shift, then random operands
+    corners = [1 << 31]
+    for index in range(32, 128):
+        corners += [index << 23, ((index + 1) << 23) - 1]
+    for index in range(32, 64):
+        corners += [index << 25, ((index + 1) << 25) - 1]
+    rows = []
+    for index in range(count):
+        x = corners[index] if index < len(corners) else rng.randint(1 << 28, 1 << 31)
+        r, h = nm.rsqrt(x)
+        rows.append([(x, 32), (r << h, 17)])
+    return rows
+
+
+def aligner_cmul_vectors(rng, count):
+    rows = []
+    for index in range(count):
+        a = (element(rng), element(rng))
+        b = (element(rng), element(rng))
+        round_on = index % 2
+        p = nm.cmul_conj(a, b)
+        rows.append([(a[0], 16), (a[1], 16), (b[0], 16), (b[1], 16), (round_on, 1),
+                     (p[0] + 16384 * round_on, 33), (p[1] - 16385 * round_on, 33)])
+    return rows
+
+
 def cmul_vectors(rng, count):
     rows = []
     for _ in range(count):
@@ -206,6 +234,8 @@ def main():
     write_fields(os.path.join(out_dir, "rsqrt.hex"), rsqrt_vectors(rng, 4000))
     write_fields(os.path.join(out_dir, "cmul.hex"), cmul_vectors(rng, 4000))
     cases, elements = aligner_vectors(rng, out_dir)
+    write_fields(os.path.join(out_dir, "aligner_rsqrt.hex"), aligner_rsqrt_vectors(rng, 4000))
+    write_fields(os.path.join(out_dir, "aligner_cmul.hex"), aligner_cmul_vectors(rng, 4000))
     with open(os.path.join(out_dir, "aligner_sizes.vh"), "w") as handle:
         handle.write("localparam CASES = %d;\nlocalparam ELEMENTS = %d;\n" % (cases, elements))
 

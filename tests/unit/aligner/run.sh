@@ -55,8 +55,11 @@ run_bench() {
 run_bench smi_normalize "$rtl/smi_normalize.v"
 run_bench smi_cmul "$rtl/smi_cmul.v"
 run_bench smi_rsqrt "$rtl/smi_rsqrt.v" "$rtl/smi_rsqrt_table.v"
-run_bench smi_aligner "$rtl/smi_aligner.v" "$rtl/smi_cmul.v" "$rtl/smi_normalize.v" \
-    "$rtl/smi_rsqrt.v" "$rtl/smi_rsqrt_table.v" clock_gate_model.v
+run_bench smi_aligner_normalize "$rtl/smi_aligner_normalize.v"
+run_bench smi_aligner_cmul "$rtl/smi_aligner_cmul.v"
+run_bench smi_aligner_rsqrt "$rtl/smi_aligner_rsqrt.v" "$rtl/smi_rsqrt_table.v"
+run_bench smi_aligner "$rtl/smi_aligner.v" "$rtl/smi_aligner_cmul.v" "$rtl/smi_aligner_normalize.v" \
+    "$rtl/smi_aligner_rsqrt.v" "$rtl/smi_rsqrt_table.v" clock_gate_model.v
 
 if [ "$failed" -ne 0 ]; then
     echo "aligner unit benches: $failed failed"
