@@ -22,7 +22,9 @@
         "rtl/smi_scalar_mult.v",
         "rtl/smi_scalar_normalize.v",
         "rtl/smi_scalar_round.v",
+        "rtl/smi_scalar_rsqrt.v",
         "rtl/smi_scalar_shape.v",
+        "rtl/smi_scalar_sum4.v",
         "rtl/smi_scalar_unit.v",
         "rtl/smi_sequencer.v",
         "rtl/smi_tone_engine.v",

@@ -1,25 +1,18 @@
-// Half-up rounding right shift by shift + 1, saturated to 16 bits
+// Unit-phase part from a product that already holds its rounding half: shift by 16 - h and saturate.
+// h is 0 or 1 here, because |q|^2 of a normalized q lies from 2^28 to 2^31.
 module smi_scalar_round (
     input  signed [33:0] value,
-    input         [3:0]  shift,
+    input                half,
     output signed [15:0] result
 );
 
-    // shift by one less, then add the half and drop the last bit
-    wire signed [33:0] partial;
-    wire signed [34:0] incremented;
-    wire signed [33:0] rounded;
+    wire signed [18:0] shifted;
+    wire               high;
+    wire               low;
 
-    assign partial = value >>> shift;
-    assign incremented = {partial[33], partial} + 35'sd1;
-    assign rounded = incremented[34:1];
-
-    // saturation
-    wire high;
-    wire low;
-
-    assign high = (rounded > 34'sd32767);
-    assign low = (rounded < -34'sd32768);
-    assign result = high ? 16'sh7FFF : (low ? 16'sh8000 : rounded[15:0]);
+    assign shifted = half ? value[33:15] : {value[33], value[33:16]};
+    assign high = ~shifted[18] & (shifted[17:15] != 3'd0);
+    assign low = shifted[18] & (shifted[17:15] != 3'b111);
+    assign result = high ? 16'sh7FFF : (low ? 16'sh8000 : shifted[15:0]);
 
 endmodule

@@ -246,6 +246,7 @@ module smi_tone_engine (
     smi_scalar_unit scalar (
         .clk            (scalar_clk),
         .rst            (rst),
+        .scan_en        (scan_en),
         .cfg_cols       (cfg_cols),
         .red_valid      (red_valid[0]),
         .red_pass       (red_pass[0]),

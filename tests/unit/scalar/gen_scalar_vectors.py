@@ -17,8 +17,8 @@ OP_REDUCTION = 1
 OP_SWEEP = 2
 OP_END = 15
 
-# Column counts in run order. The second half revisits each count so that the
-# table is read back under a different index mapping than the one it was written with.
+# Column counts in run order. The second half revisits each count, so every entry is also
+# read back under a tone and slot other than the ones it was written with.
 SEGMENTS = [1, 2, 3, 4, 3, 1, 4, 2]
 
 
@@ -167,15 +167,15 @@ def exponent_class(exponent):
 
 
 def table_index(nc, tone, slot):
-    if nc <= 2:
-        return (tone << 1) | (slot & 1)
-    return ((tone & 31) << 2) | slot
+    # bit 6 is tone[5] for Nc <= 2 and slot[1] for Nc > 2, since the other one is zero
+    return (((tone >> 5) | (slot >> 1)) << 6) | ((tone & 31) << 1) | (slot & 1)
 
 
 def index_address(nc, index):
+    high = index >> 6
     if nc <= 2:
-        return index >> 1, index & 1
-    return index >> 2, index & 3
+        return (high << 5) | ((index >> 1) & 31), index & 1
+    return (index >> 1) & 31, (high << 1) | (index & 1)
 
 
 def field(value, bits):

@@ -7,7 +7,7 @@ module tb_smi_scalar_unit;
     localparam MAX_OPS = 8192;
     localparam WORDS = 24;
     localparam QUEUE = 1024;
-    localparam BASE_LATENCY = 20;
+    localparam BASE_LATENCY = 22;
 
     reg [71:0] reduction_mem [0:MAX_REDUCTIONS*WORDS-1];
     reg [55:0] write_mem [0:MAX_REDUCTIONS*4-1];
@@ -34,6 +34,7 @@ module tb_smi_scalar_unit;
     smi_scalar_unit dut (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (1'b0),
         .cfg_cols       (cfg_cols),
         .red_valid      (red_valid),
         .red_pass       (red_pass),
@@ -130,9 +131,9 @@ module tb_smi_scalar_unit;
                     $display("ERROR cycle %0d: sc_done without a reduction in flight", cycle);
                 end else begin
                     latency = cycle - issue_cycle[done_count];
-                    if (latency != BASE_LATENCY + issue_count[done_count] - 1) begin
+                    if (latency != BASE_LATENCY + 2 * (issue_count[done_count] - 1)) begin
                         errors = errors + 1;
-                        $display("ERROR reduction %0d: done after %0d cycles, expected %0d", done_count, latency, BASE_LATENCY + issue_count[done_count] - 1);
+                        $display("ERROR reduction %0d: done after %0d cycles, expected %0d", done_count, latency, BASE_LATENCY + 2 * (issue_count[done_count] - 1));
                     end
                     if (latency < latency_min) begin
                         latency_min = latency;
@@ -321,7 +322,7 @@ module tb_smi_scalar_unit;
 
         // Reset with three reductions in flight, at every stage of the pipeline: no
         // done may follow the reset, and the next reduction must complete.
-        for (delay = 1; delay < 24; delay = delay + 1) begin
+        for (delay = 1; delay < 32; delay = delay + 1) begin
             wait_idle;
             issue_reduction(record);
             issue_reduction(record);
@@ -339,7 +340,7 @@ module tb_smi_scalar_unit;
                 errors = errors + 1;
                 $display("ERROR after reset in flight: sc_busy %b", sc_busy);
             end
-            repeat (30) @(posedge clk);
+            repeat (40) @(posedge clk);
             #0.2;
         end
         issue_reduction(record);
