@@ -8,16 +8,14 @@
         "rtl/smi_aligner_cmul.v",
         "rtl/smi_aligner_normalize.v",
         "rtl/smi_aligner_rsqrt.v",
-        "rtl/smi_cmul.v",
         "rtl/smi_core_ctrl.v",
         "rtl/smi_group_store.v",
         "rtl/smi_input_writer.v",
         "rtl/smi_lane.v",
+        "rtl/smi_lane_cmul.v",
         "rtl/smi_lane_window.v",
-        "rtl/smi_normalize.v",
         "rtl/smi_output_stage.v",
         "rtl/smi_regs.v",
-        "rtl/smi_rsqrt.v",
         "rtl/smi_rsqrt_table.v",
         "rtl/smi_scalar_mult.v",
         "rtl/smi_scalar_normalize.v",

@@ -10,9 +10,9 @@ it. Bench runs are named by their plusargs (``signoff help function``).
 First plan
 ----------
 
-=====  ========  ==================================================  ==================================================  ============================
+=====  ========  ==================================================  ==================================================  =============================
 #      Severity  Failing case                                        Fix                                                 Covered by
-=====  ========  ==================================================  ==================================================  ============================
+=====  ========  ==================================================  ==================================================  =============================
 R1     high      An output stage driven by the registered ready      A beat moves on an edge where ``tone_valid`` and    ``test=backpressure``
                  alone loses beat n+1 or repeats a frozen beat       ``tone_ready`` are both high. Raw ready feeds only  (seeds 1 and 2)
                  when ready is sampled 1, 0, 1.                      the output stage and the ready flop. Two entries.
@@ -46,7 +46,7 @@ R13    medium    A writer whose ready waits for valid deadlocks.     The interfa
 R14    medium    IR drop was planned at TT.                          Judged at SS.                                       ``signoff`` ir at SS
 R15    low       The aligner's write-back lands on the next read of  Fixed 22-cycle frame with column offsets 0, 2, 4,   Aligner unit bench
                  the same macro pair.                                6, reads at the offset and write-backs 21 later.    (``tests/unit/aligner``)
-=====  ========  ==================================================  ==================================================  ============================
+=====  ========  ==================================================  ==================================================  =============================
 
 Changed plan
 ------------
@@ -57,31 +57,31 @@ output, Gram-Schmidt for one to four columns, coefficients with an exponent
 for all units, configuration clamping and the reset lengths. The changed plan
 was reviewed in the same way by a reader who had no part in it.
 
-=====  ========  ==================================================  ==================================================  ============================
-#      Severity  Failing case                                        Fix                                                 Covered by
-=====  ========  ==================================================  ==================================================  ============================
-D1     high      Groups 256, tones 1: the report ends after tone 0,  A report ends only when its last output beat has    ``test=regs`` (short tones,
-                 closing the grouped port with most of the 1,024     been taken and every grouped beat written.          all groups sent)
+=====  ========  ==================================================  ====================================================  ============================
+#      Severity  Failing case                                        Fix                                                   Covered by
+=====  ========  ==================================================  ====================================================  ============================
+D1     high      Groups 256, tones 1: the report ends after tone 0,  A report ends only when its last output beat has      ``test=regs`` (short tones,
+                 closing the grouped port with most of the 1,024     been taken and every grouped beat written.            all groups sent)
                  beats unsent; the next report takes them.
-D2     medium    Ignored writes leave no trace: a START while busy   Configuration writes are ignored only while a       ``test=regs``,
-                 reads back like one that ran; a pending START       start is pending. A sticky STATUS.dropped bit and   ``test=resets_core``
+D2     medium    Ignored writes leave no trace: a START while busy   Configuration writes are ignored only while a         ``test=regs``,
+                 reads back like one that ran; a pending START       start is pending. A sticky STATUS.dropped bit and     ``test=resets_core``
                  dropped by a core reset looks finished.             a separate core_reset level.
-D3     medium    A register reset during the start crossing lets     The core copies the configuration, waits three      ``test=resets_reg``
+D3     medium    A register reset during the start crossing lets     The core copies the configuration, waits three        ``test=resets_reg``
                  the core copy half-reset configuration fields.      cycles and starts only if the request is still
                                                                      high.
-D4     medium    START while ``tone_ready`` is low: the stall keeps  Gate enables include the start pulse, on which     ``test=ready_low``
+D4     medium    START while ``tone_ready`` is low: the stall keeps  Gate enables include the start pulse, on which     `  `test=ready_low``
                  gated units from seeing the per-report clear.       every unit clears its per-report state.
-D5     medium    The macro-enable contract drops "low in reset"      ``ce_in`` is low in reset and in scan shift. The    Four-state check, scan shift
-                 and "low in scan shift"; ``tone_last`` has no       head entry's valid and last flops are reset.        simulation
+D5     medium    The macro-enable contract drops "low in reset"      ``ce_in`` is low in reset and in scan shift. The      Four-state check, scan shift
+                 and "low in scan shift"; ``tone_last`` has no       head entry's valid and last flops are reset.          simulation
                  reset.
-D6     low       ``E >> 4`` before the root loses a small column's   The root takes ``E`` itself below 2^32 and          Model self-check
-                 energy: a column of energy 22 gets a saturated      ``E >> 4`` above, with the exponent raised by       (``model/check_model.py``),
-                 coefficient and the next column is not made         two; only a zero ``E`` gives a zero column.         ``test=edge``
+D6     low       ``E >> 4`` before the root loses a small column's   The root takes ``E`` itself below 2^32 and            Model self-check
+                 energy: a column of energy 22 gets a saturated      ``E >> 4`` above, with the exponent raised by         (``model/check_model.py``),
+                 coefficient and the next column is not made         two; only a zero ``E`` gives a zero column.           ``test=edge``
                  orthogonal.
-D7     low       Clamping was described twice, differently, and      The core clamps at start, in the order rows,        ``test=regs``
+D7     low       Clamping was described twice, differently, and      The core clamps at start, in the order rows,          ``test=regs``
                  without an order.                                   cols, groups, tones.
-D8     low       The aligner needs four column registers, not one.   Stated, and counted in the size.                    First synthesis count
-=====  ========  ==================================================  ==================================================  ============================
+D8     low       The aligner needs four column registers, not one.   Stated, and counted in the size.                      First synthesis count
+=====  ========  ==================================================  ====================================================  ============================
 
 Checked and found sound by the reader: the aligner's multiplier and macro
 slots for one to four columns and its 22-cycle loop, the expanded-store and

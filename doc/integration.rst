@@ -31,14 +31,14 @@ Port timing
 The block's budgets assume the neighbour's flops launch and capture the
 remainder of each cycle:
 
-==========  ================================  ==========================
-Interface   Inside the block                  Left for the neighbour
-==========  ================================  ==========================
-``grp_``    488 ps, after 28 ps uncertainty  425 ps, in and out
-``tone_``   301 ps, after 28 ps uncertainty  612 ps, and ready on input
-``reg_``    6 ns of the 10 ns period          4 ns
-``scan_``   60% of the shift period           40%
-==========  ================================  ==========================
+==========  ==================================  ==========================
+Interface   Inside the block                    Left for the neighbour
+==========  ==================================  ==========================
+``grp_``    488 ps, after 28 ps uncertainty  4  25 ps, in and out
+``tone_``   301 ps, after 28 ps uncertainty  6  12 ps, and ready on input
+``reg_``    6 ns of the 10 ns period            4 ns
+``scan_``   60% of the shift period             40%
+==========  ==================================  ==========================
 
 Every output comes from a flop through at most one gate, and every input
 goes to a flop at the edge of the block, so these figures hold for any

@@ -53,7 +53,7 @@ module smi_lane #(
     output reg red_l_valid
 );
 
-    // Latency: y leaves 6 cycles after its token enters, red_valid 10 cycles after the last token.
+    // Latency: y leaves 8 cycles after its token enters, red_valid 14 cycles after the last token.
 
     localparam [1:0] ROW = INDEX;
 
@@ -90,7 +90,6 @@ module smi_lane #(
     end
 
     wire [2:0] pass_s1 = tag_s1[2:0];
-    wire final_s1 = tag_s1[3];
     wire [1:0] col_s1 = tag_s1[5:4];
     wire half_s1 = tag_s1[6];
 
@@ -110,52 +109,89 @@ module smi_lane #(
             previous_1 <= src_s1;
     end
 
-    // Multiplier operands
-    reg valid_s2;
-    reg [TAG-1:0] tag_s2;
-    reg [3:0] weight_s2;
-    reg [1:0] slot_lo_s2;
-    reg [1:0] slot_hi_s2;
-    reg [31:0] src_s2;
-    reg [3:0] exponent_s2;
-    reg [31:0] operand_a_s2;
-    reg [31:0] operand_b_s2;
+    // The multiplier operand is chosen on entry, so its pre-adds start from a flop. The
+    // previous column is already loaded then, since its token came at least two cycles earlier.
+    reg [31:0] scale_operand_s1;
 
     always @(posedge clk) begin
-        if (rst)
-            valid_s2 <= 1'b0;
+        if (tok_final)
+            scale_operand_s1 <= tok_src;
+        else if (tok_half)
+            scale_operand_s1 <= previous_1;
         else
-            valid_s2 <= valid_s1;
+            scale_operand_s1 <= previous_0;
     end
 
-    always @(posedge clk) begin
-        tag_s2 <= tag_s1;
-        weight_s2 <= weight_s1;
-        slot_lo_s2 <= slot_lo_s1;
-        slot_hi_s2 <= slot_hi_s1;
-        src_s2 <= src_s1;
-        exponent_s2 <= coef_s1[35:32];
-        operand_a_s2 <= final_s1 ? src_s1 : (half_s1 ? previous_1 : previous_0);
-        operand_b_s2 <= coef_s1[31:0];
-    end
+    // Scaled product, four cycles
+    wire [32:0] product_re;
+    wire [32:0] product_im;
 
-    // Scaled product, two cycles
-    wire signed [32:0] product_re;
-    wire signed [32:0] product_im;
-
-    smi_cmul #(
+    smi_lane_cmul #(
         .CONJ_A(0)
     ) scale_multiplier (
         .clk(clk),
-        .a_re(operand_a_s2[15:0]),
-        .a_im(operand_a_s2[31:16]),
-        .b_re(operand_b_s2[15:0]),
-        .b_im(operand_b_s2[31:16]),
+        .a_re(scale_operand_s1[15:0]),
+        .a_im(scale_operand_s1[31:16]),
+        .b_re(coef_s1[15:0]),
+        .b_im(coef_s1[31:16]),
         .p_re(product_re),
         .p_im(product_im)
     );
 
-    // Window and interpolation, three cycles
+    // Delay to the product
+    reg valid_s2;
+    reg valid_s3;
+    reg valid_s4;
+    reg valid_s5;
+    reg [TAG-1:0] tag_s2;
+    reg [TAG-1:0] tag_s3;
+    reg [TAG-1:0] tag_s4;
+    reg [TAG-1:0] tag_s5;
+    reg [3:0] weight_s2;
+    reg [1:0] slot_lo_s2;
+    reg [1:0] slot_hi_s2;
+    reg [31:0] src_s2;
+    reg [31:0] src_s3;
+    reg [31:0] src_s4;
+    reg [31:0] src_s5;
+    reg [3:0] exponent_s2;
+    reg [3:0] exponent_s3;
+    reg [3:0] exponent_s4;
+    reg [3:0] exponent_s5;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            valid_s2 <= 1'b0;
+            valid_s3 <= 1'b0;
+            valid_s4 <= 1'b0;
+            valid_s5 <= 1'b0;
+        end else begin
+            valid_s2 <= valid_s1;
+            valid_s3 <= valid_s2;
+            valid_s4 <= valid_s3;
+            valid_s5 <= valid_s4;
+        end
+    end
+
+    always @(posedge clk) begin
+        tag_s2 <= tag_s1;
+        tag_s3 <= tag_s2;
+        tag_s4 <= tag_s3;
+        tag_s5 <= tag_s4;
+        weight_s2 <= weight_s1;
+        slot_lo_s2 <= slot_lo_s1;
+        slot_hi_s2 <= slot_hi_s1;
+        src_s2 <= src_s1;
+        src_s3 <= src_s2;
+        src_s4 <= src_s3;
+        src_s5 <= src_s4;
+        exponent_s2 <= coef_s1[35:32];
+        exponent_s3 <= exponent_s2;
+        exponent_s4 <= exponent_s3;
+        exponent_s5 <= exponent_s4;
+    end
+
+    // Window and interpolation, four cycles
     wire [31:0] interpolated;
 
     smi_lane_window slots (
@@ -175,47 +211,18 @@ module smi_lane #(
         .element(interpolated)
     );
 
-    // Delay to the product
-    reg valid_s3;
-    reg valid_s4;
-    reg [TAG-1:0] tag_s3;
-    reg [TAG-1:0] tag_s4;
-    reg [31:0] src_s3;
-    reg [31:0] src_s4;
-    reg [3:0] exponent_s3;
-    reg [3:0] exponent_s4;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            valid_s3 <= 1'b0;
-            valid_s4 <= 1'b0;
-        end else begin
-            valid_s3 <= valid_s2;
-            valid_s4 <= valid_s3;
-        end
-    end
-
-    always @(posedge clk) begin
-        tag_s3 <= tag_s2;
-        tag_s4 <= tag_s3;
-        src_s3 <= src_s2;
-        src_s4 <= src_s3;
-        exponent_s3 <= exponent_s2;
-        exponent_s4 <= exponent_s3;
-    end
-
-    wire [2:0] pass_s4 = tag_s4[2:0];
-    wire final_s4 = tag_s4[3];
-    wire [1:0] col_s4 = tag_s4[5:4];
+    wire [2:0] pass_s5 = tag_s5[2:0];
+    wire final_s5 = tag_s5[3];
+    wire [1:0] col_s5 = tag_s5[5:4];
 
     // Rounding shift
     // rnd(v, s) is computed as ((2v >> s) + 1) >> 1, which needs no rounding constant ahead of
     // the shifter and also holds for s = 0. Here s = 15 - e is the inverted exponent.
     wire signed [33:0] doubled_re = {product_re, 1'b0};
     wire signed [33:0] doubled_im = {product_im, 1'b0};
-    wire [3:0] shift_s4 = ~exponent_s4;
-    wire [33:0] shifted_re = doubled_re >>> shift_s4;
-    wire [33:0] shifted_im = doubled_im >>> shift_s4;
+    wire [3:0] shift_s5 = ~exponent_s5;
+    wire [33:0] shifted_re = doubled_re >>> shift_s5;
+    wire [33:0] shifted_im = doubled_im >>> shift_s5;
 
     // A shifted value outside 19 bits saturates y whatever x is, so it is clamped to 19 bits
     // here and the adder of the next stage stays narrow.
@@ -229,85 +236,115 @@ module smi_lane #(
         end
     endfunction
 
-    reg valid_s5;
-    reg [TAG-1:0] tag_s5;
-    reg [31:0] src_s5;
-    reg [18:0] shifted_re_s5;
-    reg [18:0] shifted_im_s5;
-    reg interpolate_s5;
-    reg through_s5;
-
-    always @(posedge clk) begin
-        if (rst)
-            valid_s5 <= 1'b0;
-        else
-            valid_s5 <= valid_s4;
-    end
-
-    always @(posedge clk) begin
-        tag_s5 <= tag_s4;
-        src_s5 <= src_s4;
-        shifted_re_s5 <= clamp_part(shifted_re);
-        shifted_im_s5 <= clamp_part(shifted_im);
-        interpolate_s5 <= pass_s4 == 3'd0;
-        through_s5 <= ~final_s4 & ({1'b0, col_s4} < pass_s4);
-    end
-
-    wire final_s5 = tag_s5[3];
-
-    // Update or scale, then saturate
-    // The rounding increment enters as the carry, so x - rnd() and rnd() share one adder.
-    function [15:0] scaled_part;
-        input [15:0] source;
-        input [18:0] shifted;
+    // Addends of x - rnd() or of rnd() alone
+    // With v = shifted, rnd() = (v >> 1) + v[0], so x - rnd() = x + ~(v >> 1) + ~v[0]. The
+    // final pass adds (v >> 1) + v[0] to zero instead.
+    function [19:0] product_addend;
+        input [18:0] clamped;
         input final_pass;
-        reg [18:0] addend_source;
-        reg [18:0] addend_product;
-        reg carry;
-        reg [18:0] total;
+        reg [19:0] halved;
         begin
-            addend_source = final_pass ? 19'd0 : {{3{source[15]}}, source};
-            addend_product = final_pass ? {shifted[18], shifted[18:1]} : ~{shifted[18], shifted[18:1]};
-            carry = final_pass ? shifted[0] : ~shifted[0];
-            total = addend_source + addend_product + {18'd0, carry};
-            if (total[18:15] == {4{total[18]}})
-                scaled_part = total[15:0];
-            else
-                scaled_part = {total[18], {15{~total[18]}}};
+            halved = {clamped[18], clamped[18:1], clamped[0]};
+            product_addend = final_pass ? halved : ~halved;
         end
     endfunction
 
-    wire [15:0] scaled_re = scaled_part(src_s5[15:0], shifted_re_s5, final_s5);
-    wire [15:0] scaled_im = scaled_part(src_s5[31:16], shifted_im_s5, final_s5);
+    wire [18:0] clamped_re = clamp_part(shifted_re);
+    wire [18:0] clamped_im = clamp_part(shifted_im);
+
+    reg valid_s6;
+    reg [TAG-1:0] tag_s6;
+    reg [31:0] source_s6;
+    reg [19:0] addend_re_s6;
+    reg [19:0] addend_im_s6;
+    reg interpolate_s6;
+    reg through_s6;
+
+    always @(posedge clk) begin
+        if (rst)
+            valid_s6 <= 1'b0;
+        else
+            valid_s6 <= valid_s5;
+    end
+
+    always @(posedge clk) begin
+        tag_s6 <= tag_s5;
+        source_s6 <= final_s5 ? 32'd0 : src_s5;
+        addend_re_s6 <= product_addend(clamped_re, final_s5);
+        addend_im_s6 <= product_addend(clamped_im, final_s5);
+        interpolate_s6 <= pass_s5 == 3'd0;
+        through_s6 <= ~final_s5 & ({1'b0, col_s5} < pass_s5);
+    end
+
+    // Update or scale, then saturate
+    // The low bit of each addend is the rounding bit, so {x, c} + {p, c} is twice x + p + c
+    // and one adder forms the whole sum. A through token is never final, so source_s6 is x.
+    function [15:0] scaled_part;
+        input [15:0] source;
+        input [19:0] addend;
+        reg [19:0] total;
+        begin
+            total = {{3{source[15]}}, source, addend[0]} + addend;
+            if (total[19:16] == {4{total[19]}})
+                scaled_part = total[16:1];
+            else
+                scaled_part = {total[19], {15{~total[19]}}};
+        end
+    endfunction
+
+    reg valid_s7;
+    reg [TAG-1:0] tag_s7;
+    reg [31:0] result_s7;
+    reg [31:0] interpolated_s7;
+    reg interpolate_s7;
+
+    always @(posedge clk) begin
+        if (rst)
+            valid_s7 <= 1'b0;
+        else
+            valid_s7 <= valid_s6;
+    end
+
+    // The window element arrives a cycle ahead of the scaled one and waits here.
+    always @(posedge clk) begin
+        tag_s7 <= tag_s6;
+        interpolate_s7 <= interpolate_s6;
+        interpolated_s7 <= interpolated;
+        if (through_s6)
+            result_s7 <= source_s6;
+        else
+            result_s7 <= {scaled_part(source_s6[31:16], addend_im_s6), scaled_part(source_s6[15:0], addend_re_s6)};
+    end
+
+    wire [2:0] pass_s7 = tag_s7[2:0];
+    wire [1:0] col_s7 = tag_s7[5:4];
+    wire half_s7 = tag_s7[6];
 
     // Lane output
-    reg [TAG-1:0] tag_s6;
+    reg [TAG-1:0] tag_s8;
 
     always @(posedge clk) begin
         if (rst)
             y_valid <= 1'b0;
         else
-            y_valid <= valid_s5;
+            y_valid <= valid_s7;
     end
+
+    wire [31:0] y_next = interpolate_s7 ? interpolated_s7 : result_s7;
 
     always @(posedge clk) begin
-        tag_s6 <= tag_s5;
-        if (interpolate_s5)
-            y <= interpolated;
-        else if (through_s5)
-            y <= src_s5;
-        else
-            y <= {scaled_im, scaled_re};
+        tag_s8 <= tag_s7;
+        y <= y_next;
     end
 
-    assign y_pass = tag_s6[2:0];
-    assign y_final = tag_s6[3];
-    assign y_col = tag_s6[5:4];
-    assign y_half = tag_s6[6];
-    assign y_tone = tag_s6[12:7];
+    assign y_pass = tag_s8[2:0];
+    assign y_final = tag_s8[3];
+    assign y_col = tag_s8[5:4];
+    assign y_half = tag_s8[6];
+    assign y_tone = tag_s8[12:7];
 
-    wire first_s6 = tag_s6[13];
-    wire last_s6 = tag_s6[14];
+    wire first_s8 = tag_s8[13];
+    wire last_s8 = tag_s8[14];
 
     // Current column
     wire own_column = {1'b0, y_col} == y_pass;
@@ -323,154 +360,240 @@ module smi_lane #(
             current_1 <= y;
     end
 
-    // Inner product operands
+    // Inner product, four cycles
     // For column p both operands are y, so the real part of conj(y) * y is the squared norm
-    // (at most 2^31 and never negative).
-    wire [2:0] last_row = rows_s1 - 3'd1;
-
-    reg sum_valid_s7;
-    reg first_s7;
-    reg half_s7;
-    reg last_s7;
-    reg [2:0] pass_s7;
-    reg [5:0] tone_s7;
-    reg energy_s7;
-    reg project_s7;
-    reg [1:0] entry_s7;
-    reg row_s7;
-    reg [31:0] inner_a_s7;
-    reg [31:0] inner_b_s7;
+    // (at most 2^31 and never negative). The first operand is chosen a stage early, like the
+    // scale operand, and the current column is loaded by then.
+    reg [31:0] inner_operand_s8;
 
     always @(posedge clk) begin
-        if (rst)
-            sum_valid_s7 <= 1'b0;
+        if ({1'b0, col_s7} == pass_s7)
+            inner_operand_s8 <= y_next;
+        else if (half_s7)
+            inner_operand_s8 <= current_1;
         else
-            sum_valid_s7 <= y_valid & ~y_final;
+            inner_operand_s8 <= current_0;
     end
+
+    // The second operand is a private copy of y, because y also drives the long nets to the
+    // expanded store and the output stage. Its load enable keeps synthesis from merging the
+    // copy back into y.
+    reg [31:0] inner_y_s8;
 
     always @(posedge clk) begin
-        first_s7 <= first_s6;
-        half_s7 <= y_half;
-        last_s7 <= last_s6;
-        pass_s7 <= y_pass;
-        tone_s7 <= y_tone;
-        energy_s7 <= own_column;
-        project_s7 <= later_column;
-        entry_s7 <= y_col - y_pass[1:0] - 2'd1;
-        row_s7 <= own_column & (last_row == {y_half, ROW});
-        inner_a_s7 <= own_column ? y : (y_half ? current_1 : current_0);
-        inner_b_s7 <= y;
+        if (valid_s7 & ~tag_s7[3])
+            inner_y_s8 <= y_next;
     end
 
-    wire signed [32:0] inner_re;
-    wire signed [32:0] inner_im;
+    wire [32:0] inner_re;
+    wire [32:0] inner_im;
 
-    smi_cmul #(
+    smi_lane_cmul #(
         .CONJ_A(1)
     ) inner_multiplier (
         .clk(clk),
-        .a_re(inner_a_s7[15:0]),
-        .a_im(inner_a_s7[31:16]),
-        .b_re(inner_b_s7[15:0]),
-        .b_im(inner_b_s7[31:16]),
+        .a_re(inner_operand_s8[15:0]),
+        .a_im(inner_operand_s8[31:16]),
+        .b_re(inner_y_s8[15:0]),
+        .b_im(inner_y_s8[31:16]),
         .p_re(inner_re),
         .p_im(inner_im)
     );
 
     // Delay to the inner product
-    // The last row is taken at the same stage as the sums, because the next tone can reach
+    // The last row is carried to the same stage as the sums, because the next tone can reach
     // that row again before red_valid.
-    reg sum_valid_s8;
+    wire [2:0] last_row = rows_s1 - 3'd1;
+
     reg sum_valid_s9;
-    reg first_s8;
+    reg sum_valid_s10;
+    reg sum_valid_s11;
+    reg sum_valid_s12;
     reg first_s9;
-    reg half_s8;
+    reg first_s10;
+    reg first_s11;
+    reg first_s12;
     reg half_s9;
-    reg last_s8;
+    reg half_s10;
+    reg half_s11;
+    reg half_s12;
     reg last_s9;
-    reg [2:0] pass_s8;
+    reg last_s10;
+    reg last_s11;
+    reg last_s12;
     reg [2:0] pass_s9;
-    reg [5:0] tone_s8;
+    reg [2:0] pass_s10;
+    reg [2:0] pass_s11;
+    reg [2:0] pass_s12;
+    reg [2:0] pass_s13;
     reg [5:0] tone_s9;
-    reg energy_s8;
+    reg [5:0] tone_s10;
+    reg [5:0] tone_s11;
+    reg [5:0] tone_s12;
+    reg [5:0] tone_s13;
     reg energy_s9;
-    reg project_s8;
+    reg energy_s10;
+    reg energy_s11;
+    reg energy_s12;
     reg project_s9;
-    reg [1:0] entry_s8;
+    reg project_s10;
+    reg project_s11;
+    reg project_s12;
     reg [1:0] entry_s9;
-    reg row_s8;
+    reg [1:0] entry_s10;
+    reg [1:0] entry_s11;
+    reg [1:0] entry_s12;
     reg row_s9;
-    reg [31:0] element_s8;
+    reg row_s10;
+    reg row_s11;
+    reg row_s12;
     reg [31:0] element_s9;
+    reg [31:0] element_s10;
+    reg [31:0] element_s11;
+    reg [31:0] element_s12;
+    reg [31:0] element_s13;
 
     always @(posedge clk) begin
         if (rst) begin
-            sum_valid_s8 <= 1'b0;
             sum_valid_s9 <= 1'b0;
+            sum_valid_s10 <= 1'b0;
+            sum_valid_s11 <= 1'b0;
+            sum_valid_s12 <= 1'b0;
         end else begin
-            sum_valid_s8 <= sum_valid_s7;
-            sum_valid_s9 <= sum_valid_s8;
+            sum_valid_s9 <= y_valid & ~y_final;
+            sum_valid_s10 <= sum_valid_s9;
+            sum_valid_s11 <= sum_valid_s10;
+            sum_valid_s12 <= sum_valid_s11;
         end
     end
 
     always @(posedge clk) begin
-        first_s8 <= first_s7;
         first_s9 <= first_s8;
-        half_s8 <= half_s7;
-        half_s9 <= half_s8;
-        last_s8 <= last_s7;
+        first_s10 <= first_s9;
+        first_s11 <= first_s10;
+        first_s12 <= first_s11;
+        half_s9 <= y_half;
+        half_s10 <= half_s9;
+        half_s11 <= half_s10;
+        half_s12 <= half_s11;
         last_s9 <= last_s8;
-        pass_s8 <= pass_s7;
-        pass_s9 <= pass_s8;
-        tone_s8 <= tone_s7;
-        tone_s9 <= tone_s8;
-        energy_s8 <= energy_s7;
-        energy_s9 <= energy_s8;
-        project_s8 <= project_s7;
-        project_s9 <= project_s8;
-        entry_s8 <= entry_s7;
-        entry_s9 <= entry_s8;
-        row_s8 <= row_s7;
-        row_s9 <= row_s8;
-        element_s8 <= inner_b_s7;
-        element_s9 <= element_s8;
+        last_s10 <= last_s9;
+        last_s11 <= last_s10;
+        last_s12 <= last_s11;
+        pass_s9 <= y_pass;
+        pass_s10 <= pass_s9;
+        pass_s11 <= pass_s10;
+        pass_s12 <= pass_s11;
+        pass_s13 <= pass_s12;
+        tone_s9 <= y_tone;
+        tone_s10 <= tone_s9;
+        tone_s11 <= tone_s10;
+        tone_s12 <= tone_s11;
+        tone_s13 <= tone_s12;
+        energy_s9 <= own_column;
+        energy_s10 <= energy_s9;
+        energy_s11 <= energy_s10;
+        energy_s12 <= energy_s11;
+        project_s9 <= later_column;
+        project_s10 <= project_s9;
+        project_s11 <= project_s10;
+        project_s12 <= project_s11;
+        entry_s9 <= y_col - y_pass[1:0] - 2'd1;
+        entry_s10 <= entry_s9;
+        entry_s11 <= entry_s10;
+        entry_s12 <= entry_s11;
+        row_s9 <= own_column & (last_row == {y_half, ROW});
+        row_s10 <= row_s9;
+        row_s11 <= row_s10;
+        row_s12 <= row_s11;
+        element_s9 <= inner_y_s8;
+        element_s10 <= element_s9;
+        element_s11 <= element_s10;
+        element_s12 <= element_s11;
+        element_s13 <= element_s12;
     end
 
     // Pair sums
     // Each sum of a tone and pass takes exactly two products, half 0 and then half 1 of one
-    // column. Every product is parked in pending, and the half 1 token adds the parked one to
-    // its own, so no select sits ahead of the adder. The clear at the first token leaves
-    // unused projections at zero.
+    // column. Every product is parked in pending and added to the next one, and only the sum
+    // of a half 1 token is kept. The clear at the first token leaves unused projections at zero.
+    // The 34-bit sum is split over two cycles at bit 17, so that each adder stays short.
     reg [65:0] pending;
 
     always @(posedge clk) begin
-        if (sum_valid_s9)
+        if (sum_valid_s12)
             pending <= {inner_im, inner_re};
     end
 
-    wire [33:0] pair_re = {pending[32], pending[32:0]} + {inner_re[32], inner_re};
-    wire [33:0] pair_im = {pending[65], pending[65:33]} + {inner_im[32], inner_im};
-    wire [67:0] pair_sum = {pair_im, pair_re};
-
-    wire write_pair = sum_valid_s9 & half_s9;
+    reg [17:0] low_re_s13;
+    reg [17:0] low_im_s13;
+    reg [31:0] high_re_s13;
+    reg [31:0] high_im_s13;
 
     always @(posedge clk) begin
-        if (write_pair & energy_s9)
+        low_re_s13 <= {1'b0, pending[16:0]} + {1'b0, inner_re[16:0]};
+        low_im_s13 <= {1'b0, pending[49:33]} + {1'b0, inner_im[16:0]};
+        high_re_s13 <= {pending[32:17], inner_re[32:17]};
+        high_im_s13 <= {pending[65:50], inner_im[32:17]};
+    end
+
+    // The carry from the low half enters as the low bit of both addends.
+    function [16:0] high_sum;
+        input [31:0] halves;
+        input carry;
+        reg [17:0] total;
+        begin
+            total = {halves[31], halves[31:16], carry} + {halves[15], halves[15:0], carry};
+            high_sum = total[17:1];
+        end
+    endfunction
+
+    wire [33:0] pair_re = {high_sum(high_re_s13, low_re_s13[17]), low_re_s13[16:0]};
+    wire [33:0] pair_im = {high_sum(high_im_s13, low_im_s13[17]), low_im_s13[16:0]};
+    wire [67:0] pair_sum = {pair_im, pair_re};
+
+    // Sum updates, decoded alongside the pair sum
+    reg clear_s13;
+    reg load_energy_s13;
+    reg [2:0] load_projection_s13;
+    reg load_row_s13;
+    reg reduce_s13;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            clear_s13 <= 1'b0;
+            load_energy_s13 <= 1'b0;
+            load_projection_s13 <= 3'd0;
+            load_row_s13 <= 1'b0;
+            reduce_s13 <= 1'b0;
+        end else begin
+            clear_s13 <= sum_valid_s12 & first_s12;
+            load_energy_s13 <= sum_valid_s12 & half_s12 & energy_s12;
+            load_projection_s13[0] <= sum_valid_s12 & half_s12 & project_s12 & (entry_s12 == 2'd0);
+            load_projection_s13[1] <= sum_valid_s12 & half_s12 & project_s12 & (entry_s12 == 2'd1);
+            load_projection_s13[2] <= sum_valid_s12 & half_s12 & project_s12 & (entry_s12 == 2'd2);
+            load_row_s13 <= sum_valid_s12 & row_s12;
+            reduce_s13 <= sum_valid_s12 & last_s12;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load_energy_s13)
             red_e <= pair_re[32:0];
-        if (sum_valid_s9 & first_s9)
+        if (clear_s13)
             red_p0 <= 68'd0;
-        else if (write_pair & project_s9 & entry_s9 == 2'd0)
+        else if (load_projection_s13[0])
             red_p0 <= pair_sum;
-        if (sum_valid_s9 & first_s9)
+        if (clear_s13)
             red_p1 <= 68'd0;
-        else if (write_pair & project_s9 & entry_s9 == 2'd1)
+        else if (load_projection_s13[1])
             red_p1 <= pair_sum;
-        if (sum_valid_s9 & first_s9)
+        if (clear_s13)
             red_p2 <= 68'd0;
-        else if (write_pair & project_s9 & entry_s9 == 2'd2)
+        else if (load_projection_s13[2])
             red_p2 <= pair_sum;
-        if (sum_valid_s9 & row_s9)
-            red_l <= element_s9;
+        if (load_row_s13)
+            red_l <= element_s13;
     end
 
     // Reduction valid
@@ -481,15 +604,15 @@ module smi_lane #(
             red_valid <= 1'b0;
             red_l_valid <= 1'b0;
         end else begin
-            red_valid <= sum_valid_s9 & last_s9;
-            red_l_valid <= sum_valid_s9 & last_s9 & hold_last_row;
+            red_valid <= reduce_s13;
+            red_l_valid <= reduce_s13 & hold_last_row;
         end
     end
 
     always @(posedge clk) begin
-        if (sum_valid_s9 & last_s9) begin
-            red_pass <= pass_s9;
-            red_tone <= tone_s9;
+        if (reduce_s13) begin
+            red_pass <= pass_s13;
+            red_tone <= tone_s13;
         end
     end
 

@@ -1,7 +1,8 @@
 // Window of smoothed groups for one lane and the interpolation between two of its slots.
 // Each of the 24 elements (3 slots, 4 columns, 2 halves) is an accumulator of two 18-bit parts
 // that the filler builds up from one to three weighted group reads. A read at the slot, column
-// and half inputs gives the interpolated element three cycles later.
+// and half inputs samples the window in that cycle and gives the interpolated element four
+// cycles later.
 
 module smi_lane_window (
     input clk,
@@ -24,23 +25,30 @@ module smi_lane_window (
 );
 
     // Fill entry registers
-    reg fill_valid_s1;
-    reg [1:0] fill_slot_s1;
-    reg fill_pair_s1;
+    // The target group {slot, pair} is decoded here into a write enable and a read select per
+    // group. The read select is low for the first fill, which then adds to zero, so fill_first
+    // itself drives only the rounding constant.
+    reg [5:0] fill_target;
+    reg [5:0] fill_source;
     reg [1:0] fill_shift_s1;
     reg fill_first_s1;
     reg [127:0] fill_data_s1;
 
+    integer decode;
+
     always @(posedge clk) begin
-        if (rst)
-            fill_valid_s1 <= 1'b0;
-        else
-            fill_valid_s1 <= fill_valid;
+        for (decode = 0; decode < 6; decode = decode + 1) begin
+            if (rst) begin
+                fill_target[decode] <= 1'b0;
+                fill_source[decode] <= 1'b0;
+            end else begin
+                fill_target[decode] <= fill_valid & ({fill_slot, fill_pair} == decode[2:0]);
+                fill_source[decode] <= fill_valid & ~fill_first & ({fill_slot, fill_pair} == decode[2:0]);
+            end
+        end
     end
 
     always @(posedge clk) begin
-        fill_slot_s1 <= fill_slot;
-        fill_pair_s1 <= fill_pair;
         fill_shift_s1 <= fill_shift;
         fill_first_s1 <= fill_first;
         fill_data_s1 <= fill_data;
@@ -52,18 +60,19 @@ module smi_lane_window (
     // 4*(2*slot + pair).
     reg [863:0] window;
 
-    wire [2:0] fill_group = {fill_slot_s1, fill_pair_s1};
-
     reg [143:0] fill_current;
     integer group;
 
     always @(*) begin
         fill_current = 144'd0;
         for (group = 0; group < 6; group = group + 1)
-            fill_current = fill_current | (window[group*144 +: 144] & {144{fill_group == group[2:0]}});
+            fill_current = fill_current | (window[group*144 +: 144] & {144{fill_source[group]}});
     end
 
     // Accumulate one fill
+    // The first fill starts from 2 rather than 0, so the stored value is acc + 2 and the
+    // rounded window value (acc + 2) >> 2 is simply its top 16 bits. The sum stays below
+    // 4 * 32767 + 3 and cannot wrap.
     wire [143:0] fill_update;
 
     genvar part;
@@ -71,7 +80,7 @@ module smi_lane_window (
         for (part = 0; part < 8; part = part + 1) begin : accumulate
             wire [15:0] sample = fill_data_s1[part*16 +: 16];
             wire [17:0] weighted = {{2{sample[15]}}, sample} << fill_shift_s1;
-            wire [17:0] previous = fill_first_s1 ? 18'd0 : fill_current[(part/2)*36 + (part%2)*18 +: 18];
+            wire [17:0] previous = fill_current[(part/2)*36 + (part%2)*18 +: 18] | {16'd0, fill_first_s1, 1'b0};
             assign fill_update[(part/2)*36 + (part%2)*18 +: 18] = previous + weighted;
         end
     endgenerate
@@ -80,12 +89,11 @@ module smi_lane_window (
 
     always @(posedge clk) begin
         for (target = 0; target < 6; target = target + 1)
-            if (fill_valid_s1 && fill_group == target[2:0])
+            if (fill_target[target])
                 window[target*144 +: 144] <= fill_update;
     end
 
-    // Read both slots
-    // The column and half are common to both reads, so they select within each slot first.
+    // Column and half within each slot
     wire [2:0] column_half = {read_col, read_half};
 
     reg [107:0] slot_element;
@@ -99,6 +107,19 @@ module smi_lane_window (
                 slot_element[slot*36 +: 36] = slot_element[slot*36 +: 36] | (window[(slot*8 + item)*36 +: 36] & {36{column_half == item[2:0]}});
     end
 
+    reg [107:0] slot_element_s3;
+    reg [1:0] slot_lo_s3;
+    reg [1:0] slot_hi_s3;
+    reg [3:0] weight_s3;
+
+    always @(posedge clk) begin
+        slot_element_s3 <= slot_element;
+        slot_lo_s3 <= read_slot_lo;
+        slot_hi_s3 <= read_slot_hi;
+        weight_s3 <= read_weight;
+    end
+
+    // Slot choice and difference
     reg [35:0] window_lo;
     reg [35:0] window_hi;
     integer choice;
@@ -107,62 +128,75 @@ module smi_lane_window (
         window_lo = 36'd0;
         window_hi = 36'd0;
         for (choice = 0; choice < 3; choice = choice + 1) begin
-            window_lo = window_lo | (slot_element[choice*36 +: 36] & {36{read_slot_lo == choice[1:0]}});
-            window_hi = window_hi | (slot_element[choice*36 +: 36] & {36{read_slot_hi == choice[1:0]}});
+            window_lo = window_lo | (slot_element_s3[choice*36 +: 36] & {36{slot_lo_s3 == choice[1:0]}});
+            window_hi = window_hi | (slot_element_s3[choice*36 +: 36] & {36{slot_hi_s3 == choice[1:0]}});
         end
     end
 
-    // Window value, (acc + 2) >> 2
-    // The accumulator never exceeds 4 * 32767, so the rounding add cannot wrap in 18 bits.
-    wire [17:0] round_lo_re = window_lo[17:0] + 18'd2;
-    wire [17:0] round_lo_im = window_lo[35:18] + 18'd2;
-    wire [17:0] round_hi_re = window_hi[17:0] + 18'd2;
-    wire [17:0] round_hi_im = window_hi[35:18] + 18'd2;
+    wire [15:0] level_lo_re = window_lo[17:2];
+    wire [15:0] level_lo_im = window_lo[35:20];
+    wire [15:0] level_hi_re = window_hi[17:2];
+    wire [15:0] level_hi_im = window_hi[35:20];
 
-    reg [15:0] level_lo_re_s3;
-    reg [15:0] level_lo_im_s3;
-    reg [15:0] level_hi_re_s3;
-    reg [15:0] level_hi_im_s3;
-    reg [3:0] weight_s3;
-
-    always @(posedge clk) begin
-        level_lo_re_s3 <= round_lo_re[17:2];
-        level_lo_im_s3 <= round_lo_im[17:2];
-        level_hi_re_s3 <= round_hi_re[17:2];
-        level_hi_im_s3 <= round_hi_im[17:2];
-        weight_s3 <= read_weight;
-    end
-
-    // Difference
-    wire signed [16:0] difference_re = {level_hi_re_s3[15], level_hi_re_s3} - {level_lo_re_s3[15], level_lo_re_s3};
-    wire signed [16:0] difference_im = {level_hi_im_s3[15], level_hi_im_s3} - {level_lo_im_s3[15], level_lo_im_s3};
-
-    reg signed [16:0] difference_re_s4;
-    reg signed [16:0] difference_im_s4;
+    reg [16:0] difference_re_s4;
+    reg [16:0] difference_im_s4;
     reg [15:0] base_re_s4;
     reg [15:0] base_im_s4;
     reg [3:0] weight_s4;
 
     always @(posedge clk) begin
-        difference_re_s4 <= difference_re;
-        difference_im_s4 <= difference_im;
-        base_re_s4 <= level_lo_re_s3;
-        base_im_s4 <= level_lo_im_s3;
+        difference_re_s4 <= {level_hi_re[15], level_hi_re} - {level_lo_re[15], level_lo_re};
+        difference_im_s4 <= {level_hi_im[15], level_hi_im} - {level_lo_im[15], level_lo_im};
+        base_re_s4 <= level_lo_re;
+        base_im_s4 <= level_lo_im;
         weight_s4 <= weight_s3;
     end
 
-    // Interpolate
-    // With w at most 15 the result always lies between the two window values, so sat16 cannot
-    // trigger and only the low 16 bits are formed. The rounding 8 rides below the base value.
-    wire signed [4:0] weight_signed = {1'b0, weight_s4};
-    wire signed [19:0] step_re = difference_re_s4 * weight_signed;
-    wire signed [19:0] step_im = difference_im_s4 * weight_signed;
-    wire [19:0] sum_re = {base_re_s4, 4'b1000} + step_re;
-    wire [19:0] sum_im = {base_im_s4, 4'b1000} + step_im;
+    // Weighted difference in carry-save form
+    // base + (w * d + 8) >> 4 is formed as {base, 8} plus the four rows of w * d, which a
+    // three-level carry-save tree reduces to two words. The result lies between the two window
+    // values for w up to 15, so sat16 never acts and only bits 19 to 4 are kept.
+    function [39:0] weighted_rows;
+        input [15:0] base;
+        input [16:0] difference;
+        input [3:0] weight;
+        reg [19:0] rows [0:4];
+        reg [19:0] sum_1;
+        reg [19:0] carry_1;
+        reg [19:0] sum_2;
+        reg [19:0] carry_2;
+        reg [19:0] sum_3;
+        reg [19:0] carry_3;
+        integer bit_index;
+        begin
+            rows[0] = {base, 4'b1000};
+            for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1)
+                rows[bit_index+1] = ({{3{difference[16]}}, difference} & {20{weight[bit_index]}}) << bit_index;
+            sum_1 = rows[0] ^ rows[1] ^ rows[2];
+            carry_1 = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+            sum_2 = sum_1 ^ carry_1 ^ rows[3];
+            carry_2 = ((sum_1 & carry_1) | (sum_1 & rows[3]) | (carry_1 & rows[3])) << 1;
+            sum_3 = sum_2 ^ carry_2 ^ rows[4];
+            carry_3 = ((sum_2 & carry_2) | (sum_2 & rows[4]) | (carry_2 & rows[4])) << 1;
+            weighted_rows = {carry_3, sum_3};
+        end
+    endfunction
+
+    reg [39:0] rows_re_s5;
+    reg [39:0] rows_im_s5;
 
     always @(posedge clk) begin
-        element[15:0] <= sum_re[19:4];
-        element[31:16] <= sum_im[19:4];
+        rows_re_s5 <= weighted_rows(base_re_s4, difference_re_s4, weight_s4);
+        rows_im_s5 <= weighted_rows(base_im_s4, difference_im_s4, weight_s4);
+    end
+
+    // Interpolated element
+    wire [19:0] total_re = rows_re_s5[19:0] + rows_re_s5[39:20];
+    wire [19:0] total_im = rows_im_s5[19:0] + rows_im_s5[39:20];
+
+    always @(posedge clk) begin
+        element[15:0] <= total_re[19:4];
+        element[31:16] <= total_im[19:4];
     end
 
 endmodule

@@ -52,9 +52,6 @@ run_bench() {
     esac
 }
 
-run_bench smi_normalize "$rtl/smi_normalize.v"
-run_bench smi_cmul "$rtl/smi_cmul.v"
-run_bench smi_rsqrt "$rtl/smi_rsqrt.v" "$rtl/smi_rsqrt_table.v"
 run_bench smi_aligner_normalize "$rtl/smi_aligner_normalize.v"
 run_bench smi_aligner_cmul "$rtl/smi_aligner_cmul.v"
 run_bench smi_aligner_rsqrt "$rtl/smi_aligner_rsqrt.v" "$rtl/smi_rsqrt_table.v"

@@ -13,9 +13,9 @@ import smi_numerics as nm
 import smi_model
 
 LANES = 4
-Y_LATENCY = 6
-RED_LATENCY = 10
-IDLE_AFTER_REPORT = 14
+Y_LATENCY = 8
+RED_LATENCY = 14
+IDLE_AFTER_REPORT = 16
 
 
 def random_part(rng):
