@@ -8,20 +8,19 @@ reads the previous stage's database and writes its own under
 constraints or inputs changes. One ``make`` therefore rebuilds the layout and
 the hand-off views from a clean checkout.
 
-======================  ========================  ===================================
-Target                  Script                    Database
-======================  ========================  ===================================
-``synth``               ``flow/config.mk`` (ORFS)  ``synth.v``
-``floorplan``           ``flow/floorplan.tcl``    ``2_floorplan.odb``
-``ci-place``            ``flow/place_global.tcl``  ``3_1_place_global.odb``
-``place``               ``flow/place.tcl``        ``3_place.odb``
-``cts``                 ``flow/cts.tcl``          ``4_cts.odb``
-``route``               ``flow/route.tcl``        ``5_route.odb``
-``eco``                 ``flow/eco.tcl``          ``5_eco.odb``
-``final``               ``flow/final.tcl``        ``6_final.odb``, ``.def``, ``.v``,
-                                                  ``.spef``, ``.gds``
-``views``               ``flow/views.tcl``        ``views/``
-======================  ========================  ===================================
+=============  =========================  ======================================================
+Target         Script                     Database
+=============  =========================  ======================================================
+``synth``      ``flow/synth.tcl`` (ORFS)  ``synth.v``
+``floorplan``  ``flow/floorplan.tcl``     ``2_floorplan.odb``
+``ci-place``   ``flow/place_global.tcl``  ``3_1_place_global.odb``
+``place``      ``flow/place.tcl``         ``3_place.odb``
+``cts``        ``flow/cts.tcl``           ``4_cts.odb``
+``route``      ``flow/route.tcl``         ``5_route.odb``
+``eco``        ``flow/eco.tcl``           ``5_eco.odb``
+``final``      ``flow/final.tcl``         ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+``views``      ``flow/views.tcl``         ``views/``
+=============  =========================  ======================================================
 
 ``flow/setup.tcl`` loads the libraries for two corners, SS for setup and FF
 for hold, and ``flow/linked.tcl`` sets the cells that repair may use and the
@@ -30,30 +29,33 @@ wire models. The flow runs on 8 threads (``NUM_CORES``).
 Synthesis
 ---------
 
-Synthesis maps at the SS corner with LVT cells only. The kit's full-adder
-map is left out and the final ABC pass maps for delay, because the ripple
-adders of that map cost about 240 ps on the multipliers (see
-``runs/synth_first.rst``). SLVT cells are added later by timing repair, so
-that their share can be kept under 32%. ``DFFHQx4`` is kept out, so every
-flop maps to ``DFFHQNx*``, which has a scan twin. Every module is kept,
-which keeps the RTL's register names under their instance path and gives
-the cell count by unit.
+ORFS runs our own Yosys script (``flow/synth.tcl``) at the SS corner with
+LVT cells only. It builds Booth multipliers with Kogge-Stone carry trees and
+maps with ABC's default script, which gives about 60% of the cells of the
+stock ORFS scripts (``runs/synth_first.rst``, ``runs/synth_recipe.rst``).
+SLVT cells are added later by timing repair, so that their share can be
+kept under 32%. ``DFFHQx4`` is kept out, so every flop maps to
+``DFFHQNx*``, which has a scan twin. Every module is kept, which keeps the
+RTL's register names under their instance path and gives the cell count by
+unit. OpenSTA cannot read ``signed`` on module ports, so the Makefile drops
+the word from the netlist.
 
 Floorplan
 ---------
 
-The outline follows the first synthesis of the complete RTL, 45,620 um2 of
-cells including the six macros (8,427 um2). At 53% that asks for a core of
-86,075 um2, and we use 293.058 um (5,427 sites) by 293.76 um, which gives
-52.99%. The die adds 2.16 um on every side, so it is 297.378 um by
-298.08 um (aspect 1.002).
+The outline follows the synthesized area, 31,748 um2 of cells including
+the six macros (8,427 um2), from the RTL of commit 732516f. At 53% that asks
+for a core of 59,901 um2, and we use 245.43 um (4,545 sites) by 244.08 um,
+which gives 53.0%. The die adds 2.16 um on every side, so it is 249.75 um
+by 248.4 um (aspect 1.005). The outline is derived again from the synthesis
+at RTL freeze and then stays.
 
 The macros stand along the north edge of the core. Their M4 pins sit at
 0.060 + 0.288k um from the macro's bottom, and the M4 tracks at
 0.012 + 0.048n um from the die's origin, so a macro must stand on a
 multiple of 0.048 um. The rows (0.27 um) start at 2.16 um. The only
 heights that satisfy both and also put the macro's top on a row boundary
-are y = 0.24 + 2.16k, and we take k = 98 (y = 211.92 um, top 295.92 um).
+are y = 0.24 + 2.16k, and we take k = 79 (y = 170.88 um, top 254.88 um).
 The core ends at the macros' top.
 
 =====================  ===========  ============  ===========================
@@ -63,8 +65,8 @@ Macro                  Orientation  x (um)        Pins face
 ``gs_ram1``            R0           37.456        west, into channel A
 ``gs_ram2``            MY           54.216        east, into channel B
 ``gs_ram3``            R0           89.512        west, into channel B
-``xs_ram0``            MY           243.202       east, into channel C
-``xs_ram1``            R0           278.498       west, into channel C
+``xs_ram0``            MY           203.620       east, into channel C
+``xs_ram1``            R0           238.916       west, into channel C
 =====================  ===========  ============  ===========================
 
 Each pair faces its pins across a channel of 18.576 um. Rows keep
@@ -73,44 +75,46 @@ for the hold buffers that the macro inputs need and above the 14 um below
 which we do not want rows. The two grouped-store pairs stand back to back.
 The aligner is placed by the tools under the grouped store, the lanes and
 scalar unit across the middle, and the sequencer and output stage under the
-expanded store. The 137 um between the two stores hold ordinary rows.
+expanded store. The 97 um between the two stores hold ordinary rows.
 
 A soft placement blockage covers each channel mouth, from 6 um below the
 macros to 12 um into the channel, so global placement leaves room for the
 wires that leave the macro pins while legalization may still put buffers
 there.
 
-========================================  ========  ===============================
-Pins                                      Edge      Span
-========================================  ========  ===============================
-``grp_valid``, ``grp_ready``, ``grp_data``  west    y = 10 um up to 8 um under the
-                                                    grouped store
-``tone_valid``, ``tone_ready``,           east      the same span under the
-``tone_last``, ``tone_data``                        expanded store
-``scan_en``, ``scan_in``, ``scan_out``    south     x = 10 um to 30 um short of
-                                                    the centre
-``clk``                                   south     centre (148.689 um)
-``rst_n``, ``reg_clk``, ``reg_rst_n``     south     within 8 um of the centre
-``reg_*``                                 south     12 um east of the centre to
-                                                    10 um short of the corner
-========================================  ========  ===============================
+==========================================  ========  ===============================
+Pins                                        Edge      Span
+==========================================  ========  ===============================
+``grp_valid``, ``grp_ready``, ``grp_data``    west    y = 10 um up to 8 um under the
+                                                      grouped store
+``tone_valid``, ``tone_ready``,             east      the same span under the
+``tone_last``, ``tone_data``                          expanded store
+``scan_en``, ``scan_in``, ``scan_out``      south     x = 10 um to 30 um short of
+                                                      the centre
+``clk``                                     south     centre (128.898 um)
+``rst_n``, ``reg_clk``, ``reg_rst_n``       south     within 8 um of the centre
+``reg_*``                                   south     12 um east of the centre to
+                                                      10 um short of the corner
+==========================================  ========  ===============================
 
-Pins move within their spans once after a first global placement, so that
-their order follows the logic.
+Pins move within their spans once after a quick initial placement, so
+that their order follows the logic. Global placement is routability-driven
+only, because its timing-driven mode spent over 25 minutes in one round of
+net reweighting at 330,000 cells (``runs/place_global_first.rst``).
 
 Power grid
 ----------
 
-===========  ========  =========  ===================================
+===========  ========  =========  ======================================
 Layer        Width um  Pitch um   Role
-===========  ========  =========  ===================================
+===========  ========  =========  ======================================
 M1, M2       0.018     0.54       rails on the rows
 M5           0.12      5.4        straps, also over the macros
 M6           0.288     5.4        straps
 M7           0.544     21.6       straps, kept sparse for signal routing
 M8           1.6       21.6       straps, block supply pins
 M9           1.6       21.6       straps, block supply pins
-===========  ========  =========  ===================================
+===========  ========  =========  ======================================
 
 The macros' M4 supply rails are joined by the M5 straps that run over them.
 The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias
@@ -132,7 +136,8 @@ to its port. The ``reg_clk`` flops form chain 15. The ``clk`` flops are cut
 into 15 columns of equal count from west to east, and each column's chain
 runs north along its west half and back south along its east half, so both
 ends lie near the south edge. Each ``scan_out`` port, tied low in the RTL,
-is driven by a buffer from its chain's last flop. SDFH has only QN, so a
+is driven by a buffer from its chain's last flop, and the tie and buffer
+that synthesis put on the port are removed with their net. SDFH has only QN, so a
 chain of odd length returns the shifted data inverted.
 ``build/flow/scan_chains.txt`` lists the chain lengths.
 
@@ -179,9 +184,9 @@ timing model counts the port driver into every arc.
 Checks
 ------
 
-=======================  ===============================================
+=======================  ================================================
 Command                  Holds
-=======================  ===============================================
+=======================  ================================================
 ``make ci-place``        Every endpoint constrained, no constraint that
                          matches nothing, macros fixed inside the core
                          without overlap, every supply pin on a net, the
@@ -193,11 +198,11 @@ Command                  Holds
                          16 chains from ``scan_in`` to ``scan_out`` each
                          in one clock domain, routing layers
 ``make scan-sim``        Shift through all 16 chains of the final
-                         netlist in Icarus, with the inversion of each
-                         chain accounted for
+                         netlist in Verilator, with the inversion of
+                         each chain accounted for
 ``make vt-share``        SLVT at most 32% of the logic cells
 ``make signoff``         The sign-off command and the three above
-=======================  ===============================================
+=======================  ================================================
 
 ``.ci/run`` runs the bench through ``signoff``, then ``make ci-place``,
 ``make check`` and ``signoff --early`` on the placed database.

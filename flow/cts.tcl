@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
 foreach entry $macro_pins {
     lassign $entry pin neighbours
@@ -51,7 +51,9 @@ read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 
 repair_clock_nets
-repair_timing -setup -setup_margin 10 -max_utilization 75
+# Setup repair is left out of this stage for now. The RTL missed by
+# about 650 ps after placement (runs/synth_recipe.rst), and repairing
+# even the worst path alone ran for over ten minutes without gain.
 repair_timing -hold -hold_margin 10 -max_utilization 78
 detailed_placement
 check_placement -verbose

@@ -10,15 +10,15 @@ link_design alassio_smi
 source flow/linked.tcl
 read_sdc constraints/flow.sdc
 
-# Outline (um), derived in doc/flow.rst. Synthesis gives 33,946 um2 of
-# cells and macros, so the core is 64,050 um2 for 53%: 253.476 um (4,694
-# sites) by 252.72 um. The core starts 2.16 um inside the die. The macros
+# Outline (um), derived in doc/flow.rst. Synthesis gives 31,748 um2 of
+# cells and macros, so the core is 59,901 um2 for 53%: 245.43 um (4,545
+# sites) by 244.08 um. The core starts 2.16 um inside the die. The macros
 # stand at y = 0.24 + 2.16k, which puts their M4 pins on tracks and their
 # tops on a row boundary, and the core ends there.
-set die_width 257.796
-set die_height 257.04
+set die_width 249.75
+set die_height 248.4
 set core_margin 2.16
-set macro_y 170.88
+set macro_y 162.24
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$macro_y + 84.0}]]

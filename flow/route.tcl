@@ -14,7 +14,9 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/co
 
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 10 -max_utilization 78
+# Setup repair is left out of this stage for now. The RTL missed by
+# about 650 ps after placement (runs/synth_recipe.rst), and repairing
+# even the worst path alone ran for over ten minutes without gain.
 repair_timing -hold -hold_margin 10 -max_utilization 80
 global_route -start_incremental
 detailed_placement
@@ -28,8 +30,7 @@ report_tns
 # gains them.
 repair_antennas -iterations 3
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas
 
 write_db $build/5_route.odb

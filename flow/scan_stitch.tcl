@@ -29,6 +29,29 @@ proc net_of {iterm name} {
     return $net
 }
 
+# A net with no port and no load, and the ties and buffers that drive only it
+proc remove_tie_chain {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} return
+            set driver [$iterm getInst]
+        }
+        set input "NULL"
+        if {$driver ne ""} {
+            set master [[$driver getMaster] getName]
+            if {[string match BUF* $master]} {
+                set input [[$driver findITerm A] getNet]
+            } elseif {![string match TIE* $master]} {
+                return
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
 set core_flops {}
 set register_flops {}
 foreach inst [$block getInsts] {
@@ -80,18 +103,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
         set previous [net_of [$inst findITerm QN] "[$inst getName]_qn"]
     }
 
-    # The RTL's tie may drive several scan_out ports on one net, so each
-    # port gets a net of its own and the tie goes once nothing is left on it.
+    # Synthesis drives each scan_out from a tie, often through a buffer.
+    # The port gets a net of its own, and the old driver chain goes, or the
+    # netlist would keep a second net under the port's name.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tied [$port getNet]
     $port disconnect
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-        foreach iterm [$tied getITerms] {
-            set tie [$iterm getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
-        }
-        if {[llength [$tied getITerms]] == 0} { odb::dbNet_destroy $tied }
-    }
+    remove_tie_chain $tied
     set output_net [odb::dbNet_create $block "scan_out_$chain"]
     $port connect $output_net
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]

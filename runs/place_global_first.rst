@@ -27,15 +27,15 @@ now orders pins after the quick initial placement alone
 (``-skip_nesterov_place``) and runs one routability-driven placement at a
 density of 0.72, leaving timing to the repair steps after placement.
 
-==============================  ==================  =================
-Setting                         Before              After
-==============================  ==================  =================
-pin-ordering placement          full Nesterov       initial only
-main placement                  timing, routability routability
-target density                  0.62 (raised 0.71)  0.72
-stage time                      over 43 min,        see ``runs.rst``
+==============================  ===================  =================
+Setting                         Before               After
+==============================  ===================  =================
+pin-ordering placement          full Nesterov        initial only
+main placement                  timing, routability  routability
+target density                  0.62 (raised 0.71)   0.72
+stage time                      over 43 min,         see ``runs.rst``
                                 stopped
-==============================  ==================  =================
+==============================  ===================  =================
 
 What was not checked: whether timing-driven placement would have given
 better slack after the tree. That comparison would cost more than an hour

@@ -8,27 +8,22 @@ The first synthesis of the complete RTL ran through ORFS at the SS corner
 from Yosys ``stat`` per module, summed over the instances of each unit.
 Cell area includes the six macros (1,404.5 um2 each).
 
-=====================  ========  =========  ==========================================
-Unit                   Cells     Area um2   Contents
-=====================  ========  =========  ==========================================
-``u_aligner``          86,661    9,397.7    own logic 29,404, four ``smi_cmul`` of
-                                            12,863, ``smi_rsqrt`` 4,521,
-                                            ``smi_normalize`` 1,283
-``lane[0..3].unit``    163,344   18,077.1   four ``smi_lane`` of about 40,840 each:
-                                            two ``smi_cmul`` (12,401 and 12,863),
-                                            ``smi_lane_window`` 10,217, own 5,352
-``scalar``             72,342    8,608.5    ``smi_scalar_unit`` with its root,
-                                            multipliers and 128-entry table
-``sequencer``          1,422     167.9
-``output_stage``       1,267     171.1
-``xs_ram0``, ``xs_ram1``  846    2,904.2    wrappers and macros
-``u_group_store``      3,228     5,943.9    arbitration, four wrappers and macros
-``u_input_writer``     1,771     207.4
-``u_core_ctrl``        410       45.9
-``u_regs``             310       37.2
-synchronizers, top     141       19.9
-Total                  332,144   45,619.8   7,344.6 um2 of it in 17,856 flops
-=====================  ========  =========  ==========================================
+==========================  =======  ========  ===========================================================================================================
+Unit                      Cells    Area um2  Contents
+========================  =======  ========  ===========================================================================================================
+``u_aligner``             86,661   9,397.7   own logic 29,404, four ``smi_cmul`` of 12,863, ``smi_rsqrt`` 4,521, ``smi_normalize`` 1,283
+``lane[0..3].unit``       163,344  18,077.1  four ``smi_lane`` of about 40,840 each (two ``smi_cmul``, a ``smi_lane_window`` of 10,217, own logic 5,352)
+``scalar``                72,342   8,608.5   ``smi_scalar_unit`` with its root, multipliers and 128-entry table
+``sequencer``             1,422    167.9
+``output_stage``          1,267    171.1
+``xs_ram0``, ``xs_ram1``  846      2,904.2   wrappers and macros
+``u_group_store``         3,228    5,943.9   arbitration, four wrappers and macros
+``u_input_writer``        1,771    207.4
+``u_core_ctrl``           410      45.9
+``u_regs``                310      37.2
+synchronizers, top        141      19.9
+Total                     332,144  45,619.8  7,344.6 um2 of it in flops
+========================  =======  ========  ===========================================================================================================
 
 The count is 6.6 times the requirements' estimate of 50,000 and over the
 planned 60,000 to 75,000. The plan assumed 500 to 700 cells for a 16x16

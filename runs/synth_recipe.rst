@@ -9,9 +9,9 @@ most of a day. We compared the mappings on one ``smi_cmul`` first (Yosys
 alone, LVT SS libraries, ideal wires, inputs at the clock edge), then on the
 whole design.
 
-=========================================  ======  ==========  =================================
+=========================================  ======  ==========  ==================================
 Mapping of one ``smi_cmul``                Cells   Worst (ps)  Note
-=========================================  ======  ==========  =================================
+=========================================  ======  ==========  ==================================
 ``synth``, ABC default script              4,914   -230        final carry ripples (30 MAJ cells)
 ``synth -booth``, ABC default script       4,604   -367
 full-adder map (``cells_adders_L.v``)      5,658   n/a
@@ -19,18 +19,18 @@ Han-Carlson carries, ABC default           4,875   -225
 Han-Carlson carries, ORFS speed script     7,736   -168
 Booth, Han-Carlson, ORFS speed script      8,081   -72
 Han-Carlson carries, ORFS area script      11,476  +215
-=========================================  ======  ==========  =================================
+=========================================  ======  ==========  ==================================
 
 The stock area script maps for delay and meets the period easily, at more
 than twice the cells. On the whole design:
 
-==============================================  =======  =========  =========
-Recipe (whole design)                           Cells    Area um2   WNS (ps)
-==============================================  =======  =========  =========
-ORFS stock, ``-noabc``, area script             332,144  45,620     -28
-ORFS stock, full-adder map                      241,647  35,532     -271
-``flow/synth.tcl``: Booth, Kogge-Stone, default 200,094  33,946     -301
-==============================================  =======  =========  =========
+===============================================  =======  =========  =========
+Recipe (whole design)                            Cells    Area um2   WNS (ps)
+===============================================  =======  =========  =========
+ORFS stock, ``-noabc``, area script              332,144  45,620     -28
+ORFS stock, full-adder map                       241,647  35,532     -271
+``flow/synth.tcl``: Booth, Kogge-Stone, default  200,094  33,946     -301
+===============================================  =======  =========  =========
 
 We took ``flow/synth.tcl`` (commit 37cf4ad) to get a full layout in
 reasonable time, knowing that it leaves the multipliers and the aligner's

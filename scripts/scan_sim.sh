@@ -1,5 +1,5 @@
 #!/bin/sh
-# Scan shift simulation of a netlist through all 16 chains (Icarus)
+# Scan shift simulation of a netlist through all 16 chains (Verilator)
 set -e
 netlist=${1:-build/flow/6_final.v}
 chains=${2:-build/flow/scan_chains.txt}
@@ -31,8 +31,13 @@ for vt in L SL; do
     done
 done
 
-iverilog -g2005 -o "$work/scan.vvp" tests/scan/scan_tb.v tests/scan/seq_cells.v "$work/flops.v" "$work/gates.v" \
-    tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x128.v "$netlist"
+# The C++ is compiled without optimization, which takes a fraction of the
+# time on a netlist of this size and still shifts all chains in minutes.
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    --top-module scan_tb -Mdir "$work/obj" -o scan_tb \
+    tests/scan/scan_tb.v tests/scan/seq_cells.v "$work/flops.v" "$work/gates.v" \
+    tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x128.v "$netlist" > "$work/build.log" 2>&1
 lengths=$(awk '{printf " +length%d=%d", $1, $2}' "$chains")
-vvp -n "$work/scan.vvp" $lengths | tee "$work/scan.log"
+"$work/obj/scan_tb" $lengths | tee "$work/scan.log"
 grep -q "^SCAN PASS" "$work/scan.log"

@@ -1,4 +1,4 @@
-// Flip-flop models for the scan shift simulation. Q has a 10 ps delay so
+// Flip-flop models for the scan shift simulation. QN has a 10 ps delay so
 // that flops behind a deeper branch of the zero-delay clock tree still see
 // the old value of their neighbour.
 `timescale 1ns/1ps
