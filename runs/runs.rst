@@ -18,3 +18,5 @@ Run  Record                     Stage reached     WNS   TNS       Hold  Overflow
 
 WNS and TNS of runs 1 and 2 are from the synthesized netlist timed without
 wires. Runs 3 to 5 took the 333,084-cell netlist of the stock ORFS scripts.
+The checks on the database of run 4, and their failure on a damaged copy,
+are in :doc:`check_floorplan_first`.

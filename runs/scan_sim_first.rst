@@ -29,16 +29,24 @@ passes::
 
     SCAN PASS 16 chains, 1878 shift cycles
 
-==============================  ==================  ==================
-Figure                          Before              After
-==============================  ==================  ==================
-mismatches                      2,469               0
-second driver on ``scan_out``   16 ports            none
-simulator                       Icarus, 44 min      Verilator, 48 min
-                                                    (47 of them C++
-                                                    compilation at -Os)
-==============================  ==================  ==================
+==============================  ==============  ==============
+Figure                          Before          After
+==============================  ==============  ==============
+mismatches                      2,469           0
+second driver on ``scan_out``   16 ports        none
+simulator and time              Icarus, 44 min  Verilator, 48 min
+==============================  ==============  ==============
 
-The script now uses Verilator and compiles without C++ optimization. The
-fixed stitching has not yet been rerun through global placement, and the
-final netlist has not been shifted because no routed layout exists yet.
+The script now uses Verilator and compiles its C++ without optimization.
+With that, the same netlist with one ``SI`` pin tied low (in
+``u_tone_engine/lane[2].unit/slots``) took 35 minutes, 27 of them in
+Verilator's conversion, and the bench found the break on that chain
+alone::
+
+    chain 3 cycle 1676: scan_out 1, expected 0
+    chain 3: 94 mismatches
+    SCAN FAIL 94 mismatches
+
+The fixed stitching has not yet been rerun through global placement, and
+the final netlist has not been shifted because no routed layout exists
+yet.

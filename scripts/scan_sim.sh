@@ -31,8 +31,8 @@ for vt in L SL; do
     done
 done
 
-# The C++ is compiled without optimization, which takes a fraction of the
-# time on a netlist of this size and still shifts all chains in minutes.
+# The C++ is compiled without optimization. At 330,000 cells Verilator's
+# own conversion takes about 27 minutes, the build 3 and the shift 4.
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module scan_tb -Mdir "$work/obj" -o scan_tb \

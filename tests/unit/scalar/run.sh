@@ -1,5 +1,5 @@
 #!/bin/sh
-# Scalar unit bench. Usage: run_scalar_bench.sh [seed ...]
+# Scalar unit bench. Usage: run.sh [seed ...]
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
