@@ -43,3 +43,22 @@ region alone does not close them. ``tone_valid`` comes from the output
 stage's head flop through one gate, so its miss is a placement distance to
 the east edge that the same regions should remove. None of these were run
 in this session.
+
+Clock tree
+----------
+
+Both runs built the tree with setup repair left out. From
+``build/lean/logs/4_cts.log`` and ``build/v2/logs/4_cts.log``::
+
+    lean  Found 5897 endpoints with hold violations.  Inserted 15162 hold buffers.
+          414.60 setup skew   worst slack max -691.73   worst slack min 10.00
+    v2    Found 9602 endpoints with hold violations.  Inserted 22873 hold buffers.
+          583.45 setup skew   worst slack max -1059.88  worst slack min -70.44
+
+The skew report names the core reset synchronizer's flop
+(``u_core_reset/stable_n``) as the latest sink, 727 ps after the source in
+``v2``, where most flops sit near 140 to 150 ps. The hold buffers follow
+from that skew and from the macros' 50 ps input hold. The cause in the tree
+(the synchronizer is not behind a clock gate, and the asynchronously reset
+flop may have been left out of the balancing) was not found in this
+session, and the hold repair left ``v2`` 70 ps short at FF.

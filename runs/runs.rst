@@ -4,19 +4,32 @@ Runs
 One row per flow run that decided something. WNS, TNS and hold are the
 flow's own figures at the SS corner (hold at the worse of SS and FF) in ps,
 overflow is the global router's, DRC is the detailed router's count, and
-area is the standard-cell area in um2.
+area is the standard-cell area in um2 as the flow reports it at the stage
+reached.
 
-===  =========================  ================  ====  ========  ====  ========  ===  ======  ============================================
-Run  Record                     Stage reached     WNS   TNS       Hold  Overflow  DRC  Area    Outcome
-===  =========================  ================  ====  ========  ====  ========  ===  ======  ============================================
-1    :doc:`synth_first`         synthesis         -28   -420      n/a   n/a       n/a  37,193  332,144 cells, over the size limit
-2    :doc:`synth_first`         synthesis         -271  -144,664  n/a   n/a       n/a  27,105  full-adder map, slower and still too large
-3    :doc:`place_global_first`  global placement  n/a   n/a       n/a   n/a       n/a  n/a     timing-driven placement stopped after 43 min
-4    :doc:`place_global_first`  global placement  n/a   n/a       n/a   n/a       n/a  39,306  routability only, 10 min, checks pass
-5    :doc:`scan_sim_first`      global placement  n/a   n/a       n/a   n/a       n/a  39,306  shift fails, second driver on scan_out
-===  =========================  ================  ====  ========  ====  ========  ===  ======  ============================================
+====  ======================  ================  ======  =========  =====  ========  ====  =======  ==============================================
+Run   Record                  Stage reached     WNS     TNS        Hold   Overflow  DRC   Area     Outcome
+====  ======================  ================  ======  =========  =====  ========  ====  =======  ==============================================
+1     synth_first.rst         synthesis         -28     -420       n/a    n/a       n/a   37,193   stock ORFS scripts: 332,144 cells, over the
+                                                                                                   size limit
+2     synth_first.rst         synthesis         -271    -144,664   n/a    n/a       n/a   27,105   full-adder map: slower and still too large
+3     place_global_first.rst  global placement  n/a     n/a        n/a    n/a       n/a   n/a      timing-driven placement stopped after 43 min
+4     place_global_first.rst  global placement  n/a     n/a        n/a    n/a       n/a   39,306   routability only, 10 min, floorplan checks
+                                                                                                   pass
+5     scan_sim_first.rst      global placement  n/a     n/a        n/a    n/a       n/a   39,306   scan shift fails, second driver on scan_out;
+                                                                                                   fixed, then passes
+6     synth_recipe.rst        synthesis         -301    -133,833   n/a    n/a       n/a   25,519   flow/synth.tcl at 37cf4ad: 200,094 cells
+lean  place_retimed.rst       clock tree,       -692    n/a        +10    0         n/a   38,483   37cf4ad: -652 ps at placement; 15,162 hold
+                              global route                                                         buffers; 414 ps of clock skew
+v2    place_retimed.rst       clock tree        -1,060  -202,489   -70    n/a       n/a   37,340   732516f, retimed units: only the aligner
+                                                                                                   fails; 22,873 hold buffers, 583 ps of clock
+                                                                                                   skew
+====  ======================  ================  ======  =========  =====  ========  ====  =======  ==============================================
 
-WNS and TNS of runs 1 and 2 are from the synthesized netlist timed without
-wires. Runs 3 to 5 took the 333,084-cell netlist of the stock ORFS scripts.
-The checks on the database of run 4, and their failure on a damaged copy,
-are in :doc:`check_floorplan_first`.
+WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
+without wires. Runs 3 to 5 took the 333,084-cell netlist of the stock ORFS
+scripts. The checks on the database of run 4, and their failure on a damaged
+copy, are in ``check_floorplan_first.rst``. Runs ``lean`` and ``v2`` kept
+their databases under ``build/lean`` and ``build/v2``; both used the outline
+derived from the 200,094-cell netlist (257.796 um by 257.04 um) and left
+setup repair out after placement.
