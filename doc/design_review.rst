@@ -91,3 +91,36 @@ margin, the output stage under ready patterns 1, 0, 1, 0 and long drops, the
 read hold registers, the input buffer, the clock-gate enables in reset, the
 reset lengths, the register handshake, the start rule, the reciprocal square
 root's range and error, and every width and shift of the arithmetic.
+
+Second reading
+--------------
+
+A later reading of the plan against the requirements, with nothing run,
+raised four more cases. Each was checked against the design as it stands.
+
+====  ========  ==============================================  ====================================================  ==============================
+#     Severity  Failing case                                    Fix                                                   Covered by
+====  ========  ==============================================  ====================================================  ==============================
+S1    high      The grouped port stays open after a report's    Already handled: the input writer counts beats        tests/unit/control writer_tb
+                last beat, so the decoder's first beat of the   against groups and columns, grp_ready falls after     (exactly Ng*2*Nc beats),
+                next report is taken into the running report's  the last and stays low until the next start, and a    test=dims
+                store.                                          report ends only when every beat is written (D1).
+S2    medium    The port gating of grp_ready and tone_valid     Open. The planned fix is a reset synchronizer that    not yet covered
+                follows the asynchronous assertion of the       asserts on the clock too, with the port gating, gate
+                reset synchronizer, so a reset that falls late  enables and macro enables on that clocked reset, so
+                in the cycle changes a port near the            a port stops at the second rising edge after the
+                neighbour's clock edge.                         reset falls. A first try with the testbench's reset
+                                                                checks moved to that edge failed test=resets_reg and
+                                                                test=resets_both: a register request that the host
+                                                                withdraws as the reset falls is still acknowledged
+                                                                in the two-edge window, and a START completed there
+                                                                starts a report. The interface must first say what a
+                                                                transfer in that window does.
+S3    medium    STATUS reads idle right after START, before     Already handled: START sets STATUS.pending at once,   test=regs, test=ready_low,
+                busy has crossed, so a polling host takes the   the busy synchronizer resets to 1, configuration      tests/unit/control
+                report as done.                                 writes are ignored while pending, and the core takes
+                                                                a start on the raw clock whatever the stall.
+S4    medium    The tone count is undefined ((G-1)Ngrp+1 or     Fixed: a TONES register sets the count, tones past    test=dims (last63),
+                G*Ngrp), and last batches of 1 and 63 fit       the last group position hold it, and the cases use    test=backpressure (last1)
+                neither.                                        65 and 127 tones.
+====  ========  ==============================================  ====================================================  ==============================
