@@ -78,7 +78,7 @@
             "+test=resets_both"
         ]
     },
-    "spec": "doc/spec.rst",
+    "spec": "doc/specification.rst",
     "model": "model/smi_model.py",
     "macros": [
         "fakeram_256x128"

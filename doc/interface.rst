@@ -4,7 +4,7 @@ Alassio-SMI interface
 This document gives everything that can be seen at the ports of Alassio-SMI:
 the ports, the three handshakes, the registers, the resets and the order in
 which a report runs. A testbench written from it alone must be able to check
-the block. The arithmetic of the data is in ``doc/spec.rst``.
+the block. The arithmetic of the data is in ``doc/specification.rst``.
 
 Ports
 -----
@@ -42,7 +42,7 @@ Streams
 
 Both streams use the same rule: a beat moves on every rising edge of ``clk``
 at which valid and ready are both high. Beat order is defined in
-``doc/spec.rst`` (columns in order, half 0 then half 1).
+``doc/specification.rst`` (columns in order, half 0 then half 1).
 
 Grouped stream. ``grp_ready`` is low while the core is idle or in reset. After
 a start it is high while the block can take a beat, for exactly

@@ -4,7 +4,7 @@ Verification
 The block is checked at three levels: the reference model against
 floating-point math, each RTL unit against the model's arithmetic in its own
 bench, and the whole block against the model's vectors in the top-level
-testbench, which was written from ``doc/interface.rst`` and ``doc/spec.rst``
+testbench, which was written from ``doc/interface.rst`` and ``doc/specification.rst``
 without reading the RTL.
 
 Model

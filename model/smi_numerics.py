@@ -1,4 +1,4 @@
-"""Bit-exact arithmetic of Alassio-SMI (doc/spec.rst, Arithmetic)."""
+"""Bit-exact arithmetic of Alassio-SMI (doc/specification.rst, Arithmetic)."""
 
 # complex values are (re, im) tuples of Python ints
 

@@ -218,3 +218,41 @@ where ``tone_valid`` and ``tone_ready`` are both high. The writer must never
 make ``tone_ready`` wait for ``tone_valid``: with ready low, the block stops
 after filling its output stage, and the grouped port stops after two more
 beats.
+
+Floorplan and clocks
+--------------------
+
+The block is a rectangle of 249.75 um by 248.4 um (aspect 1.005), sized for
+53% starting utilization from the synthesized 31,748 um2 of cells and
+macros (``doc/flow.rst`` derives it). The grouped store stands in the
+north-west corner as two facing pairs of macros, the expanded store in the
+north-east corner as one facing pair with its R0 macro against the east
+edge. The grouped port's pins are on the west edge below the grouped store,
+the output stream's on the east edge below the expanded store, and the
+register port, scan, clocks and resets on the south edge, with ``clk`` at
+its centre. Signals use M1 to M7, and M8 and M9 carry the supply.
+
+``clk`` feeds one tree. Every datapath unit sits behind its own clock gate
+(``doc/microarchitecture.rst``), and the macros' clock pins are joined to
+the register tree after it is built. ``reg_clk`` has a small tree at the
+register block. Both are asynchronous to each other, and the start request,
+the busy level and the core's reset level cross on two-stage
+synchronizers.
+
+Budgets
+-------
+
+======================  ==============================================================
+Budget                  Derivation
+======================  ==============================================================
+Output stream           941 - 612 - 28 = 301 ps for the port flops at the east edge
+Grouped port            941 - 425 - 28 = 488 ps for the port flops at the west edge
+Register port           10 - 4 = 6 ns of ``reg_clk``
+Stall                   registered ``tone_ready`` to every gate enable and six
+                        ``ce_in`` in one cycle, across about 280 um of macros
+Throughput, 8x2         3 passes of 4 cycles and about 0.75 cycles of drains a tone,
+                        against 56 / 4 = 14; the testbench measures 13.25
+Alignment loop          22 cycles from a column's read to its reference, fixed by
+                        the aligner's frame
+Static IR drop          3% of 0.63 V, 18.9 mV per rail at SS, with 3 mW a macro
+======================  ==============================================================
