@@ -255,4 +255,10 @@ Throughput, 8x2         3 passes of 4 cycles and about 0.75 cycles of drains a t
 Alignment loop          22 cycles from a column's read to its reference, fixed by
                         the aligner's frame
 Static IR drop          3% of 0.63 V, 18.9 mV per rail at SS, with 3 mW a macro
+Size                    171,428 cells at synthesis (commit 732516f) against the
+                        estimate of 50,000: the lanes take 84,572, the aligner about
+                        46,000 and the scalar unit 31,120, mostly in about 50 real
+                        multipliers of 1,300 to 1,700 cells each. The planned size
+                        is corrected to this count, which is over the sign-off
+                        ceiling of 150,000 and listed as open
 ======================  ==============================================================
