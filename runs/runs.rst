@@ -19,11 +19,13 @@ Run   Record                  Stage reached     WNS     TNS        Hold   Overfl
 5     scan_sim_first.rst      global placement  n/a     n/a        n/a    n/a       n/a   39,306   scan shift fails, second driver on scan_out;
                                                                                                    fixed, then passes
 6     synth_recipe.rst        synthesis         -301    -133,833   n/a    n/a       n/a   25,519   flow/synth.tcl at 37cf4ad: 200,094 cells
-lean  place_retimed.rst       clock tree,       -692    n/a        +10    0         n/a   38,483   37cf4ad: -652 ps at placement; 15,162 hold
-                              global route                                                         buffers; 414 ps of clock skew
+lean  place_retimed.rst,      detailed route,   -727    -913,384   +10    0         n/a   38,483   37cf4ad: -652 ps at placement; 414 ps of clock
+      route_lean.rst          stopped                                                              skew; detailed route killed at 40 GB
 v2    place_retimed.rst       clock tree        -1,060  -202,489   -70    n/a       n/a   37,340   732516f, retimed units: only the aligner
                                                                                                    fails; 22,873 hold buffers, 583 ps of clock
                                                                                                    skew
+ci    none                    global placement  n/a     n/a        n/a    n/a       n/a   32,921   current RTL and outline: floorplan check and
+                                                                                                   early sign-off pass, 21 min
 ====  ======================  ================  ======  =========  =====  ========  ====  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -32,4 +34,7 @@ scripts. The checks on the database of run 4, and their failure on a damaged
 copy, are in ``check_floorplan_first.rst``. Runs ``lean`` and ``v2`` kept
 their databases under ``build/lean`` and ``build/v2``; both used the outline
 derived from the 200,094-cell netlist (257.796 um by 257.04 um) and left
-setup repair out after placement.
+setup repair out after placement. Run ``ci`` is ``make ci-place``,
+``make check`` and ``signoff run --early`` on the RTL of commit 732516f
+(unchanged since) with the outline of commit bc00291 (249.75 um by
+248.4 um).

@@ -16,9 +16,10 @@ store.
 ## Targets and results
 
 **The block is not signed off.** The RTL is complete and passes its
-testbench, coverage and mutant checks; the layout has reached placement
-and clock tree with the current RTL, and timing, size and the layout checks
-are open. Each figure names the commit and run behind it.
+testbench, coverage and mutant checks. The layout of the current RTL has
+reached the clock tree (run `v2`), and an earlier netlist reached detailed
+routing (run `lean`), which the kernel stopped when the machine ran out of
+memory. No GDS exists yet, so timing, size and every layout check are open. Each figure names the commit and run behind it.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -27,8 +28,11 @@ are open. Each figure names the commit and run behind it.
 | Line and branch coverage | 90% each | passed | 732516f, `signoff --only coverage` | met |
 | Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | -1,051 ps worst, -165 ns total, after placement | 732516f, run `v2` | open |
 | Cells | 100,000 placed (150,000 synthesized) | 171,428 synthesized | 732516f, run `v2` | open |
-| Outline | rectangle, aspect at most 1.3, 53% starting utilization | 249.75 x 248.4 um, 53.0% | bc00291, `flow/floorplan.tcl` | set |
+| Outline | rectangle, aspect at most 1.3, 53% starting utilization | 249.75 x 248.4 um, 53.3% placed | bc00291, run `ci` (`make check`) | met |
+| Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | bc00291, run `ci` (`make check`) | met at placement |
+| Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | bc00291, run `ci` (`signoff --early`) | met before routing |
 | Signal layers | M1 to M7 | global route uses M2 to M7, no overflow | 37cf4ad, run `lean` | met at global route |
+| Routing | detailed route clean | stopped by the kernel at 40 GB, 10% done with 0 violations | 37cf4ad, run `lean` | open |
 | Hold at FF, 8 ps uncertainty | no violation | +10 ps after clock tree | 37cf4ad, run `lean` | open until routed |
 | SLVT share | at most 32% of cells | not measured | | open |
 | Static IR drop per rail | 3% at SS with 3 mW per macro | not measured | | open |
@@ -39,7 +43,8 @@ are open. Each figure names the commit and run behind it.
 `runs/` give the causes and the next fixes: the synthesis recipe and its
 cell count (`runs/synth_recipe.rst`), and the placement before and after the
 retimed units (`runs/place_retimed.rst`), where every remaining timing
-failure is in the aligner, whose cells the placer split across the die.
+failure is in the aligner, whose cells the placer split across the die, and
+the stopped route (`runs/route_lean.rst`).
 
 ## Layout of the repository
 
