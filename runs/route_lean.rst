@@ -25,3 +25,8 @@ detailed route must run by itself on this machine, and the flow's
 ``NUM_CORES`` does not change that. No GDS was made in this session, and the
 checks that need one (drc, lvs, routing, ir, power, equivalence, gate-level
 simulation, scan shift on the final netlist) were not run.
+
+Run ``v2``'s routing stage (``flow/route.tcl``, 6 threads) was still in
+the repair before global routing after 69 minutes, working on the hold
+misses that its clock skew leaves, and was stopped at the end of the
+session without a routed database.

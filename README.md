@@ -17,7 +17,8 @@ store.
 
 **The block is not signed off.** The RTL is complete and passes its
 testbench, coverage and mutant checks. The layout of the current RTL has
-reached the clock tree (run `v2`), and an earlier netlist reached detailed
+reached the clock tree (run `v2`, whose routing stage was stopped while still
+repairing hold), and an earlier netlist reached detailed
 routing (run `lean`), which the kernel stopped when the machine ran out of
 memory. No GDS exists yet, so timing, size and every layout check are open. Each figure names the commit and run behind it.
 
