@@ -130,6 +130,8 @@ $(VIEWS)/alassio_smi.lef: $(BUILD)/6_final.odb flow/views.tcl constraints/func.s
 views: $(VIEWS)/alassio_smi.lef
 
 # checks of our own
+.PHONY: xcheck utilization clocks
+
 ci-place: $(BUILD)/3_1_place_global.odb
 
 check: $(BUILD)/3_1_place_global.odb
@@ -141,9 +143,29 @@ scan-sim: $(BUILD)/6_final.odb
 vt-share: $(BUILD)/6_final.odb
 	DB=$< $(OPENROAD) -log $(BUILD)/logs/vt_share.log scripts/vt_share.tcl
 
+xcheck:
+	mkdir -p $(BUILD)/reports
+	XCHECK_OUT=$(BUILD)/xcheck tests/xcheck/run.sh > $(BUILD)/reports/xcheck.log 2>&1; status=$$?; grep ^XCHECK $(BUILD)/reports/xcheck.log; exit $$status
+
+utilization: $(BUILD)/6_final.odb
+	DB=$< $(OPENROAD) -log $(BUILD)/logs/utilization.log scripts/utilization.tcl
+
+# One corner a session, because corners loaded together mix their latencies.
+CLOCK_RUNS = func-ss func-ff func-tt scan_shift-ss scan_shift-ff scan_shift-tt
+clocks: $(BUILD)/6_final.odb
+	status=0; \
+	for run in $(CLOCK_RUNS); do \
+	    DB=$< MODE=$${run%-*} CORNER=$${run#*-} $(OPENROAD) -log $(BUILD)/logs/clock_$$run.log scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Every check runs whatever the others gave, and any failure fails the target.
+OWN_CHECKS = check xcheck scan-sim utilization clocks vt-share
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
-	$(MAKE) scan-sim vt-share check
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 unit:
 	@for bench in tests/unit/*/run.sh; do \

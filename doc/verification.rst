@@ -96,3 +96,150 @@ Not run yet: gate-level simulation of the synthesized and final netlists,
 equivalence, the scan-shift simulation on a final netlist (it passes on a
 globally placed one, ``runs/scan_sim_first.rst``), and power from the
 workload.
+
+Own sign-off scripts
+--------------------
+
+``make signoff`` runs the sign-off command and then the checks below, each
+from its own make target. Every check runs even when the command or an
+earlier check has failed, and the target fails if any of them did. Each
+check prints its figures and says what failed. The reports of ``xcheck``,
+``utilization`` and ``clocks`` are written to ``build/flow/reports/``.
+
+================  ===============================  =========================================
+Target            Script                           Fails when
+================  ===============================  =========================================
+``check``         ``scripts/check_floorplan.tcl``  a floorplan or scan target is missed on
+                                                   the placed database (``doc/flow.rst``)
+``xcheck``        ``tests/xcheck/run.sh``          a control output or STATUS bit is unknown
+                                                   after both resets (Icarus, four-state)
+``scan-sim``      ``scripts/scan_sim.sh``          a bit shifted through any of the 16
+                                                   chains of the final netlist is wrong
+``utilization``   ``scripts/utilization.tcl``      the die aspect is over 1.3
+``clocks``        ``scripts/clock_report.tcl``     a clock target below is missed, or a
+                                                   file, clock pin or value is missing
+``vt-share``      ``scripts/vt_share.tcl``         SLVT cells are over 32% of the logic
+                                                   cells
+================  ===============================  =========================================
+
+Utilization
+~~~~~~~~~~~
+
+The starting utilization of 53% is a floorplan target, and ``make check``
+holds it on the placed database. ``make utilization`` reads the final
+database and reports the die width, height, area and aspect, and the
+standard-cell utilization of the core. The macros are taken out of both the
+cell area and the core area. The figure is given for logic cells alone and
+with the tap cells, and fill is always left out. The report also gives the
+figure that ``report_design_area`` prints, which counts cells, taps and
+macros over the whole core.
+
+Clock targets
+~~~~~~~~~~~~~
+
+``make clocks`` runs ``scripts/clock_report.tcl`` six times, once for each
+mode (``func``, ``scan_shift``) at each corner (SS, FF, TT). Each session
+loads the Liberty files of its own corner only, because OpenSTA mixes the
+latencies of corners loaded together. The macro has one typical view, so
+every figure at a macro clock pin is an estimate. The parasitics come from
+``build/flow/6_final.spef``. ``PARASITICS=placement`` estimates them from
+placement instead, for a database that has not been extracted.
+
+A sink is every register and macro clock pin of ``clk`` or ``reg_clk``.
+Clock gates are nodes of the tree, not sinks. Each sink's arrival is taken
+midway between the early and the late arrival of the rising edge, so the 5%
+derate of the constraints cancels. For each clock the script reports the
+insertion delay (min, mean and max arrival) and the skew (max minus min),
+and checks the following targets:
+
+* A register on a port path must arrive within 47 ps (5% of the 941 ps
+  period) of the mean arrival of that clock's port registers, in every mode
+  and at every corner. A port register is a register whose data pin is
+  reached from an input port, or whose output reaches an output port. The
+  clock, reset and ``scan_en`` ports are left out because they are not
+  timed against a budget.
+* The slew at every sink must stay under 60 ps at TT. At SS and FF the
+  worst slew is only reported.
+
+``constraints/func.sdc`` sets no ``set_max_transition -clock_path``, so the
+slew along the tree itself is not limited and we have no script for it.
+
+First results
+~~~~~~~~~~~~~
+
+No final database exists yet. We tried the clock and utilization scripts on
+the clock-tree database of run ``lean`` (an older netlist, 220,343 logic
+cells) with placement parasitics, so every figure here is an estimate.
+
+All figures are in ps, for the ``func`` mode. ``clk`` has 459 port registers
+and ``reg_clk`` has 48.
+
+==========================================  ==========  =============  =============  =============
+Figure                                      Limit       SS             FF             TT
+==========================================  ==========  =============  =============  =============
+``clk`` insertion min, mean, max                        423, 483, 667  241, 285, 453  306, 356, 529
+``clk`` skew                                            244.0          212.5          223.6
+``clk`` port registers, widest offset       47          65.4           45.4           52.4
+``clk`` worst sink slew                     60 at TT    369.3          352.6          358.3
+``reg_clk`` insertion min, mean, max                    68, 70, 72     38, 40, 41     49, 50, 52
+``reg_clk`` skew                                        4.0            2.8            3.2
+``reg_clk`` port registers, widest offset   47          2.1            1.4            1.6
+``reg_clk`` worst sink slew                 60 at TT    21.0           12.6           15.2
+Result                                                  FAIL           PASS           FAIL
+==========================================  ==========  =============  =============  =============
+
+The earliest port register is ``u_input_writer/in_beat[0]``, and the six
+macro clock pins are both the latest sinks and the only pins over 60 ps at
+TT (``xs_ram0`` has 358 ps). The utilization script gives a die of
+257.80 x 257.04 um (aspect 1.003), 53.6% logic and 54.0% with taps outside
+the macros, and 60.1% as ``report_design_area`` counts it.
+
+In ``scan_shift``, a first version of the script failed at all three
+corners, because 24,656 of the 25,285 ``clk`` sinks got no rising edge. The
+ICG's Liberty model has an arc for the case where ``SE`` is high that
+carries only the falling edge. With ``scan_en`` held at 1, OpenSTA takes
+that arc and disables the unconditional one, so the rising clock stops at
+every clock gate (``report_edges`` on ``u_aligner/gate/icg`` gives
+"Disabled by constant"). The tree is the same cells and wires in both
+modes, so the script now reads the ``scan_shift`` arrivals with
+``scan_en`` left free. The flow's own timing of ``scan_shift`` has the same
+blind spot, and only the sign-off command times those registers in shift.
+
+Each check seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check was run once on a bad input. The bad inputs were scratch copies
+under ``build/``, never the committed files.
+
+==================  ===================================================
+Check               Bad input
+==================  ===================================================
+``xcheck``          a copy of the RTL in which ``smi_output_stage``
+                    keeps ``head_valid`` in reset instead of clearing it
+``scan-sim``        one ``SI`` pin tied low (``runs/scan_sim_first.rst``)
+``utilization``     the ``lean`` database with its die widened to 340 um
+``clocks``          the ``lean`` database at SS, and a build folder
+                    without SPEF
+``vt-share``        a copy of the script with the limit at 0%
+==================  ===================================================
+
+The failing lines were::
+
+    XCHECK unknown tone_valid at 45000 ps
+    XCHECK FAIL: 1 unknown or missing
+
+    chain 3: 94 mismatches
+    SCAN FAIL 94 mismatches
+
+    utilization: FAIL die 340.00 x 257.04 um (87394 um2), aspect 1.323, ... aspect over 1.3
+
+    clock_report func ss: FAIL (clk port register u_input_writer/in_beat[0]$_SDFFE_PP0P_/CLK is 65.4 ps from the mean)
+    clock_report func ss: FAIL (no build/own_checks/mk/6_final.spef)
+
+    FIGURE slvt_pct 0.0 (3 of 220343 cells)
+    vt_share: FAIL SLVT over 0% of cells
+
+On the same inputs without the fault, ``xcheck`` passes on the current RTL
+(``XCHECK PASS``, 80 beats out), ``vt-share`` passes at 32% with 3 SLVT
+cells of 220,343, and ``clocks`` passes in ``func`` at FF. Not run yet:
+every script on a final database with extracted parasitics.

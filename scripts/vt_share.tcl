@@ -12,6 +12,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set share [expr {100.0 * $slvt / $total}]
 puts [format "FIGURE slvt_pct %.1f (%d of %d cells)" $share $slvt $total]
 if {$share > 32.0} {
-    puts "vt_share: SLVT over 32% of cells"
+    puts "vt_share: FAIL SLVT over 32% of cells"
     exit 1
 }
+puts "vt_share: PASS"

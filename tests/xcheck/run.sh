@@ -1,7 +1,7 @@
 #!/bin/sh
 # Four-state simulation of the top after reset. Extra arguments go to vvp, for example +skip_reset.
 cd "$(dirname "$0")/../.."
-out=build/control/xcheck
+out=${XCHECK_OUT:-build/control/xcheck}
 mkdir -p "$out"
 
 iverilog -g2012 -o "$out/xcheck_tb.vvp" tests/xcheck/xcheck_tb.v rtl/*.v \
