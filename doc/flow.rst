@@ -38,7 +38,17 @@ kept under 32%. ``DFFHQx4`` is kept out, so every flop maps to
 ``DFFHQNx*``, which has a scan twin. Every module is kept, which keeps the
 RTL's register names under their instance path and gives the cell count by
 unit. OpenSTA cannot read ``signed`` on module ports, so the Makefile drops
-the word from the netlist.
+the word from the netlist. ABC maps for 800 ps rather than the 941 ps
+period, because it sees only the logic between flops, and the rest of the
+cycle goes to clock-to-output, setup, uncertainty and the derate.
+
+ABC's buffering strings a wide select into a chain of a dozen BUFx2, each
+driving ten loads, which is harmless without wires. After placement one such
+chain in the aligner cost 1.1 ns, and ``repair_design`` keeps it, because
+every stage meets its slew. Setup repair after placement resizes the chains.
+Taking every synthesis buffer out at the floorplan instead left
+``repair_design`` running for over 30 minutes without an end in sight.
+Sign-off counts the synthesized cells with buffers and ties aside.
 
 Floorplan
 ---------
@@ -144,9 +154,12 @@ chain of odd length returns the shifted data inverted.
 Clock tree and timing repair
 ----------------------------
 
-The macros' clock pins are taken off before the tree is built and each is
-then joined to the leaf net of the nearest flop that shared its clock, so
-that the macros are clocked with the registers around them. The tree uses
+The macros' clock pins are taken off before the tree is built. Each macro
+then gets a BUFx8 of its own beside its clock pin, fed from the tree net two
+levels above the leaf buffer of the nearest flop that shared its clock, so
+that the macro is clocked with the registers around it. Its 25 fF pin on
+that flop's leaf net came 100 to 190 ps late at SS, and a buffer fed one
+level above was still 40 to 60 ps late (``runs/clock_tree.rst``). The tree uses
 BUFx12 and BUFx8 (LVT), with clock wires modelled on M5. After the tree
 the SDC is read again with ``clock_tree_built`` set, so that the port
 budgets count from the mean clock arrival, and setup and hold are repaired

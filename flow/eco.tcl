@@ -26,9 +26,7 @@ if {$setup < 0 || $hold < 0} {
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
     global_route -start_incremental
-    # Setup repair is left out of this stage for now. The RTL missed by
-    # about 650 ps after placement (runs/synth_recipe.rst), and repairing
-    # even the worst path alone ran for over ten minutes without gain.
+    repair_timing -setup
     repair_timing -hold -hold_margin 5
     foreach inst [$block getInsts] {
         set name [$inst getName]

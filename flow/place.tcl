@@ -8,6 +8,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 estimate_parasitics -placement
 repair_design
+
+# ABC's buffer chains on wide selects only show once wires are estimated.
+repair_timing -setup -setup_margin 10 -max_utilization 78
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -14,9 +14,7 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/co
 
 estimate_parasitics -global_routing
 repair_design
-# Setup repair is left out of this stage for now. The RTL missed by
-# about 650 ps after placement (runs/synth_recipe.rst), and repairing
-# even the worst path alone ran for over ten minutes without gain.
+repair_timing -setup -setup_margin 5 -max_utilization 80
 repair_timing -hold -hold_margin 10 -max_utilization 80
 global_route -start_incremental
 detailed_placement

@@ -24,11 +24,13 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 
-# ABC's default script with the clock period as its delay target. The
-# stock area and speed scripts met timing with two to three times the
-# cells, which the planned size does not allow.
+# ABC's default script. The stock area and speed scripts met timing with
+# two to three times the cells, which the planned size does not allow.
+# ABC times only the logic between flops, so its delay target is the
+# period less the uncertainty, clock to Q, setup and the 5% derate (800 ps
+# of 941). The second -D overrides the clock period that ORFS passes.
 set abc_default_args [lrange $abc_args 2 end]
-abc {*}$abc_default_args
+abc {*}$abc_default_args -D 800
 
 splitnets
 opt_clean -purge
