@@ -3,6 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build/flow
 NUM_CORES ?= 8
+# a Python that has the klayout module, for the layout picture
+PYTHON_EXE ?= python3
 export FLOW_HOME BUILD NUM_CORES
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -10,7 +12,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 SIGNOFF_CONFIG = signoff/alassio_smi.toml
 
-.PHONY: all synth floorplan place cts route eco final views signoff ci-place check scan-sim vt-share unit FORCE
+.PHONY: all synth floorplan place cts route eco final views picture signoff ci-place check scan-sim vt-share unit FORCE
 all: final views
 
 # A stage's key holds the hash of its inputs and is rewritten only when the
@@ -128,6 +130,10 @@ $(VIEWS)/alassio_smi.lef: $(BUILD)/6_final.odb flow/views.tcl constraints/func.s
 	cp constraints/func.sdc $(VIEWS)/alassio_smi.sdc
 
 views: $(VIEWS)/alassio_smi.lef
+
+# routed layout picture, from the GDS
+picture: $(BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_png.py $< $(BUILD)/layout.png
 
 # checks of our own
 .PHONY: xcheck utilization clocks

@@ -163,7 +163,12 @@ level above was still 40 to 60 ps late (``runs/clock_tree.rst``). The tree uses
 BUFx12 and BUFx8 (LVT), with clock wires modelled on M5. After the tree
 the SDC is read again with ``clock_tree_built`` set, so that the port
 budgets count from the mean clock arrival, and setup and hold are repaired
-at both corners with a hold margin of 10 ps.
+at both corners with a hold margin of 10 ps. Hold repair may use the LVT
+delay cells (HB1xp67 to HB4xp67). The tree builder delays the ungated
+registers by a chain of sixteen BUFx12 to meet the gated trees at SS, and
+at FF that chain runs up to 130 ps later than a gated tree, so scan paths
+from a gated unit into an ungated one need about that much delay. With
+BUFx2 alone, hold repair stopped at -80 ps.
 
 The flow reads ``constraints/flow.sdc``, which is the functional SDC with
 ``scan_en`` released. The scan path between neighbouring flops then gets

@@ -232,6 +232,13 @@ the output stream's on the east edge below the expanded store, and the
 register port, scan, clocks and resets on the south edge, with ``clk`` at
 its centre. Signals use M1 to M7, and M8 and M9 carry the supply.
 
+The RTL is frozen at commit 732516f, the last change to ``rtl/``. The
+frozen RTL synthesizes to 31,752 um2 of cells and macros, for which 53%
+starting utilization gives the outline above: a die of 249.75 um by
+248.4 um (62,038 um2, aspect 1.005). A later change to the RTL needs a
+reason from a report, a review finding or a failing test, and is listed
+with that reason in the change's commit.
+
 ``clk`` feeds one tree. Every datapath unit sits behind its own clock gate
 (``doc/microarchitecture.rst``), and the macros' clock pins are joined to
 the register tree after it is built. ``reg_clk`` has a small tree at the

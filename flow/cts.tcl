@@ -87,6 +87,12 @@ estimate_parasitics -placement
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin 10 -max_utilization 78
+
+# Hold repair may use the kit's LVT delay cells, which the general
+# list of cells leaves out. With BUFx2 alone it stopped at -80 ps on scan
+# paths that cross from a gated to the ungated tree at FF.
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+
 repair_timing -hold -hold_margin 10 -max_utilization 78
 detailed_placement
 check_placement -verbose

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 read_spef -corner ss $build/5_route.spef
 read_spef -corner ff $build/5_route.spef
 

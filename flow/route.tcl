@@ -13,6 +13,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_design
 repair_timing -setup -setup_margin 5 -max_utilization 80
 repair_timing -hold -hold_margin 10 -max_utilization 80
