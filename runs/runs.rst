@@ -26,6 +26,11 @@ v2    place_retimed.rst       clock tree        -1,060  -202,489   -70    n/a   
                                                                                                    skew
 ci    none                    global placement  n/a     n/a        n/a    n/a       n/a   32,921   current RTL and outline: floorplan check and
                                                                                                    early sign-off pass, 21 min
+v3p   place_buffer_chains.rst placement         -6.97   -68        n/a    n/a       n/a   34,952   3ef9eac: setup repair after placement takes the
+                                                                                                   aligner's buffer ladders from -1,124.5 ps
+v3c   clock_tree.rst          clock tree        -62.7   -1,507     -27.8  n/a       n/a   36,783   566b5ef: macros clocked with their registers,
+                                                                                                   hold repair with delay cells; tone_valid
+                                                                                                   reset gating worst
 ====  ======================  ================  ======  =========  =====  ========  ====  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -37,4 +42,6 @@ derived from the 200,094-cell netlist (257.796 um by 257.04 um) and left
 setup repair out after placement. Run ``ci`` is ``make ci-place``,
 ``make check`` and ``signoff run --early`` on the RTL of commit 732516f
 (unchanged since) with the outline of commit bc00291 (249.75 um by
-248.4 um).
+248.4 um). Run ``v3`` is ``make`` on the same RTL and outline under
+``build/flow``: rows ``v3p`` and ``v3c`` are its placement and clock-tree
+stages, timed with placement parasitics.
