@@ -179,8 +179,11 @@ Routing, ECO and final
 ----------------------
 
 Signals route on M2 to M7 and clocks on M4 to M7, with pins on M1. M8 and
-M9 carry only power. The stage repairs once more on global-route
-parasitics before detailed routing. ASAP7's LEF has no antenna rules, so
+M9 carry only power. The stage does not repair on global-route
+parasitics: every buffer added there makes the router update its congested
+neighbourhood, and ``repair_design`` alone ran for over 25 minutes without
+an end on a trial database. Repair happens after placement, after the tree
+and on the extracted routed database. ASAP7's LEF has no antenna rules, so
 antenna repair finds nothing to do. The ECO stage reads the routed
 database with parasitics extracted by OpenRCX, and only if setup or hold
 fails does it repair, move the changed cells and route their nets again.

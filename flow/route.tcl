@@ -1,4 +1,4 @@
-# Global route, repair on routed estimates, antennas and detailed route
+# Global route, antennas and detailed route
 
 read_db $::env(BUILD)/4_cts.odb
 source flow/setup.tcl
@@ -12,15 +12,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose
 
+# No repair on global-route parasitics. Every buffer that repair adds here
+# makes the router update its congested neighbourhood, and repair_design
+# alone ran for over 25 minutes without an end. Repair happens before the
+# tree, after it, and on the extracted routed database.
 estimate_parasitics -global_routing
-unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-repair_design
-repair_timing -setup -setup_margin 5 -max_utilization 80
-repair_timing -hold -hold_margin 10 -max_utilization 80
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
-
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -28,6 +24,7 @@ report_tns
 # ASAP7's LEF has no antenna rules, so this finds nothing unless the kit
 # gains them.
 repair_antennas -iterations 3
+write_db $build/5_1_global_route.odb
 
 detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas
