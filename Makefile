@@ -82,8 +82,14 @@ cts: $(BUILD)/4_cts.odb
 $(BUILD)/route.key: flow/route.tcl $(SETUP) FORCE
 	$(key)
 
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key
-	$(OPENROAD) -log $(BUILD)/logs/5_route.log flow/route.tcl
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key
+	$(OPENROAD) -log $(BUILD)/logs/5_1_global_route.log flow/route.tcl
+
+$(BUILD)/detail_route.key: flow/detail_route.tcl $(SETUP) FORCE
+	$(key)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_1_global_route.odb $(BUILD)/detail_route.key
+	$(OPENROAD) -log $(BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
 
 route: $(BUILD)/5_route.odb
 

@@ -1,4 +1,4 @@
-# Global route, antennas and detailed route
+# Global route and antennas
 
 read_db $::env(BUILD)/4_cts.odb
 source flow/setup.tcl
@@ -24,9 +24,5 @@ report_tns
 # ASAP7's LEF has no antenna rules, so this finds nothing unless the kit
 # gains them.
 repair_antennas -iterations 3
+
 write_db $build/5_1_global_route.odb
-
-detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-check_antennas
-
-write_db $build/5_route.odb
