@@ -31,6 +31,9 @@ v3p   place_buffer_chains.rst placement         -6.97   -68        n/a    n/a   
 v3c   clock_tree.rst          clock tree        -62.7   -1,507     -27.8  n/a       n/a   36,783   566b5ef: macros clocked with their registers,
                                                                                                    hold repair with delay cells; tone_valid
                                                                                                    reset gating worst
+v3g   route_v3.rst            global route,     -260.8  -13,570    -58.6  0         n/a   n/a      aca64ca: no overflow in 17 min; detailed route
+                              detailed route                                                       killed by the kernel at 44 GB, 40% of its
+                              killed                                                               first pass
 ====  ======================  ================  ======  =========  =====  ========  ====  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -44,4 +47,5 @@ setup repair out after placement. Run ``ci`` is ``make ci-place``,
 (unchanged since) with the outline of commit bc00291 (249.75 um by
 248.4 um). Run ``v3`` is ``make`` on the same RTL and outline under
 ``build/flow``: rows ``v3p`` and ``v3c`` are its placement and clock-tree
-stages, timed with placement parasitics.
+stages, timed with placement parasitics, and ``v3g`` its global route,
+timed with global-route parasitics.
