@@ -51,3 +51,25 @@ The machine has 48 GB and no swap. We added 48 GB of swap on the machine
 (outside the repository) and split the detailed route into a stage of its
 own (``flow/detail_route.tcl``), which starts from the saved global route
 and so skips the 17 minutes of global routing on a retry.
+
+The retry from the saved global route (commit 89d269b, 8 threads, with the
+swap in place) followed the same curve. At the time of this record it was
+still in its first pass::
+
+        Completing 10% with 0 violations.
+        elapsed time = 00:04:39, memory = 16727.80 (MB).
+        Completing 30% with 17345 violations.
+        elapsed time = 00:13:33, memory = 40304.38 (MB).
+        Completing 50% with 17345 violations.
+        elapsed time = 00:35:04, memory = 44422.42 (MB).
+        Completing 60% with 33034 violations.
+        elapsed time = 00:50:01, memory = 45326.38 (MB).
+
+The first pass slows down once the memory nears the machine's 48 GB. Not
+run on this layout yet: the ECO stage, the final database, the GDS, the
+sign-off command and the project's own post-layout scripts. Next steps are
+to find what in the first pass holds the memory (17,000 to 33,000
+violations at 30 to 60% point to the rows beside the macros and the dense
+lane and scalar regions, which the congestion report of the global route
+can confirm), and to lower the core's utilization or the router's worker
+size accordingly.

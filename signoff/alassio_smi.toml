@@ -4,10 +4,14 @@ include = "signoff/alassio_smi.limits.toml"
 design = "design.json"
 patience = 4
 
+# The build folder of the layout under sign-off (signoff run ... -D build=...)
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
