@@ -68,8 +68,7 @@ still in its first pass::
 The first pass slows down once the memory nears the machine's 48 GB. Not
 run on this layout yet: the ECO stage, the final database, the GDS, the
 sign-off command and the project's own post-layout scripts. Next steps are
-to find what in the first pass holds the memory (17,000 to 33,000
-violations at 30 to 60% point to the rows beside the macros and the dense
-lane and scalar regions, which the congestion report of the global route
-can confirm), and to lower the core's utilization or the router's worker
-size accordingly.
+to find what in the first pass holds the memory. We have not looked at
+where its 17,000 to 33,000 violations lie; the global route's congestion
+report (``build/flow/reports/congestion.rpt``) and the router's DRC report
+are the first things to read.
