@@ -53,8 +53,7 @@ own (``flow/detail_route.tcl``), which starts from the saved global route
 and so skips the 17 minutes of global routing on a retry.
 
 The retry from the saved global route (commit 89d269b, 8 threads, with the
-swap in place) followed the same curve. At the time of this record it was
-still in its first pass::
+swap in place) followed the same curve::
 
         Completing 10% with 0 violations.
         elapsed time = 00:04:39, memory = 16727.80 (MB).
@@ -65,7 +64,16 @@ still in its first pass::
         Completing 60% with 33034 violations.
         elapsed time = 00:50:01, memory = 45326.38 (MB).
 
-The first pass slows down once the memory nears the machine's 48 GB. Not
+Later in the same pass::
+
+        Completing 70% with 33034 violations.
+        elapsed time = 01:11:01, memory = 46610.21 (MB).
+        Completing 80% with 46104 violations.
+        elapsed time = 01:18:55, memory = 47249.03 (MB).
+
+From there it swapped 8 GB and reported no further progress for the next
+40 minutes, so it did not finish its first pass within the session. The
+first pass slows down once the memory nears the machine's 48 GB. Not
 run on this layout yet: the ECO stage, the final database, the GDS, the
 sign-off command and the project's own post-layout scripts. Next steps are
 to find what in the first pass holds the memory. We have not looked at
