@@ -35,7 +35,7 @@ GDS or full sign-off run exists yet. Each figure names the commit and run behind
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | bc00291, run `ci` (`make check`) | met at placement |
 | Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | bc00291, run `ci` (`signoff --early`) | met before routing |
 | Clock skew, port registers, clock-pin slew | port registers within 47 ps of their mean, slew under 60 ps at TT | skew 112 ps at SS, port registers within 66.3 ps (SS), 49.0 (FF), 53.1 (TT); slew 52.7 ps at TT | 566b5ef, run `v3` after the tree (`scripts/clock_report.tcl`, placement parasitics) | open |
-| Routing | M1 to M7, detailed route clean | global route on M2 to M7 without overflow; the detailed route was killed by the kernel at 44 GB, 40% into its first pass | aca64ca, run `v3` (`runs/route_v3.rst`) | open |
+| Routing | M1 to M7, detailed route clean | global route on M2 to M7 without overflow; the detailed route was killed by the kernel at 44 GB, 40% into its first pass, and a retry with swap stalled at 80% of that pass (47 GB) | aca64ca, run `v3` (`runs/route_v3.rst`) | open |
 | SLVT share | at most 32% of cells | not measured on a final database | | open |
 | Static IR drop per rail | 3% at SS with 3 mW per macro | not measured | | open |
 | DRC, LVS, scan shift, equivalence | clean | not run on a routed layout | | open |
