@@ -222,7 +222,8 @@ proc file_text {name} {
 }
 set route [file_text flow/route.tcl]
 verdict [regexp {set_routing_layers -signal M2-M7 -clock M4-M7} $route] "signals and clocks routed on M2 to M7"
-verdict [expr {![regexp -- {-top_routing_layer M[89]} $route] && [regexp {detailed_route} $route]}] "detailed route keeps the layers of set_routing_layers"
+set detail [file_text flow/detail_route.tcl]
+verdict [expr {![regexp -- {-top_routing_layer M[89]} $detail] && [regexp {set_routing_layers -signal M2-M7 -clock M4-M7} $detail] && [regexp {detailed_route} $detail]}] "detailed route keeps the layers of set_routing_layers"
 verdict [regexp -- {define_pdn_grid -name core .*-pins \{M8 M9\}} [file_text flow/pdn.tcl]] "grid pins on M8 and M9"
 
 if {$failures} {
