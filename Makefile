@@ -10,6 +10,13 @@ export FLOW_HOME BUILD NUM_CORES
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+# The detailed router runs on jemalloc (Debian's libjemalloc2): with the C
+# library's allocator its memory rose past 47 GB in the first pass
+# (runs/route_v3.rst).
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+# The detailed routes run alone on the machine, at a pinned thread count.
+DRT_THREADS ?= 14
+DRT = test -f $(JEMALLOC) && LD_PRELOAD=$(JEMALLOC) NUM_CORES=$(DRT_THREADS) openroad -exit -no_init -threads $(DRT_THREADS)
 SIGNOFF_CONFIG = signoff/alassio_smi.toml
 
 .PHONY: all synth floorplan place cts route eco final views picture signoff ci-place check scan-sim vt-share unit FORCE
@@ -19,7 +26,7 @@ all: final views
 # hash changes, so a stage reruns on new content and never on a new date.
 define key
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) $(if $(KEY_EXTRA),; echo "$(KEY_EXTRA)"); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -89,26 +96,31 @@ $(BUILD)/detail_route.key: flow/detail_route.tcl $(SETUP) FORCE
 	$(key)
 
 $(BUILD)/5_route.odb: $(BUILD)/5_1_global_route.odb $(BUILD)/detail_route.key
-	$(OPENROAD) -log $(BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
+	$(DRT) -log $(BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
 
 route: $(BUILD)/5_route.odb
 
 # timing repair on the routed database, with extracted parasitics
-$(BUILD)/eco.key: flow/eco.tcl flow/extract.tcl $(SETUP) FORCE
+$(BUILD)/eco.key: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(SETUP) FORCE
 	$(key)
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key
 	DB=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef $(OPENROAD) -log $(BUILD)/logs/5_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/logs/5_eco.log flow/eco.tcl
+	$(DRT) -log $(BUILD)/logs/5_eco_route.log flow/eco_route.tcl
 
 eco: $(BUILD)/5_eco.odb
 
 # fill, final database and GDS
+# The final stage takes the ECO stage's database; FINAL_INPUT=5_route
+# takes the detailed route's directly, leaving the ECO round out.
+FINAL_INPUT ?= 5_eco
+$(BUILD)/final.key: KEY_EXTRA = input $(FINAL_INPUT)
 $(BUILD)/final.key: flow/final.tcl flow/extract.tcl $(SETUP) FORCE
 	$(key)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_eco.odb $(BUILD)/final.key
-	$(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
+$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_INPUT).odb $(BUILD)/final.key
+	FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
 	DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef $(OPENROAD) -log $(BUILD)/logs/6_extract.log flow/extract.tcl
 
 $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -8,6 +8,9 @@ read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+# Nets that the repair makes or changes get placement estimates; every
+# other net keeps its extracted parasitics.
+estimate_parasitics -placement
 read_spef -corner ss $build/5_route.spef
 read_spef -corner ff $build/5_route.spef
 
@@ -48,7 +51,10 @@ if {$setup < 0 || $hold < 0} {
         }
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/5_eco_drc.rpt -verbose 1
 }
 
-write_db $build/5_eco.odb
+# The detailed route of the touched nets runs in a session of its own
+# (flow/eco_route.tcl): the router holds a quarter of the die's workers at
+# once, and with this session's timing data beside it the machine's memory
+# would not suffice.
+write_db $build/5_eco_grt.odb

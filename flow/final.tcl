@@ -1,6 +1,6 @@
 # Fill, supply connections and the final database, DEF and netlist
 
-read_db $::env(BUILD)/5_eco.odb
+read_db $::env(BUILD)/$::env(FINAL_INPUT).odb
 source flow/setup.tcl
 source flow/linked.tcl
 

@@ -72,11 +72,68 @@ Later in the same pass::
         elapsed time = 01:18:55, memory = 47249.03 (MB).
 
 From there it swapped 8 GB and reported no further progress for the next
-40 minutes, so it did not finish its first pass within the session. The
-first pass slows down once the memory nears the machine's 48 GB. Not
-run on this layout yet: the ECO stage, the final database, the GDS, the
-sign-off command and the project's own post-layout scripts. Next steps are
-to find what in the first pass holds the memory. We have not looked at
-where its 17,000 to 33,000 violations lie; the global route's congestion
-report (``build/flow/reports/congestion.rpt``) and the router's DRC report
-are the first things to read.
+40 minutes, so it did not finish its first pass within the session.
+
+Memory of the first pass
+------------------------
+
+The violation count of the first pass stays at 0 up to 20% and then jumps
+to 17,345 at 30%, and again at 60% and 80%. The router therefore commits
+its results in a few large steps, and holds every worker of such a step in
+memory until the step is committed. This is read off the counts; the
+router's source was not read.
+
+A third try from the same saved global route ran the router on jemalloc
+(Debian's ``libjemalloc2``, by ``LD_PRELOAD``), still with 8 threads. The
+resident size was sampled once a minute with ``ps``:
+
+==========  ======================  ===================  ==================
+Point       Router's own line       Resident size,       Resident size,
+                                    C library (retry)    jemalloc
+==========  ======================  ===================  ==================
+10%         elapsed 4:48            16.7 GB              16.0 GB
+20%         elapsed 10:29           37.3 GB (first try)  31.5 GB
+peak        between 20% and 30%     n/a                  34.9 GB
+30%         elapsed 14:08           40.3 GB              9.7 GB
+40%         elapsed 30:05           44.4 GB (at 50%)     25.9 GB
+==========  ======================  ===================  ==================
+
+With the C library's allocator the memory of the first committed step was
+kept by the process after the commit, and the next step came on top of it.
+With jemalloc it was given back: the resident size fell from 34.9 GB to
+6 GB within two minutes of the commit. The peak of a step, 35 GB, fits the
+machine. The Makefile now runs both detailed routes (the stage and the ECO
+stage's) on jemalloc, and the ECO stage's detailed route in a session of
+its own, without the timing data of the repair session
+(``flow/eco_route.tcl``).
+
+That try was stopped at 40% of the first pass, 30 minutes in, to run the
+router with 14 threads instead of 8: the first pass alone was on course
+for about 75 minutes. The detailed routes run alone on the machine, so
+their thread count is pinned at 14 (``DRT_THREADS``), and a run at another
+count is not taken to give the same wires.
+
+Detailed route at 14 threads on jemalloc
+----------------------------------------
+
+The fourth try (same saved global route, 14 threads, jemalloc) took 7
+minutes for pin access and 65 minutes for the first pass, which ended with
+these lines::
+
+        Completing 100% with 58082 violations.
+        elapsed time = 01:05:10, memory = 5220.38 (MB).
+    [INFO DRT-0199]   Number of violations = 76310.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0   1031      0    796      0     85      0    112      0
+    EOL                  0      0   3625      0   1017      0    681      0    125      0     44      0     11
+    Metal Spacing      198      0   1864      0   5094      0   1961      0    954      0    461      0    146
+    Recheck             30      0   9291      0   6259      0   1916      0    584      0    129      0     19
+    Short                0      4   6274    324   2442     68   1408     89    589     18    272     20     98
+    eolKeepOut           0      0  20298      0   3472      0   3487      0    705      0    255      0     54
+    [INFO DRT-0267] cpu time = 14:20:46, elapsed time = 01:05:19, memory = 3614.99 (MB), peak = 47815.07 (MB)
+
+The peaks of its four steps were 35 to 43 GB resident (47.8 GB with the
+2 GB that went to swap). M2 holds 41,352 of the 76,310 violations, most of
+them end-of-line keep-outs: the cells' pins are reached on M2, whose global
+route adjustment was 0.25 like every other layer's, against 45% use in the
+global route (M4 to M7: 24% to 4%).

@@ -66,7 +66,9 @@ run `v3` (`runs/route_v3.rst`).
 The project needs the installed `signoff` command, which is its sign-off:
 only a `SIGNOFF PASS` from it counts as signed off. It also uses Yosys,
 OpenROAD and OpenROAD-flow-scripts (synthesis), KLayout, Icarus Verilog,
-Verilator and Python 3 as installed on the machine.
+Verilator and Python 3 as installed on the machine, and Debian's
+`libjemalloc2`, on which the detailed router runs (`JEMALLOC` in the
+Makefile).
 
 ## Use
 
