@@ -92,11 +92,16 @@ $(BUILD)/route.key: flow/route.tcl $(SETUP) FORCE
 $(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key
 	$(OPENROAD) -log $(BUILD)/logs/5_1_global_route.log flow/route.tcl
 
+# DRT_END_ITER=N stops the detailed route after its pass N (0 is the
+# first pass alone; the router counts from 0), leaving the violations in
+# the layout; empty, the router runs to its own end.
+DRT_END_ITER ?=
+$(BUILD)/detail_route.key: KEY_EXTRA = $(if $(DRT_END_ITER),passes $(DRT_END_ITER))
 $(BUILD)/detail_route.key: flow/detail_route.tcl $(SETUP) FORCE
 	$(key)
 
 $(BUILD)/5_route.odb: $(BUILD)/5_1_global_route.odb $(BUILD)/detail_route.key
-	$(DRT) -log $(BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
+	DRT_END_ITER=$(DRT_END_ITER) $(DRT) -log $(BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
 
 route: $(BUILD)/5_route.odb
 

@@ -5,7 +5,13 @@ source flow/setup.tcl
 source flow/linked.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# DRT_END_ITER is the router's last pass, counted from 0 (empty: the
+# router's default).
+set passes {}
+if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+    set passes [list -droute_end_iter $::env(DRT_END_ITER)]
+}
+detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$passes
 check_antennas
 
 write_db $build/5_route.odb

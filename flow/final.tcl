@@ -6,7 +6,8 @@ source flow/linked.tcl
 
 # Decap cells placed after routing can break spacing to the wires, so the
 # rows are filled with plain filler.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each implant needs its own filler: LVT and SLVT.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

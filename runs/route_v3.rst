@@ -137,3 +137,47 @@ The peaks of its four steps were 35 to 43 GB resident (47.8 GB with the
 them end-of-line keep-outs: the cells' pins are reached on M2, whose global
 route adjustment was 0.25 like every other layer's, against 45% use in the
 global route (M4 to M7: 24% to 4%).
+
+That try was stopped 18 minutes into its second pass, at 10% of it
+(7:29 elapsed, 76,310 violations carried), because the second pass was on
+course to take longer than the first, which left no time in the session for
+the final stage, the GDS and the sign-off run. ``DRT_END_ITER`` now bounds
+the passes. The router counts passes from 0: on the flow's gcd example,
+``-droute_end_iter 1`` ran two passes (63, then 9 violations) and
+``-droute_end_iter 0`` one.
+
+A run with ``DRT_END_ITER=0`` repeated the first pass line for line
+(76,310 violations, 01:06:08 elapsed, peak 47,820 MB) and then stopped in
+the stage script before writing its database (``invalid command name
+"uild/5_route.odb"``): the script had been edited, one comment line longer,
+while the run was reading it. The run after it reads a copy of the script
+made at its start.
+
+Routed database of run v3
+-------------------------
+
+The next run (``DRT_END_ITER=0``, 14 threads, jemalloc) wrote
+``5_route.odb``. Its first pass gave the same figures as the two before it::
+
+    [INFO DRT-0267] cpu time = 01:41:39, elapsed time = 00:07:19, memory = 1454.97 (MB), peak = 1617.88 (MB)
+    ...
+    [INFO DRT-0199]   Number of violations = 76310.
+    [INFO DRT-0267] cpu time = 14:01:50, elapsed time = 01:03:54, memory = 3586.36 (MB), peak = 47822.20 (MB)
+    Total wire length = 1244889 um.
+    Total number of vias = 2118671.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+This layout is routed but not clean: its 76,310 violations stand, and the
+ECO stage was left out (``FINAL_INPUT=5_route``). It goes to the final
+stage, the GDS and the sign-off command as it is, to be judged whole.
+
+The final stage first stopped with ``[ERROR DPL-0050] No fillers found for
+SLVTN``: the SLVT cells need the SLVT fillers. With both fillers' flavours
+listed it placed 763,520 filler cells.
+
+Next for routing: the first pass leaves 41,352 violations on M2, with M2
+and M3 at 45% use in the global route and M5 to M7 at 16% to 4%. Higher
+global-route adjustments on M2 and M3 than above them move wires up before
+the detailed route; to be judged at the global route (overflow) and by the
+first pass's count, before a full detailed route is started.
