@@ -52,3 +52,18 @@ reason = "the core's busy level serves as start acknowledge and status"
 scheme = "qualified"
 from = ["u_regs*cfg_*"]
 reason = "the configuration is held stable while a start is pending and copied under the synchronized start"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stable_n"]
+reason = "the core reset's level is read on the register side as STATUS.core_reset through the two-flop synchronizer u_core_reset_sync"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[13]", "reg_rdata[14]", "reg_rdata[15]", "reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "no register has a field above bit 12, and bits outside the fields read as zero (doc/interface.rst, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field above bit 12, and bits outside the fields are ignored on write (doc/interface.rst, Registers)"

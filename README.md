@@ -18,27 +18,32 @@ store.
 **The block is not signed off.** The RTL is complete, frozen at commit
 732516f, and passes its testbench, coverage and mutant checks. Run `v3`
 (commits 3ef9eac for synthesis to placement, 566b5ef for the clock tree,
-aca64ca for the global route) takes the frozen RTL through placement, the
-clock tree with setup and hold repair, and a global route without overflow.
-Its detailed route ran out of the machine's memory, so no routed database,
-GDS or full sign-off run exists yet. Each figure names the commit and run behind it.
+aca64ca for the global route, ccbe234 for the detailed route and the final
+stage) takes the frozen RTL to a routed database and GDS. The detailed
+route was stopped after its first pass, with 76,310 violations left in the
+layout, and the ECO round was left out, so the GDS is routed but not clean.
+The full `signoff` run on it (`build/signoff`, started at commit ccbe234)
+is recorded below as far as it has reported. Each figure names the commit
+and run behind it.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Sustained rate, 8x2 tones | cycles a tone x lanes at most 56 | 13.25 x 4 = 53.0 | 732516f, `test=workload` | met |
-| Testbench on RTL | every run passes | 10 of 10 | 732516f, `signoff --only bench` | met |
-| Line and branch coverage | 90% each | passed | 732516f, `signoff --only coverage` | met |
-| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | -6.97 ps after placement, -62.7 ps (TNS -1.5 ns) after the tree with placement parasitics, -260.8 ps (TNS -13.6 ns) on global-route parasitics | 566b5ef and aca64ca, run `v3` | open |
+| Testbench on RTL | every run passes | 14 of 14 items | ccbe234, full `signoff` run (bench) | met |
+| Line and branch coverage | 90% each | 3 of 3 items | ccbe234, full `signoff` run (coverage) | met |
+| Mutants | the locked bars | 2 of 2 items | ccbe234, full `signoff` run (mutants) | met |
+| Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation | equiv and gatesim pass | ccbe234, full `signoff` run | met |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | -6.97 ps after placement, -62.7 ps (TNS -1.5 ns) after the tree with placement parasitics, -260.8 ps (TNS -13.6 ns) on global-route parasitics; routed figure pending in the full run | 566b5ef and aca64ca, run `v3` | open |
 | Hold at FF, 8 ps uncertainty | no violation | -27.8 ps after the tree, -58.6 ps on global-route parasitics | 566b5ef and aca64ca, run `v3` | open |
-| Cells | 150,000 synthesized, buffers and ties aside | 160,798 | 3ef9eac, `signoff --only size` | open |
-| Outline | rectangle, aspect at most 1.3, 53% starting utilization | 249.75 x 248.4 um, aspect 1.005 | bc00291, run `ci` (`make check`) | met |
-| Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | bc00291, run `ci` (`make check`) | met at placement |
+| Cells | 150,000 synthesized, buffers and ties aside | 160,798 | 3ef9eac, `signoff --only size`; same in the full run | open |
+| Outline | rectangle, aspect at most 1.3, 53% starting utilization | 249.75 x 248.4 um, aspect 1.005; final logic 54.7%, 55.1% with taps | ccbe234, run `v3` (`make utilization`) | met |
+| Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
 | Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | bc00291, run `ci` (`signoff --early`) | met before routing |
 | Clock skew, port registers, clock-pin slew | port registers within 47 ps of their mean, slew under 60 ps at TT | skew 112 ps at SS, port registers within 66.3 ps (SS), 49.0 (FF), 53.1 (TT); slew 52.7 ps at TT | 566b5ef, run `v3` after the tree (`scripts/clock_report.tcl`, placement parasitics) | open |
-| Routing | M1 to M7, detailed route clean | global route on M2 to M7 without overflow; the detailed route was killed by the kernel at 44 GB, 40% into its first pass, and a retry with swap stalled at 80% of that pass (47 GB) | aca64ca, run `v3` (`runs/route_v3.rst`) | open |
-| SLVT share | at most 32% of cells | not measured on a final database | | open |
-| Static IR drop per rail | 3% at SS with 3 mW per macro | not measured | | open |
-| DRC, LVS, scan shift, equivalence | clean | not run on a routed layout | | open |
+| Routing | M1 to M7, detailed route clean | M2 to M7; first pass of the detailed route only: 76,310 violations, 1,244,889 um of wire | ccbe234, run `v3` (`runs/route_v3.rst`) | open |
+| SLVT share | at most 32% of cells | 2.5% (4,760 of 187,848) | ccbe234, run `v3` (`make vt-share`) | met |
+| Static IR drop per rail | 3% at SS with 3 mW per macro | pending in the full run | | open |
+| DRC, LVS, scan shift | clean | pending in the full run | | open |
 
 `signoff/pending` lists every open item with its figure. The records under
 `runs/` give the causes and fixes: the synthesis recipe and the cell count
