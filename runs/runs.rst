@@ -7,34 +7,37 @@ overflow is the global router's, DRC is the detailed router's count, and
 area is the standard-cell area in um2 as the flow reports it at the stage
 reached.
 
-====  ======================  ================  ======  =========  =====  ========  ====  =======  ==============================================
-Run   Record                  Stage reached     WNS     TNS        Hold   Overflow  DRC   Area     Outcome
-====  ======================  ================  ======  =========  =====  ========  ====  =======  ==============================================
-1     synth_first.rst         synthesis         -28     -420       n/a    n/a       n/a   37,193   stock ORFS scripts: 332,144 cells, over the
-                                                                                                   size limit
-2     synth_first.rst         synthesis         -271    -144,664   n/a    n/a       n/a   27,105   full-adder map: slower and still too large
-3     place_global_first.rst  global placement  n/a     n/a        n/a    n/a       n/a   n/a      timing-driven placement stopped after 43 min
-4     place_global_first.rst  global placement  n/a     n/a        n/a    n/a       n/a   39,306   routability only, 10 min, floorplan checks
-                                                                                                   pass
-5     scan_sim_first.rst      global placement  n/a     n/a        n/a    n/a       n/a   39,306   scan shift fails, second driver on scan_out;
-                                                                                                   fixed, then passes
-6     synth_recipe.rst        synthesis         -301    -133,833   n/a    n/a       n/a   25,519   flow/synth.tcl at 37cf4ad: 200,094 cells
-lean  place_retimed.rst,      detailed route,   -727    -913,384   +10    0         n/a   38,483   37cf4ad: -652 ps at placement; 414 ps of clock
-      route_lean.rst          stopped                                                              skew; detailed route killed at 40 GB
-v2    place_retimed.rst       clock tree        -1,060  -202,489   -70    n/a       n/a   37,340   732516f, retimed units: only the aligner
-                                                                                                   fails; 22,873 hold buffers, 583 ps of clock
-                                                                                                   skew
-ci    none                    global placement  n/a     n/a        n/a    n/a       n/a   32,921   current RTL and outline: floorplan check and
-                                                                                                   early sign-off pass, 21 min
-v3p   place_buffer_chains.rst placement         -6.97   -68        n/a    n/a       n/a   34,952   3ef9eac: setup repair after placement takes the
-                                                                                                   aligner's buffer ladders from -1,124.5 ps
-v3c   clock_tree.rst          clock tree        -62.7   -1,507     -27.8  n/a       n/a   36,783   566b5ef: macros clocked with their registers,
-                                                                                                   hold repair with delay cells; tone_valid
-                                                                                                   reset gating worst
-v3g   route_v3.rst            global route,     -260.8  -13,570    -58.6  0         n/a   n/a      aca64ca: no overflow in 17 min; detailed route
-                              detailed route                                                       killed by the kernel at 44 GB, 40% of its
-                              killed                                                               first pass
-====  ======================  ================  ======  =========  =====  ========  ====  =======  ==============================================
+====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
+Run   Record                     Stage reached     WNS     TNS        Hold   Overflow  DRC      Area     Outcome
+====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
+1     synth_first.rst            synthesis         -28     -420       n/a    n/a       n/a      37,193   stock ORFS scripts: 332,144 cells, over the
+                                                                                                         size limit
+2     synth_first.rst            synthesis         -271    -144,664   n/a    n/a       n/a      27,105   full-adder map: slower and still too large
+3     place_global_first.rst     global placement  n/a     n/a        n/a    n/a       n/a      n/a      timing-driven placement stopped after 43 min
+4     place_global_first.rst     global placement  n/a     n/a        n/a    n/a       n/a      39,306   routability only, 10 min, floorplan checks
+                                                                                                         pass
+5     scan_sim_first.rst         global placement  n/a     n/a        n/a    n/a       n/a      39,306   scan shift fails, second driver on scan_out;
+                                                                                                         fixed, then passes
+6     synth_recipe.rst           synthesis         -301    -133,833   n/a    n/a       n/a      25,519   flow/synth.tcl at 37cf4ad: 200,094 cells
+lean  place_retimed.rst,         detailed route,   -727    -913,384   +10    0         n/a      38,483   37cf4ad: -652 ps at placement; 414 ps of clock
+      route_lean.rst             stopped                                                                 skew; detailed route killed at 40 GB
+v2    place_retimed.rst          clock tree        -1,060  -202,489   -70    n/a       n/a      37,340   732516f, retimed units: only the aligner
+                                                                                                         fails; 22,873 hold buffers, 583 ps of clock
+                                                                                                         skew
+ci    none                       global placement  n/a     n/a        n/a    n/a       n/a      32,921   current RTL and outline: floorplan check and
+                                                                                                         early sign-off pass, 21 min
+v3p   place_buffer_chains.rst    placement         -6.97   -68        n/a    n/a       n/a      34,952   3ef9eac: setup repair after placement takes the
+                                                                                                         aligner's buffer ladders from -1,124.5 ps
+v3c   clock_tree.rst             clock tree        -62.7   -1,507     -27.8  n/a       n/a      36,783   566b5ef: macros clocked with their registers,
+                                                                                                         hold repair with delay cells; tone_valid
+                                                                                                         reset gating worst
+v3g   route_v3.rst               global route,     -260.8  -13,570    -58.6  0         n/a      n/a      aca64ca: no overflow in 17 min; detailed route
+                                 detailed route                                                          killed by the kernel at 44 GB, 40% of its
+                                 killed                                                                  first pass
+v3r   route_v3.rst               detailed route,   n/a     n/a        n/a    0         76,310   n/a      ccbe234: first pass only (DRT_END_ITER=0), 14
+                                 first pass                                                              threads on jemalloc, 71 min; final stage, GDS
+                                                                                                         and full sign-off run
+====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
 without wires. Runs 3 to 5 took the 333,084-cell netlist of the stock ORFS

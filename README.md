@@ -11,7 +11,7 @@ steering-memory writer. It is one flat ASAP7 block at 1.0625 GHz with six
 fakeram_256x128 macros: four for the grouped store and two for the expanded
 store.
 
-![Placement of run v2: aligner red, lanes blue, cyan, green and olive, scalar unit purple, sequencer orange, macros black](runs/v2_place.png)
+![Routed layout of run v3 (commit ccbe234), routing metals M2 to M7: the dense patch at the bottom is the tone engine's scalar table](runs/v3_route.png)
 
 ## Targets and results
 
