@@ -33,17 +33,23 @@ and run behind it.
 | Line and branch coverage | 90% each | 3 of 3 items | ccbe234, full `signoff` run (coverage) | met |
 | Mutants | the locked bars | 2 of 2 items | ccbe234, full `signoff` run (mutants) | met |
 | Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation | equiv and gatesim pass | ccbe234, full `signoff` run | met |
-| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | -6.97 ps after placement, -62.7 ps (TNS -1.5 ns) after the tree with placement parasitics, -260.8 ps (TNS -13.6 ns) on global-route parasitics; routed figure pending in the full run | 566b5ef and aca64ca, run `v3` | open |
-| Hold at FF, 8 ps uncertainty | no violation | -27.8 ps after the tree, -58.6 ps on global-route parasitics | 566b5ef and aca64ca, run `v3` | open |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | routed: -359.9 ps, 351 of 58,900 endpoints, -18.13 ns in all (tone engine sequencer to scalar unit); tone_valid output -38.8 ps (reset gating, review finding S2). Earlier: -62.7 ps after the tree, -260.8 ps on global-route parasitics | ccbe234, full `signoff` run (slack) | open |
+| Hold at FF, 8 ps uncertainty | no violation | routed: -34.5 ps at FF (266 endpoints), -26.0 at TT, -14.4 at SS | ccbe234, full `signoff` run (slack) | open |
 | Cells | 150,000 synthesized, buffers and ties aside | 160,798 | 3ef9eac, `signoff --only size`; same in the full run | open |
 | Outline | rectangle, aspect at most 1.3, 53% starting utilization | 249.75 x 248.4 um, aspect 1.005; final logic 54.7%, 55.1% with taps | ccbe234, run `v3` (`make utilization`) | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
 | Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | bc00291, run `ci` (`signoff --early`) | met before routing |
-| Clock skew, port registers, clock-pin slew | port registers within 47 ps of their mean, slew under 60 ps at TT | skew 112 ps at SS, port registers within 66.3 ps (SS), 49.0 (FF), 53.1 (TT); slew 52.7 ps at TT | 566b5ef, run `v3` after the tree (`scripts/clock_report.tcl`, placement parasitics) | open |
+| Clock skew, port registers, clock-pin slew | port registers within 47 ps of their mean, slew under 60 ps at TT | routed: skew 210.8 ps at SS, port registers within 80.4 ps (SS), 62.3 (FF), 68.7 (TT); slew up to 241.6 ps at TT on the scalar table's gated clocks | ccbe234, run `v3` (`make clocks`, extracted parasitics) | open |
 | Routing | M1 to M7, detailed route clean | M2 to M7; first pass of the detailed route only: 76,310 violations, 1,244,889 um of wire | ccbe234, run `v3` (`runs/route_v3.rst`) | open |
 | SLVT share | at most 32% of cells | 2.5% (4,760 of 187,848) | ccbe234, run `v3` (`make vt-share`) | met |
 | Static IR drop per rail | 3% at SS with 3 mW per macro | pending in the full run | | open |
-| DRC, LVS, scan shift | clean | pending in the full run | | open |
+| Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,128 shift cycles, pass | ccbe234, run `v3` (`make scan-sim`, routed netlist) | met |
+| Four-state check | no control output unknown after reset | 0 unknowns | ccbe234 (`make xcheck`) | met |
+| DRC | no marker | 19 of 22 rule items fail (M4.S.2 603, M4.AUX.3 276, M4.S.1 234, ...), on 125 of 625 windows | ccbe234, full `signoff` run (drc) | open |
+| LVS | clean | 3,660 shorts, VDD to VSS among them | ccbe234, full `signoff` run (lvs) | open |
+| Slew | 320 ps | 1,205 pins over at SS, worst 895 ps; 44 ports without a buffer | ccbe234, full `signoff` run (electrical) | open |
+| Structure, crossings | listed exceptions only | pass with the register bits 13-31 and the core-reset status crossing listed | 7c78eb0, `signoff --only structure,crossings` | met |
+| Register-by-register RTL match | every register | 266 of 28,916 registers differ, 51 without partner | ccbe234, full `signoff` run (rtl) | open |
 
 `signoff/pending` lists every open item with its figure. The records under
 `runs/` give the causes and fixes: the synthesis recipe and the cell count
