@@ -39,7 +39,7 @@ and run behind it.
 | Outline | rectangle, aspect at most 1.3, 53% starting utilization | 249.75 x 248.4 um, aspect 1.005; final logic 54.7%, 55.1% with taps | ccbe234, run `v3` (`make utilization`) | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
 | Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | bc00291, run `ci` (`signoff --early`) | met before routing |
-| Clock skew, port registers, clock-pin slew | port registers within 47 ps of their mean, slew under 60 ps at TT | routed: skew 210.8 ps at SS, port registers within 80.4 ps (SS), 62.3 (FF), 68.7 (TT); slew up to 241.6 ps at TT on the scalar table's gated clocks | ccbe234, run `v3` (`make clocks`, extracted parasitics) | open |
+| Clock skew, port registers, clock-pin slew | port registers within 47 ps of their mean, slew under 60 ps at TT | routed: skew 210.8 ps at SS, port registers within 80.4 ps (SS), 62.3 (FF), 68.7 (TT); slew up to 241.6 ps at TT on the scalar table's gated clocks | ccbe234, run `v3` (`make clocks`, extracted parasitics); the full `signoff` run's clocks check reads 61.3 ps at SS (107 of 459 port registers over) and 241.65 ps of slew at TT | open |
 | Routing | M1 to M7, detailed route clean | M2 to M7; first pass of the detailed route only: 76,310 violations, 1,244,889 um of wire | ccbe234, run `v3` (`runs/route_v3.rst`) | open |
 | SLVT share | at most 32% of cells | 2.5% (4,760 of 187,848) | ccbe234, run `v3` (`make vt-share`) | met |
 | Static IR drop per rail | 3% at SS with 3 mW per macro | pending in the full run | | open |
