@@ -4,9 +4,11 @@ Run v3: full sign-off run on the routed GDS
 ``signoff run signoff/alassio_smi.toml -j 8`` on the final database and GDS
 of run ``v3`` (commit ccbe234): the detailed route's first pass only
 (``DRT_END_ITER=0``, 76,310 router violations left) and no ECO round
-(``FINAL_INPUT=5_route``). The run started at 17:24 and its verdict lines
-are copied below, each check's first lines only (the full text is in
-``build/signoff/alassio_smi/report.json`` of the run, not committed).
+(``FINAL_INPUT=5_route``). The run started at 17:24. At 19:35, when the
+session had to end, it had not finished: routing (DRC on tiles of the
+routed database), ir and the checks after them had not reported, so there
+is no ``report.json`` and no ``runs/signoff.csv`` from it. Its lines up to
+then are copied below, each check's first lines only (cut at 220 characters).
 Structure and crossings were run again with ``--only`` after the entries
 of commit 7c78eb0 (register bits 13 to 31, the core-reset status
 crossing)::
@@ -104,8 +106,21 @@ crossing)::
             fail shorts: 3660 shorts: VDD to VSS to aln_rdata[171] to aln_wdata[15], tone_data[22] to u_tone_engine/output_stage/_0476_, tone_last to u_tone_engine/output_stage/_0001_, u_aligner/_14508_ to u_aligner/_20199_,
             note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
             note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  exceptions   3 of 3 items passed, 6571 s
+    OPEN  clocks       12 of 16 items passed, 6572 s
+            fail port_skew/func/SS/clk: 0.061279 ns (at most 0.04705), u_core_reset/stable_n$_DFF_PN0_/CLK at 0.6372, mean 0.5759; 107 of 459 port registers over [open: after the tree of run v3 (commit 566b5ef), the clk port
+            fail slew/func/TT: 241.65 ps (at most 60), u_tone_engine/scalar/table_entry[123].value[15]$_DFF_P_/CLK; 231 of 28973 pins over [open: after the tree of run v3 (commit 566b5ef), the clk port registers spread up to
+            fail port_skew/func/TT/clk: 0.049021 ns (at most 0.04705), u_core_reset/stable_n$_DFF_PN0_/CLK at 0.4745, mean 0.4255; 1 of 459 port registers over [open: after the tree of run v3 (commit 566b5ef), the clk port r
+            fail slew/scan_shift/TT: 241.65 ps (at most 60), u_tone_engine/scalar/table_entry[123].value[15]$_DFF_P_/CLK; 231 of 28973 pins over [open: after the tree of run v3 (commit 566b5ef), the clk port registers spread
+    PASS  constrained  19 of 19 items passed, 6572 s
+            note: timed by set_max_delay alone, with no port budget: reg_rst_n, rst_n
+    PASS  sdc          21 of 21 items passed, 6572 s
+    FAIL  power        4 of 5 items passed, 7019 s
+            fail pending/*: nothing fails under the pending row alassio_smi:power: remove the row
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
 
-The --only structure,crossings run after commit 7c78eb0::
+The ``--only structure,crossings`` run after commit 7c78eb0::
 
     PASS  structure    7 of 7 items passed, 97 s
     PASS  crossings    7 of 7 items passed, 245 s

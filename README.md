@@ -22,9 +22,12 @@ aca64ca for the global route, ccbe234 for the detailed route and the final
 stage) takes the frozen RTL to a routed database and GDS. The detailed
 route was stopped after its first pass, with 76,310 violations left in the
 layout, and the ECO round was left out, so the GDS is routed but not clean.
-The full `signoff` run on it (`build/signoff`, started at commit ccbe234)
-is recorded below as far as it has reported. Each figure names the commit
-and run behind it.
+The full `signoff` run on it (started at commit ccbe234) had reported
+every check but routing, ir and the checks after them when the session
+ended, so there is no `runs/signoff.csv` yet; `runs/signoff_v3.rst` holds
+its lines. Power, grid, antenna, corners, parasitics, equiv, gatesim,
+placement, macros, sdc, constrained and exceptions pass on the routed
+layout. Each figure names the commit and run behind it.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -42,7 +45,7 @@ and run behind it.
 | Clock skew, port registers, clock-pin slew | port registers within 47 ps of their mean, slew under 60 ps at TT | routed: skew 210.8 ps at SS, port registers within 80.4 ps (SS), 62.3 (FF), 68.7 (TT); slew up to 241.6 ps at TT on the scalar table's gated clocks | ccbe234, run `v3` (`make clocks`, extracted parasitics); the full `signoff` run's clocks check reads 61.3 ps at SS (107 of 459 port registers over) and 241.65 ps of slew at TT | open |
 | Routing | M1 to M7, detailed route clean | M2 to M7; first pass of the detailed route only: 76,310 violations, 1,244,889 um of wire | ccbe234, run `v3` (`runs/route_v3.rst`) | open |
 | SLVT share | at most 32% of cells | 2.5% (4,760 of 187,848) | ccbe234, run `v3` (`make vt-share`) | met |
-| Static IR drop per rail | 3% at SS with 3 mW per macro | pending in the full run | | open |
+| Static IR drop per rail | 3% at SS with 3 mW per macro | not reported: the full run did not reach ir in the session | | open |
 | Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,128 shift cycles, pass | ccbe234, run `v3` (`make scan-sim`, routed netlist) | met |
 | Four-state check | no control output unknown after reset | 0 unknowns | ccbe234 (`make xcheck`) | met |
 | DRC | no marker | 19 of 22 rule items fail (M4.S.2 603, M4.AUX.3 276, M4.S.1 234, ...), on 125 of 625 windows | ccbe234, full `signoff` run (drc) | open |
@@ -55,8 +58,8 @@ and run behind it.
 `runs/` give the causes and fixes: the synthesis recipe and the cell count
 (`runs/synth_recipe.rst`, `runs/synth_size.rst`), the buffer ladders that
 cost the aligner 1.1 ns after placement (`runs/place_buffer_chains.rst`),
-the macro clock pins and hold (`runs/clock_tree.rst`), and the routing of
-run `v3` (`runs/route_v3.rst`).
+the macro clock pins and hold (`runs/clock_tree.rst`), the routing of
+run `v3` (`runs/route_v3.rst`) and its sign-off run (`runs/signoff_v3.rst`).
 
 ## Layout of the repository
 
