@@ -4,9 +4,9 @@ Run v3: full sign-off run on the routed GDS
 ``signoff run signoff/alassio_smi.toml -j 8`` on the final database and GDS
 of run ``v3`` (commit ccbe234): the detailed route's first pass only
 (``DRT_END_ITER=0``, 76,310 router violations left) and no ECO round
-(``FINAL_INPUT=5_route``). The run started at 17:24. At 19:35, when the
+(``FINAL_INPUT=5_route``). The run started at 17:24. At 19:47, when the
 session had to end, it had not finished: routing (DRC on tiles of the
-routed database), ir and the checks after them had not reported, so there
+routed database) and the checks after it had not reported, so there
 is no ``report.json`` and no ``runs/signoff.csv`` from it. Its lines up to
 then are copied below, each check's first lines only (cut at 220 characters).
 Structure and crossings were run again with ``--only`` after the entries
@@ -118,7 +118,10 @@ crossing)::
     FAIL  power        4 of 5 items passed, 7019 s
             fail pending/*: nothing fails under the pending row alassio_smi:power: remove the row
             note: activity comes from a run without cell delays, so glitch power is left out
-            note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+            note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if any
+    FAIL  ir           2 of 3 items passed, 7833 s
+            fail pending/*: nothing fails under the pending row alassio_smi:ir: remove the row
+            note: static, with ideal supplies: VDD over its 12 pin shapes on M9; VSS over its 12 pin shapes on M9thing, so power and IR drop are estimates
 
 The ``--only structure,crossings`` run after commit 7c78eb0::
 

@@ -23,9 +23,9 @@ stage) takes the frozen RTL to a routed database and GDS. The detailed
 route was stopped after its first pass, with 76,310 violations left in the
 layout, and the ECO round was left out, so the GDS is routed but not clean.
 The full `signoff` run on it (started at commit ccbe234) had reported
-every check but routing, ir and the checks after them when the session
+every check but routing and the checks after it when the session
 ended, so there is no `runs/signoff.csv` yet; `runs/signoff_v3.rst` holds
-its lines. Power, grid, antenna, corners, parasitics, equiv, gatesim,
+its lines. Power, ir, grid, antenna, corners, parasitics, equiv, gatesim,
 placement, macros, sdc, constrained and exceptions pass on the routed
 layout. Each figure names the commit and run behind it.
 
@@ -45,7 +45,7 @@ layout. Each figure names the commit and run behind it.
 | Clock skew, port registers, clock-pin slew | port registers within 47 ps of their mean, slew under 60 ps at TT | routed: skew 210.8 ps at SS, port registers within 80.4 ps (SS), 62.3 (FF), 68.7 (TT); slew up to 241.6 ps at TT on the scalar table's gated clocks | ccbe234, run `v3` (`make clocks`, extracted parasitics); the full `signoff` run's clocks check reads 61.3 ps at SS (107 of 459 port registers over) and 241.65 ps of slew at TT | open |
 | Routing | M1 to M7, detailed route clean | M2 to M7; first pass of the detailed route only: 76,310 violations, 1,244,889 um of wire | ccbe234, run `v3` (`runs/route_v3.rst`) | open |
 | SLVT share | at most 32% of cells | 2.5% (4,760 of 187,848) | ccbe234, run `v3` (`make vt-share`) | met |
-| Static IR drop per rail | 3% at SS with 3 mW per macro | not reported: the full run did not reach ir in the session | | open |
+| Static IR drop per rail | 3% at SS with 3 mW per macro | passes (static, over the 12 M9 pin shapes of each rail) | ccbe234, full `signoff` run (ir) | met |
 | Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,128 shift cycles, pass | ccbe234, run `v3` (`make scan-sim`, routed netlist) | met |
 | Four-state check | no control output unknown after reset | 0 unknowns | ccbe234 (`make xcheck`) | met |
 | DRC | no marker | 19 of 22 rule items fail (M4.S.2 603, M4.AUX.3 276, M4.S.1 234, ...), on 125 of 625 windows | ccbe234, full `signoff` run (drc) | open |
