@@ -22,12 +22,12 @@ aca64ca for the global route, ccbe234 for the detailed route and the final
 stage) takes the frozen RTL to a routed database and GDS. The detailed
 route was stopped after its first pass, with 76,310 violations left in the
 layout, and the ECO round was left out, so the GDS is routed but not clean.
-The full `signoff` run on it (started at commit ccbe234) had reported
-every check but routing and the checks after it when the session
-ended, so there is no `runs/signoff.csv` yet; `runs/signoff_v3.rst` holds
-its lines. Power, ir, grid, antenna, corners, parasitics, equiv, gatesim,
-placement, macros, sdc, constrained and exceptions pass on the routed
-layout. Each figure names the commit and run behind it.
+The full `signoff` run on it, in both modes (configuration of commit
+96035bf), ended `SIGNOFF OPEN`: 20 checks pass, and size, rtl, routing,
+drc, lvs, slack, clocks and electrical are open, each under its row in
+`signoff/pending`. Its figures are in `runs/signoff.csv`, written by the
+run, and its lines in `runs/signoff_v3.rst`. Each figure below names the
+commit and run behind it.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -41,9 +41,9 @@ layout. Each figure names the commit and run behind it.
 | Cells | 150,000 synthesized, buffers and ties aside | 160,798 | 3ef9eac, `signoff --only size`; same in the full run | open |
 | Outline | rectangle, aspect at most 1.3, 53% starting utilization | 249.75 x 248.4 um, aspect 1.005; final logic 54.7%, 55.1% with taps | ccbe234, run `v3` (`make utilization`) | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
-| Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | bc00291, run `ci` (`signoff --early`) | met before routing |
+| Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | ccbe234, full `signoff` run | met |
 | Clock skew, port registers, clock-pin slew | port registers within 47 ps of their mean, slew under 60 ps at TT | routed: skew 210.8 ps at SS, port registers within 80.4 ps (SS), 62.3 (FF), 68.7 (TT); slew up to 241.6 ps at TT on the scalar table's gated clocks | ccbe234, run `v3` (`make clocks`, extracted parasitics); the full `signoff` run's clocks check reads 61.3 ps at SS (107 of 459 port registers over) and 241.65 ps of slew at TT | open |
-| Routing | M1 to M7, detailed route clean | M2 to M7; first pass of the detailed route only: 76,310 violations, 1,244,889 um of wire | ccbe234, run `v3` (`runs/route_v3.rst`) | open |
+| Routing | M1 to M7, detailed route clean | M2 to M7; first pass of the detailed route only: 76,310 router violations, 1,244,889 um of wire; the full run finds 0 open nets, 8,977 shorts and 52,394 rule markers (41 of 45 items) | ccbe234, run `v3` (`runs/route_v3.rst`); full `signoff` run (routing) | open |
 | SLVT share | at most 32% of cells | 2.5% (4,760 of 187,848) | ccbe234, run `v3` (`make vt-share`) | met |
 | Static IR drop per rail | 3% at SS with 3 mW per macro | passes (static, over the 12 M9 pin shapes of each rail) | ccbe234, full `signoff` run (ir) | met |
 | Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,128 shift cycles, pass | ccbe234, run `v3` (`make scan-sim`, routed netlist) | met |
@@ -51,7 +51,7 @@ layout. Each figure names the commit and run behind it.
 | DRC | no marker | 19 of 22 rule items fail (M4.S.2 603, M4.AUX.3 276, M4.S.1 234, ...), on 125 of 625 windows | ccbe234, full `signoff` run (drc) | open |
 | LVS | clean | 3,660 shorts, VDD to VSS among them | ccbe234, full `signoff` run (lvs) | open |
 | Slew | 320 ps | 1,205 pins over at SS, worst 895 ps; 44 ports without a buffer | ccbe234, full `signoff` run (electrical) | open |
-| Structure, crossings | listed exceptions only | pass with the register bits 13-31 and the core-reset status crossing listed | 7c78eb0, `signoff --only structure,crossings` | met |
+| Structure, crossings | listed exceptions only | pass with the register bits 13-31 and the core-reset status crossing listed | ccbe234, full `signoff` run (structure, crossings) | met |
 | Register-by-register RTL match | every register | 266 of 28,916 registers differ, 51 without partner | ccbe234, full `signoff` run (rtl) | open |
 
 `signoff/pending` lists every open item with its figure. The records under
