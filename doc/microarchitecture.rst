@@ -336,12 +336,16 @@ unique because ``slot[1]`` is zero for ``Nc <= 2`` and ``tone[5]`` is zero for
 ``Nc > 2``. Every entry is loaded through its own clock gate, so the table
 has no load multiplexers. The unit accepts one reduction every ``2*Nc``
 cycles and pulses ``sc_done`` once for each, after the last table write for
-that tone. The read port (``rd_tone``, ``rd_slot`` in, ``rd_k`` out) has one
-cycle of latency. ``sc_done`` comes ``22 + 2*(Nc - p - 1)`` cycles after the
+that tone. The read port (``rd_sel`` in, ``rd_k`` out) has one cycle of
+latency. ``rd_sel`` is one-hot over the 128 entries, and each entry's 36 bits
+pass an AND gate on their select bit into an OR tree. ``sc_done`` comes ``22 + 2*(Nc - p - 1)`` cycles after the
 ``red_valid`` cycle, and the last table write lands on the edge that starts
 it. ``sc_busy`` is high from the cycle after ``red_valid`` until that cycle.
-``rd_tone`` and ``rd_slot`` must come straight from flops, because the
-128-to-1 read multiplexer takes most of the cycle.
+The sequencer registers ``rd_sel`` with the token that it issues, from the
+token's tone and column, so no address decode follows the flops. With a
+binary address and a 128-to-1 multiplexer, the address flops drove about
+2,300 select inputs each, and the routed read path missed the SS clock by
+360 ps (run v3).
 
 Every reduction follows the schedule below, in cycles after its ``red_valid``
 cycle, with ``c = Nc - p - 1`` coefficients. A multiplier or root that serves

@@ -39,8 +39,7 @@ module smi_scalar_unit (
     input red_l_valid_l2,
     input red_l_valid_l3,
 
-    input [5:0] rd_tone,
-    input [1:0] rd_slot,
+    input [127:0] rd_sel,
     output reg [35:0] rd_k,
 
     output reg sc_done,
@@ -577,13 +576,18 @@ module smi_scalar_unit (
         end
     endgenerate
 
-    // read port
-    wire [6:0] read_index;
+    // read port, one-hot entry select
+    reg [35:0] read_value;
+    integer read_entry;
 
-    assign read_index = {rd_tone[5] | rd_slot[1], rd_tone[4:0], rd_slot[0]};
+    always @* begin
+        read_value = 36'd0;
+        for (read_entry = 0; read_entry < 128; read_entry = read_entry + 1)
+            read_value = read_value | (table_flat[36*read_entry +: 36] & {36{rd_sel[read_entry]}});
+    end
 
     always @(posedge clk) begin
-        rd_k <= table_flat[36*read_index +: 36];
+        rd_k <= read_value;
     end
 
     // done and busy

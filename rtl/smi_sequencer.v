@@ -42,8 +42,7 @@ module smi_sequencer (
     output reg        tok_bank,
 
     // scalar table read
-    output     [5:0]  sc_rd_tone,
-    output     [1:0]  sc_rd_slot,
+    output reg [127:0] sc_rd_sel,
     input             sc_done,
 
     // lane results, fields from lane 0
@@ -250,8 +249,14 @@ module smi_sequencer (
         end
     end
 
-    assign sc_rd_tone = issued_tone;
-    assign sc_rd_slot = issued_col;
+    // One-hot table entry of the issued tone and column. The table's read then needs no
+    // address decode after this register, whose bits each drive one entry's 36 read gates.
+    wire [6:0] issue_entry = {tone[5] | col[1], tone[4:0], col[0]};
+
+    always @(posedge clk) begin
+        if (issue)
+            sc_rd_sel <= 128'd1 << issue_entry;
+    end
 
     // Token at the lane inputs, with the read data
     always @(posedge clk) begin

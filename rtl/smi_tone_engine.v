@@ -69,8 +69,7 @@ module smi_tone_engine (
     wire [1:0]  tok_slot_lo;
     wire [1:0]  tok_slot_hi;
     wire        tok_bank;
-    wire [5:0]  sc_rd_tone;
-    wire [1:0]  sc_rd_slot;
+    wire [127:0] sc_rd_sel;
     wire [35:0] sc_rd_k;
     wire        sc_done;
     wire        xs0_ce;
@@ -123,8 +122,7 @@ module smi_tone_engine (
         .tok_slot_lo   (tok_slot_lo),
         .tok_slot_hi   (tok_slot_hi),
         .tok_bank      (tok_bank),
-        .sc_rd_tone    (sc_rd_tone),
-        .sc_rd_slot    (sc_rd_slot),
+        .sc_rd_sel     (sc_rd_sel),
         .sc_done       (sc_done),
         .y_valid       (y_valid[0]),
         .y_pass        (y_pass[0]),
@@ -275,8 +273,7 @@ module smi_tone_engine (
         .red_l_valid_l1 (red_l_valid[1]),
         .red_l_valid_l2 (red_l_valid[2]),
         .red_l_valid_l3 (red_l_valid[3]),
-        .rd_tone        (sc_rd_tone),
-        .rd_slot        (sc_rd_slot),
+        .rd_sel         (sc_rd_sel),
         .rd_k           (sc_rd_k),
         .sc_done        (sc_done),
         .sc_busy        ()

@@ -27,6 +27,7 @@ module tb_smi_scalar_unit;
     reg [3:0] red_l_valid;
     reg [5:0] rd_tone;
     reg [1:0] rd_slot;
+    wire [127:0] rd_sel = 128'd1 << {rd_tone[5] | rd_slot[1], rd_tone[4:0], rd_slot[0]};
     wire [35:0] rd_k;
     wire sc_done;
     wire sc_busy;
@@ -63,8 +64,7 @@ module tb_smi_scalar_unit;
         .red_l_valid_l1 (red_l_valid[1]),
         .red_l_valid_l2 (red_l_valid[2]),
         .red_l_valid_l3 (red_l_valid[3]),
-        .rd_tone        (rd_tone),
-        .rd_slot        (rd_slot),
+        .rd_sel         (rd_sel),
         .rd_k           (rd_k),
         .sc_done        (sc_done),
         .sc_busy        (sc_busy)
