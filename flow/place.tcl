@@ -6,6 +6,8 @@ source flow/linked.tcl
 read_sdc constraints/flow.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Every data port gets a buffer of its own next to its pin.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 
