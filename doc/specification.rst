@@ -237,7 +237,14 @@ frozen RTL synthesizes to 31,752 um2 of cells and macros, for which 53%
 starting utilization gives the outline above: a die of 249.75 um by
 248.4 um (62,038 um2, aspect 1.005). A later change to the RTL needs a
 reason from a report, a review finding or a failing test, and is listed
-with that reason in the change's commit.
+with that reason in the change's commit. The outline stays.
+
+=======  ==========================================  ===========================
+Commit   Change after freeze                         Reason
+=======  ==========================================  ===========================
+3cefc6f  Scalar table read by a registered one-hot   Setup slack of the routed
+         select                                      run v3 (-359.9 ps at SS)
+=======  ==========================================  ===========================
 
 ``clk`` feeds one tree. Every datapath unit sits behind its own clock gate
 (``doc/microarchitecture.rst``), and the macros' clock pins are joined to
