@@ -238,14 +238,13 @@ module smi_lane #(
 
     // Addends of x - rnd() or of rnd() alone
     // With v = shifted, rnd() = (v >> 1) + v[0], so x - rnd() = x + ~(v >> 1) + ~v[0]. The
-    // final pass adds (v >> 1) + v[0] to zero instead.
-    function [19:0] product_addend;
+    // final pass adds (v >> 1) + v[0] to zero instead. The register keeps 19 bits and the
+    // sign is extended at the adder, because a twentieth flop would only copy bit 18.
+    function [18:0] product_addend;
         input [18:0] clamped;
         input final_pass;
-        reg [19:0] halved;
         begin
-            halved = {clamped[18], clamped[18:1], clamped[0]};
-            product_addend = final_pass ? halved : ~halved;
+            product_addend = final_pass ? clamped : ~clamped;
         end
     endfunction
 
@@ -255,8 +254,8 @@ module smi_lane #(
     reg valid_s6;
     reg [TAG-1:0] tag_s6;
     reg [31:0] source_s6;
-    reg [19:0] addend_re_s6;
-    reg [19:0] addend_im_s6;
+    reg [18:0] addend_re_s6;
+    reg [18:0] addend_im_s6;
     reg interpolate_s6;
     reg through_s6;
 
@@ -313,7 +312,7 @@ module smi_lane #(
         if (through_s6)
             result_s7 <= source_s6;
         else
-            result_s7 <= {scaled_part(source_s6[31:16], addend_im_s6), scaled_part(source_s6[15:0], addend_re_s6)};
+            result_s7 <= {scaled_part(source_s6[31:16], {addend_im_s6[18], addend_im_s6}), scaled_part(source_s6[15:0], {addend_re_s6[18], addend_re_s6})};
     end
 
     wire [2:0] pass_s7 = tag_s7[2:0];

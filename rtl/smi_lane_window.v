@@ -182,21 +182,23 @@ module smi_lane_window (
         end
     endfunction
 
-    reg [39:0] rows_re_s5;
-    reg [39:0] rows_im_s5;
+    // Bits 3 to 0 of the carry word are always zero, so the low four bits of the sum never
+    // carry into bit 4 and only bits 19 to 4 of each word are kept.
+    wire [39:0] weighted_re = weighted_rows(base_re_s4, difference_re_s4, weight_s4);
+    wire [39:0] weighted_im = weighted_rows(base_im_s4, difference_im_s4, weight_s4);
+
+    reg [31:0] rows_re_s5;
+    reg [31:0] rows_im_s5;
 
     always @(posedge clk) begin
-        rows_re_s5 <= weighted_rows(base_re_s4, difference_re_s4, weight_s4);
-        rows_im_s5 <= weighted_rows(base_im_s4, difference_im_s4, weight_s4);
+        rows_re_s5 <= {weighted_re[39:24], weighted_re[19:4]};
+        rows_im_s5 <= {weighted_im[39:24], weighted_im[19:4]};
     end
 
     // Interpolated element
-    wire [19:0] total_re = rows_re_s5[19:0] + rows_re_s5[39:20];
-    wire [19:0] total_im = rows_im_s5[19:0] + rows_im_s5[39:20];
-
     always @(posedge clk) begin
-        element[15:0] <= total_re[19:4];
-        element[31:16] <= total_im[19:4];
+        element[15:0] <= rows_re_s5[15:0] + rows_re_s5[31:16];
+        element[31:16] <= rows_im_s5[15:0] + rows_im_s5[31:16];
     end
 
 endmodule

@@ -40,19 +40,22 @@ module smi_scalar_sum4 #(
     assign sum_b = sum_a ^ carry_a ^ wide3;
     assign carry_b = {(sum_a[W:0] & carry_a[W:0]) | (sum_a[W:0] & wide3[W:0]) | (carry_a[W:0] & wide3[W:0]), 1'b0};
 
-    reg [W+1:0] sum_reg;
+    // The top bit of sum_b equals bit W when the inputs are signed and is zero otherwise,
+    // so it is not registered.
+    reg [W:0]   sum_reg;
     reg [W+1:0] carry_reg;
 
     always @(posedge clk) begin
-        sum_reg <= sum_b;
+        sum_reg <= sum_b[W:0];
         carry_reg <= carry_b;
     end
 
     // carry-propagate add
+    wire        sum_top = (SIGNED != 0) & sum_reg[W];
     reg [W+1:0] total_reg;
 
     always @(posedge clk) begin
-        total_reg <= sum_reg + carry_reg;
+        total_reg <= {sum_top, sum_reg} + carry_reg;
     end
 
     assign total = total_reg;

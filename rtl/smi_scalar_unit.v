@@ -191,14 +191,16 @@ module smi_scalar_unit (
     end
 
     // |q|^2, q.re squared in cycle 4 and q.im in cycle 5
-    reg signed [16:0] square_operand;
+    // Operands are stored in 16 bits and sign-extended at the multiplier, here and at the
+    // shared multiplier, because synthesis merges a flop that only copies the sign.
+    reg signed [15:0] square_operand;
     wire [31:0]       square_sum;
 
     always @(posedge clk) begin
         if (valid_pipe[2]) begin
-            square_operand <= {last_q_re[15], last_q_re};
+            square_operand <= last_q_re;
         end else begin
-            square_operand <= {last_im_delay[4][15], last_im_delay[4]};
+            square_operand <= last_im_delay[4];
         end
     end
 
@@ -209,8 +211,8 @@ module smi_scalar_unit (
         .PAIR_SUM (1)
     ) square_mult (
         .clk   (clk),
-        .a     (square_operand),
-        .b     (square_operand),
+        .a     ({square_operand[15], square_operand}),
+        .b     ({square_operand[15], square_operand}),
         .round (2'd0),
         .p     (square_pair)
     );
@@ -243,10 +245,13 @@ module smi_scalar_unit (
 
     // unit phase of conj(L): q.re * RL in cycle 14, q.im * -RL in cycle 15
     // q goes to the Booth side from a register, and the root to the other side, where the
-    // choice between RL and -RL costs less.
+    // choice between RL and -RL costs less. Bit 0 of -RL equals bit 0 of RL, and the root's
+    // half bit is bit 16 of energy_root_delay[14], so both come from that register.
+    wire [16:0]       negated_root;
     reg signed [15:0] phase_operand;
-    reg signed [16:0] phase_negated_root;
-    reg               phase_half_15;
+    reg        [16:1] phase_negated_root;
+
+    assign negated_root = -{1'b0, root};
 
     always @(posedge clk) begin
         if (valid_pipe[12]) begin
@@ -254,8 +259,7 @@ module smi_scalar_unit (
         end else begin
             phase_operand <= last_im_delay[14];
         end
-        phase_negated_root <= -{1'b0, root};
-        phase_half_15 <= root_half[0];
+        phase_negated_root <= negated_root[16:1];
     end
 
     wire               phase_first;
@@ -266,9 +270,9 @@ module smi_scalar_unit (
     wire signed [33:0] phase_product;
 
     assign phase_first = valid_pipe[13];
-    assign phase_root = phase_first ? {1'b0, root} : phase_negated_root;
+    assign phase_root = phase_first ? {1'b0, root} : {phase_negated_root, energy_root_delay[14][0]};
     assign phase_extended = {phase_operand[15], phase_operand};
-    assign phase_half = phase_first ? root_half[0] : phase_half_15;
+    assign phase_half = phase_first ? root_half[0] : energy_root_delay[14][16];
     assign phase_zero = phase_first ? last_zero_delay[14] : last_zero_delay[15];
 
     smi_scalar_mult #(
@@ -381,7 +385,7 @@ module smi_scalar_unit (
     wire [2:0] coefficient_count;
     reg        issue_active;
     reg [2:0]  issue_slot;
-    reg [2:0]  issue_end;
+    reg [2:1]  issue_end;
     reg        issue_root_zero;
     reg [4:0]  issue_half;
     reg [5:0]  issue_tone;
@@ -395,7 +399,7 @@ module smi_scalar_unit (
             issue_active <= 1'b0;
         end else if (valid_pipe[15]) begin
             issue_active <= 1'b1;
-        end else if (issue_slot == issue_end) begin
+        end else if (issue_slot == {issue_end, 1'b1}) begin
             issue_active <= 1'b0;
         end
     end
@@ -403,7 +407,7 @@ module smi_scalar_unit (
     always @(posedge clk) begin
         if (valid_pipe[15]) begin
             issue_slot <= 3'd0;
-            issue_end <= {coefficient_count[1:0], 1'b1};
+            issue_end <= coefficient_count[1:0];
             issue_root_zero <= (energy_root_delay[16][15:0] == 16'd0);
             issue_half <= energy_root_delay[16][20:16];
             issue_tone <= tag_pipe[16][7:2];
@@ -432,27 +436,27 @@ module smi_scalar_unit (
     // shared multiplier: slots 0 and 1 give the scale, then each coefficient takes two slots
     // Both operands come straight from registers, loaded in the cycle before their slot.
     wire [2:0]         next_slot;
-    reg signed [16:0]  shared_operand;
-    reg [16:0]         shared_root;
+    reg signed [15:0]  shared_operand;
+    reg [15:0]         shared_root;
     wire signed [33:0] shared_product;
 
     assign next_slot = valid_pipe[15] ? 3'd0 : issue_slot + 3'd1;
 
     always @(posedge clk) begin
         if (next_slot[2:1] == 2'd0) begin
-            shared_operand <= {phase[15], phase};
+            shared_operand <= phase;
         end else if (next_slot[0]) begin
-            shared_operand <= {projection_delay[19][31], projection_delay[19][31:16]};
+            shared_operand <= projection_delay[19][31:16];
         end else begin
-            shared_operand <= {projection_delay[18][15], projection_delay[18][15:0]};
+            shared_operand <= projection_delay[18][15:0];
         end
     end
 
     always @(posedge clk) begin
         if (valid_pipe[15]) begin
-            shared_root <= {1'b0, energy_root_delay[16][15:0]};
+            shared_root <= energy_root_delay[16][15:0];
         end else if (issue_slot == 3'd1) begin
-            shared_root <= {1'b0, root_square[31:16]};
+            shared_root <= root_square[31:16];
         end
     end
 
@@ -460,8 +464,8 @@ module smi_scalar_unit (
         .B_SIGNED (0)
     ) shared_mult (
         .clk   (clk),
-        .a     (shared_operand),
-        .b     (shared_root),
+        .a     ({shared_operand[15], shared_operand}),
+        .b     ({1'b0, shared_root}),
         .round (2'b10),
         .p     (shared_product)
     );
@@ -498,7 +502,7 @@ module smi_scalar_unit (
             last_pipe <= 2'd0;
         end else begin
             write_pipe <= {write_pipe[0], issue_active & slot_im};
-            last_pipe <= {last_pipe[0], issue_active & (issue_slot == issue_end)};
+            last_pipe <= {last_pipe[0], issue_active & (issue_slot == {issue_end, 1'b1})};
         end
     end
 

@@ -209,7 +209,7 @@ module smi_sequencer (
     reg        issued_valid;
     reg        issued_read;
     reg        issued_bank;
-    reg [7:0]  issued_addr;
+    reg [7:2]  issued_addr_high;
     reg [2:0]  issued_pass;
     reg        issued_final;
     reg [1:0]  issued_col;
@@ -231,11 +231,12 @@ module smi_sequencer (
         end
     end
 
-    // Pass p reads the macro that pass p - 1 wrote.
+    // Pass p reads the macro that pass p - 1 wrote. The two low address bits are the
+    // token's low column bit and half, so they come from those registers.
     always @(posedge clk) begin
         if (issue) begin
             issued_bank <= ~pass[0];
-            issued_addr <= wide ? {tone[4:0], col, half} : {tone, col[0], half};
+            issued_addr_high <= wide ? {tone[4:0], col[1]} : tone;
             issued_pass <= pass;
             issued_final <= final_pass;
             issued_col <= col;
@@ -248,6 +249,8 @@ module smi_sequencer (
             issued_slot_hi <= (group == last_group) ? group_slot : slot_next;
         end
     end
+
+    wire [7:0] issued_addr = {issued_addr_high, issued_col[0], issued_half};
 
     // One-hot table entry of the issued tone and column. The table's read then needs no
     // address decode after this register, whose bits each drive one entry's 36 read gates.
