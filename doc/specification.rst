@@ -232,7 +232,7 @@ the output stream's on the east edge below the expanded store, and the
 register port, scan, clocks and resets on the south edge, with ``clk`` at
 its centre. Signals use M1 to M7, and M8 and M9 carry the supply.
 
-The RTL is frozen at commit 732516f, the last change to ``rtl/``. The
+The RTL was frozen at commit 732516f. The
 frozen RTL synthesizes to 31,752 um2 of cells and macros, for which 53%
 starting utilization gives the outline above: a die of 249.75 um by
 248.4 um (62,038 um2, aspect 1.005). A later change to the RTL needs a
@@ -242,8 +242,11 @@ with that reason in the change's commit. The outline stays.
 =======  ==========================================  ===========================
 Commit   Change after freeze                         Reason
 =======  ==========================================  ===========================
-3cefc6f  Scalar table read by a registered one-hot   Setup slack of the routed
+f85b24e  Scalar table read by a registered one-hot   Setup slack of the routed
          select                                      run v3 (-359.9 ps at SS)
+ee35a14  Registers that copied another flop's value  The rtl check of the full
+         are stored once                             run on run v3 (266
+                                                     registers differ)
 =======  ==========================================  ===========================
 
 ``clk`` feeds one tree. Every datapath unit sits behind its own clock gate

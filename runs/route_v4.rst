@@ -1,8 +1,8 @@
 Run v4: one-hot table read, port buffers and layer adjustments
 ==============================================================
 
-Run ``v4`` is ``make`` under ``build/flow`` at commit 4b33d60, on the RTL
-of commit 3cefc6f. It answers the routed misses of run ``v3``, whose worst
+Run ``v4`` is ``make`` under ``build/flow`` at commit 8bfcd6e, on the RTL
+of commit f85b24e. It answers the routed misses of run ``v3``, whose worst
 setup path was the scalar table's read and whose densest routing lay over
 the same table.
 
@@ -27,12 +27,12 @@ Fix
 ---
 
 The sequencer now registers a one-hot entry select with the token that it
-issues, and the table's read is an AND-OR tree on it (commit 3cefc6f).
+issues, and the table's read is an AND-OR tree on it (commit f85b24e).
 Each select flop drives the 36 read gates of one entry. The read is the
 same, cycle for cycle: the scalar and engine unit benches and the sign-off
 bench pass on it.
 
-The flow changed at the same time (commit 4b33d60). ``buffer_ports`` gives
+The flow changed at the same time (commit 8bfcd6e). ``buffer_ports`` gives
 every data port a buffer of its own (171 inputs, 161 outputs), for the 44
 ports that the electrical check found without one. The global router keeps
 back 50% of M2, 40% of M3 and 20% of M4 to M7, against 25% of every layer

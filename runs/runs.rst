@@ -37,7 +37,7 @@ v3g   route_v3.rst               global route,     -260.8  -13,570    -58.6  0  
 v3r   route_v3.rst               detailed route,   n/a     n/a        n/a    0         76,310   n/a      ccbe234: first pass only (DRT_END_ITER=0), 14
                                  first pass                                                              threads on jemalloc, 71 min; final stage, GDS
                                                                                                          and full sign-off run
-v4p   route_v4.rst               placement         -1.5    -1.5       n/a    n/a       n/a      34,492   3cefc6f and 4b33d60: one-hot table read,
+v4p   route_v4.rst               placement         -1.5    -1.5       n/a    n/a       n/a      34,492   f85b24e and 8bfcd6e: one-hot table read,
                                                                                                          port buffers; 1.5678e+05 cells
 v4c   route_v4.rst               clock tree        -17.4   -412       -12.3  n/a       n/a      36,285   same tree script as v3c
 v4g   route_v4.rst               global route      -52.0   -2,674     -47.8  0         n/a      n/a      adjustments 0.5, 0.4, 0.2: M2 demand 22% below
@@ -54,10 +54,10 @@ their databases under ``build/lean`` and ``build/v2``; both used the outline
 derived from the 200,094-cell netlist (257.796 um by 257.04 um) and left
 setup repair out after placement. Run ``ci`` is ``make ci-place``,
 ``make check`` and ``signoff run --early`` on the RTL of commit 732516f
-(unchanged until 3cefc6f) with the outline of commit bc00291 (249.75 um by
+(unchanged until f85b24e) with the outline of commit bc00291 (249.75 um by
 248.4 um). Run ``v3`` is ``make`` on the same RTL and outline under
 ``build/flow``: rows ``v3p`` and ``v3c`` are its placement and clock-tree
 stages, timed with placement parasitics, and ``v3g`` its global route,
 timed with global-route parasitics. Run ``v4`` is ``make`` under its own
-``build/flow`` on the RTL of commit 3cefc6f and the flow of commit 4b33d60,
+``build/flow`` on the RTL of commit f85b24e and the flow of commit 8bfcd6e,
 with the same outline and the same row conventions.

@@ -26,8 +26,20 @@ The full `signoff` run on it, in both modes (configuration of commit
 96035bf), ended `SIGNOFF OPEN`: 20 checks pass, and size, rtl, routing,
 drc, lvs, slack, clocks and electrical are open, each under its row in
 `signoff/pending`. Its figures are in `runs/signoff.csv`, written by the
-run, and its lines in `runs/signoff_v3.rst`. Each figure below names the
-commit and run behind it.
+run, and its lines in `runs/signoff_v3.rst`.
+
+Two RTL changes followed, each with its reason from that run (the
+specification lists them). Commit f85b24e reads the scalar table by a
+registered one-hot select, which was the worst setup path. Run `v4`
+(commit 8bfcd6e, which also buffers every data port and keeps more of M2
+and M3 free in the global route) takes it to a global route with -52.0 ps
+of setup slack against run `v3`'s -260.8, and its detailed route falls
+from 48,276 violations after the first pass to 4,924 after the third
+(`runs/route_v4.rst`). That route had not ended when the session did, so
+run `v4` has no GDS and no sign-off run yet. Commit ee35a14 stores once
+each value that synthesis had merged from two flops, for the rtl check:
+on its synthesized netlist the check passes, and it has no layout yet.
+Each figure below names the commit and run behind it.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -36,9 +48,9 @@ commit and run behind it.
 | Line and branch coverage | 90% each | 3 of 3 items | ccbe234, full `signoff` run (coverage) | met |
 | Mutants | the locked bars | 2 of 2 items | ccbe234, full `signoff` run (mutants) | met |
 | Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation | equiv and gatesim pass | ccbe234, full `signoff` run | met |
-| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | routed: -359.9 ps, 351 of 58,900 endpoints, -18.13 ns in all (tone engine sequencer to scalar unit); tone_valid output -38.8 ps (reset gating, review finding S2). Earlier: -62.7 ps after the tree, -260.8 ps on global-route parasitics | ccbe234, full `signoff` run (slack) | open |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | routed: -359.9 ps, 351 of 58,900 endpoints, -18.13 ns in all (tone engine sequencer to scalar unit); tone_valid output -38.8 ps (reset gating, review finding S2). Run `v4`: -17.4 ps after the tree, -52.0 ps on global-route parasitics (flow's figures) | ccbe234, full `signoff` run (slack); 8bfcd6e, run `v4` (`runs/route_v4.rst`) | open |
 | Hold at FF, 8 ps uncertainty | no violation | routed: -34.5 ps at FF (266 endpoints), -26.0 at TT, -14.4 at SS | ccbe234, full `signoff` run (slack) | open |
-| Cells | 150,000 synthesized, buffers and ties aside | 160,798 | 3ef9eac, `signoff --only size`; same in the full run | open |
+| Cells | 150,000 synthesized, buffers and ties aside | 160,798 (run `v3`); 1.5678e+05 after the one-hot table read; 1.57e+05 at ee35a14 | 3ef9eac, full `signoff` run (size); f85b24e and ee35a14, `signoff --only size` | open |
 | Outline | rectangle, aspect at most 1.3, 53% starting utilization | 249.75 x 248.4 um, aspect 1.005; final logic 54.7%, 55.1% with taps | ccbe234, run `v3` (`make utilization`) | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
 | Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | ccbe234, full `signoff` run | met |
@@ -52,7 +64,7 @@ commit and run behind it.
 | LVS | clean | 3,660 shorts, VDD to VSS among them | ccbe234, full `signoff` run (lvs) | open |
 | Slew | 320 ps | 1,205 pins over at SS, worst 895 ps; 44 ports without a buffer | ccbe234, full `signoff` run (electrical) | open |
 | Structure, crossings | listed exceptions only | pass with the register bits 13-31 and the core-reset status crossing listed | ccbe234, full `signoff` run (structure, crossings) | met |
-| Register-by-register RTL match | every register | 266 of 28,916 registers differ, 51 without partner | ccbe234, full `signoff` run (rtl) | open |
+| Register-by-register RTL match | every register | 266 of 28,916 registers differ, 51 without partner; at ee35a14, on the synthesized netlist without layout, every item passes (28,135 of 28,854 registers proved, no difference in 64 random runs) | ccbe234, full `signoff` run (rtl); ee35a14, `signoff --only rtl` on the synthesized netlist | open |
 
 `signoff/pending` lists every open item with its figure. The records under
 `runs/` give the causes and fixes: the synthesis recipe and the cell count
