@@ -103,21 +103,34 @@ sign-off run on run ``v3`` still held the machine's other cores and up to
 25 GB, so 25 GB of the router's memory went to swap for a while near the
 end of the first pass.
 
-The next passes converged slowly, by about a quarter a pass, with M2
-end-of-line keep-outs still the largest group and 43 M1 spacing markers
-that no pass has changed:
+The passes after the first converged slowly at first and then fast. The
+route ended without violations after eight passes, in 3 hours 15 minutes
+at 14 threads (33 h 37 min of CPU)::
 
-=====  ===========  ==========  ==============================
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 33:37:14, elapsed time = 03:14:35, memory = 5880.21 (MB), peak = 47404.39 (MB)
+    Total wire length = 1102442 um.
+    Total number of vias = 1868382.
+    [INFO ANT-0002] Found 0 net violations.
+
+=====  ===========  ==========  ======================================
 Pass   Violations   Time        Largest groups
-=====  ===========  ==========  ==============================
+=====  ===========  ==========  ======================================
 0      48,276       45:31       M2 eolKeepOut 14,895
 1      6,774        54:57       M2 eolKeepOut 2,097, M3 spacing 968
 2      4,924        38:52       M2 eolKeepOut 1,494, M3 spacing 681
-=====  ===========  ==========  ==============================
+3      226          29:14
+4      18           14:06
+5      1            3:20        guides tiles
+6      1            1:13        guides tiles
+7      0            7:10        stubborn tiles
+=====  ===========  ==========  ======================================
 
-At this rate the route would not end within the session, so run ``v4``
-has no routed database, GDS or sign-off run yet. The router counts
-passes from 0, and ``DRT_END_ITER`` can bound them on the next try.
+The final stage then took the routed database as it is, without the ECO
+round (``FINAL_INPUT=5_route``), placed 779,703 filler cells and wrote the
+GDS. The ECO round and the sign-off checks on this GDS were started after
+that, and their results are not in this record.
 
 Placement of run v4
 -------------------

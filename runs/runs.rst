@@ -42,8 +42,9 @@ v4p   route_v4.rst               placement         -1.5    -1.5       n/a    n/a
 v4c   route_v4.rst               clock tree        -17.4   -412       -12.3  n/a       n/a      36,285   same tree script as v3c
 v4g   route_v4.rst               global route      -52.0   -2,674     -47.8  0         n/a      n/a      adjustments 0.5, 0.4, 0.2: M2 demand 22% below
                                                                                                          0.25 on every layer, 2:45 of routing
-v4r   route_v4.rst               detailed route    n/a     n/a        n/a    0         6,774    n/a      first pass 48,276 violations (46 min), second
-                                 (running)                                                               6,774 (55 min); 14 threads on jemalloc
+v4r   route_v4.rst               detailed route,   n/a     n/a        n/a    0         0        n/a      eight passes (48,276 violations after the
+                                 final stage, GDS                                                        first), 3 h 15 min at 14 threads on jemalloc;
+                                                                                                         1,102,442 um of wire; no ECO round
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed

@@ -33,10 +33,11 @@ specification lists them). Commit f85b24e reads the scalar table by a
 registered one-hot select, which was the worst setup path. Run `v4`
 (commit 8bfcd6e, which also buffers every data port and keeps more of M2
 and M3 free in the global route) takes it to a global route with -52.0 ps
-of setup slack against run `v3`'s -260.8, and its detailed route falls
-from 48,276 violations after the first pass to 4,924 after the third
-(`runs/route_v4.rst`). That route had not ended when the session did, so
-run `v4` has no GDS and no sign-off run yet. Commit ee35a14 stores once
+of setup slack against run `v3`'s -260.8, and its detailed route ends
+with no violation after eight passes (48,276 after the first, 3 h 15 min
+in all). The final stage and the GDS followed, without the ECO round
+(`runs/route_v4.rst`); sign-off checks on that GDS had not reported when
+this was written. Commit ee35a14 stores once
 each value that synthesis had merged from two flops, for the rtl check:
 on its synthesized netlist the check passes, and it has no layout yet.
 Each figure below names the commit and run behind it.
@@ -55,7 +56,7 @@ Each figure below names the commit and run behind it.
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
 | Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | ccbe234, full `signoff` run | met |
 | Clock skew, port registers, clock-pin slew | port registers within 47 ps of their mean, slew under 60 ps at TT | routed: skew 210.8 ps at SS, port registers within 80.4 ps (SS), 62.3 (FF), 68.7 (TT); slew up to 241.6 ps at TT on the scalar table's gated clocks | ccbe234, run `v3` (`make clocks`, extracted parasitics); the full `signoff` run's clocks check reads 61.3 ps at SS (107 of 459 port registers over) and 241.65 ps of slew at TT | open |
-| Routing | M1 to M7, detailed route clean | M2 to M7; first pass of the detailed route only: 76,310 router violations, 1,244,889 um of wire; the full run finds 0 open nets, 8,977 shorts and 52,394 rule markers (41 of 45 items) | ccbe234, run `v3` (`runs/route_v3.rst`); full `signoff` run (routing) | open |
+| Routing | M1 to M7, detailed route clean | run `v4`: M2 to M7, no router violation after eight passes, 1,102,442 um of wire. Run `v3` (first pass only): 76,310 router violations; its full run finds 0 open nets, 8,977 shorts and 52,394 rule markers (41 of 45 items) | 8bfcd6e, run `v4` (`runs/route_v4.rst`); ccbe234, full `signoff` run (routing) | open until the routing check passes on run `v4` |
 | SLVT share | at most 32% of cells | 2.5% (4,760 of 187,848) | ccbe234, run `v3` (`make vt-share`) | met |
 | Static IR drop per rail | 3% at SS with 3 mW per macro | passes (static, over the 12 M9 pin shapes of each rail) | ccbe234, full `signoff` run (ir) | met |
 | Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,128 shift cycles, pass | ccbe234, run `v3` (`make scan-sim`, routed netlist) | met |
