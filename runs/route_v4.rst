@@ -130,7 +130,11 @@ Pass   Violations   Time        Largest groups
 The final stage then took the routed database as it is, without the ECO
 round (``FINAL_INPUT=5_route``), placed 779,703 filler cells and wrote the
 GDS. The ECO round and the sign-off checks on this GDS were started after
-that, and their results are not in this record.
+that, and their results are not in this record. ``runs/v4_route.png``
+shows the routing metals of that GDS (``make picture``, which runs
+``scripts/gds_png.py``).
+
+.. image:: v4_route.png
 
 Placement of run v4
 -------------------

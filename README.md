@@ -11,7 +11,7 @@ steering-memory writer. It is one flat ASAP7 block at 1.0625 GHz with six
 fakeram_256x128 macros: four for the grouped store and two for the expanded
 store.
 
-![Routed layout of run v3 (commit ccbe234), routing metals M2 to M7: the dense patch at the bottom is the tone engine's scalar table](runs/v3_route.png)
+![Routed layout of run v4 (commit 8bfcd6e), routing metals M2 to M7, no ECO round: the detailed route ended with no violation](runs/v4_route.png)
 
 ## Targets and results
 
