@@ -136,6 +136,31 @@ shows the routing metals of that GDS (``make picture``, which runs
 
 .. image:: v4_route.png
 
+ECO round
+---------
+
+The ECO stage (``flow/eco.tcl``) read the extracted parasitics of the
+routed database and repaired it in the flow's own timing::
+
+    worst slack max -72.70        (before)
+    worst slack min -45.33
+    [INFO RSZ-0038] Inserted 49 buffers in 32 nets.
+    [INFO RSZ-0051] Resized 86 instances: 52 up, 0 up match, 0 down, 34 VT
+    [INFO RSZ-0046] Found 509 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    worst slack max -35.71        (after; tone_valid, review finding S2)
+    worst slack min -12.34
+
+Its detailed route (``flow/eco_route.tcl``, 889 nets without wires) began a
+first pass over the whole die, which stood at 2,328 violations at 60%
+after 20 minutes. It was stopped there, because the passes after it would
+not have ended within the session, so the ECO round has no database yet.
+The first try of the stage had already stopped earlier, when the disk
+filled up during its ``write_db``. The stage already destroys only the
+wires of the nets on new or resized cells, yet the router's first pass
+walked the whole die, so the ECO's route needs its own time budget in
+the next session.
+
 Placement of run v4
 -------------------
 

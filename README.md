@@ -36,8 +36,9 @@ and M3 free in the global route) takes it to a global route with -52.0 ps
 of setup slack against run `v3`'s -260.8, and its detailed route ends
 with no violation after eight passes (48,276 after the first, 3 h 15 min
 in all). The final stage and the GDS followed, without the ECO round
-(`runs/route_v4.rst`); sign-off checks on that GDS had not reported when
-this was written. Commit ee35a14 stores once
+(`runs/route_v4.rst`). On that GDS, `signoff run --only` finds DRC and
+LVS clean and setup 72.7 ps short at SS (`runs/signoff_v4.rst`). Commit
+ee35a14 stores once
 each value that synthesis had merged from two flops, for the rtl check:
 on its synthesized netlist the check passes, and it has no layout yet.
 Each figure below names the commit and run behind it.
@@ -49,8 +50,8 @@ Each figure below names the commit and run behind it.
 | Line and branch coverage | 90% each | 3 of 3 items | ccbe234, full `signoff` run (coverage) | met |
 | Mutants | the locked bars | 2 of 2 items | ccbe234, full `signoff` run (mutants) | met |
 | Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation | equiv and gatesim pass | ccbe234, full `signoff` run | met |
-| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | routed: -359.9 ps, 351 of 58,900 endpoints, -18.13 ns in all (tone engine sequencer to scalar unit); tone_valid output -38.8 ps (reset gating, review finding S2). Run `v4`: -17.4 ps after the tree, -52.0 ps on global-route parasitics (flow's figures) | ccbe234, full `signoff` run (slack); 8bfcd6e, run `v4` (`runs/route_v4.rst`) | open |
-| Hold at FF, 8 ps uncertainty | no violation | routed: -34.5 ps at FF (266 endpoints), -26.0 at TT, -14.4 at SS | ccbe234, full `signoff` run (slack) | open |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | run `v4`, routed, no ECO round: -72.7 ps, 70 of 59,156 endpoints (aligner); tone_valid output -33.9 ps (reset gating, review finding S2); TT and FF met. Run `v3`: -359.9 ps | 8bfcd6e, run `v4`, `signoff --only` (slack); ccbe234, full `signoff` run | open |
+| Hold at FF, 8 ps uncertainty | no violation | run `v4`: -42.2 ps at FF (381 endpoints), -43.0 at TT, -46.4 at SS, worst tone_ready to the output stage. Run `v3`: -34.5 ps at FF | 8bfcd6e, run `v4`, `signoff --only` (slack) | open |
 | Cells | 150,000 synthesized, buffers and ties aside | 160,798 (run `v3`); 1.5678e+05 after the one-hot table read; 1.57e+05 at ee35a14 | 3ef9eac, full `signoff` run (size); f85b24e and ee35a14, `signoff --only size` | open |
 | Outline | rectangle, aspect at most 1.3, 53% starting utilization | 249.75 x 248.4 um, aspect 1.005; final logic 54.7%, 55.1% with taps | ccbe234, run `v3` (`make utilization`) | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
@@ -61,9 +62,9 @@ Each figure below names the commit and run behind it.
 | Static IR drop per rail | 3% at SS with 3 mW per macro | passes (static, over the 12 M9 pin shapes of each rail) | ccbe234, full `signoff` run (ir) | met |
 | Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,128 shift cycles, pass | ccbe234, run `v3` (`make scan-sim`, routed netlist) | met |
 | Four-state check | no control output unknown after reset | 0 unknowns | ccbe234 (`make xcheck`) | met |
-| DRC | no marker | 19 of 22 rule items fail (M4.S.2 603, M4.AUX.3 276, M4.S.1 234, ...), on 125 of 625 windows | ccbe234, full `signoff` run (drc) | open |
-| LVS | clean | 3,660 shorts, VDD to VSS among them | ccbe234, full `signoff` run (lvs) | open |
-| Slew | 320 ps | 1,205 pins over at SS, worst 895 ps; 44 ports without a buffer | ccbe234, full `signoff` run (electrical) | open |
+| DRC | no marker | run `v4`: passes. Run `v3` (first-pass route): 19 of 22 rule items fail | 8bfcd6e, run `v4`, `signoff --only` (drc); ccbe234, full `signoff` run | met on run `v4` |
+| LVS | clean | run `v4`: passes. Run `v3`: 3,660 shorts | 8bfcd6e, run `v4`, `signoff --only` (lvs); ccbe234, full `signoff` run | met on run `v4` |
+| Slew, capacitance, port buffers | 320 ps | run `v4`: 172 pins over at SS, worst 437 ps, none at FF and TT; one pin 2.8 fF over its capacitance limit; every port buffered. Run `v3`: 1,205 pins over at SS | 8bfcd6e, run `v4`, `signoff --only` (electrical) | open |
 | Structure, crossings | listed exceptions only | pass with the register bits 13-31 and the core-reset status crossing listed | ccbe234, full `signoff` run (structure, crossings) | met |
 | Register-by-register RTL match | every register | 266 of 28,916 registers differ, 51 without partner; at ee35a14, on the synthesized netlist without layout, every item passes (28,135 of 28,854 registers proved, no difference in 64 random runs) | ccbe234, full `signoff` run (rtl); ee35a14, `signoff --only rtl` on the synthesized netlist | open |
 
