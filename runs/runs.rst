@@ -45,6 +45,9 @@ v4g   route_v4.rst               global route      -52.0   -2,674     -47.8  0  
 v4r   route_v4.rst               detailed route,   n/a     n/a        n/a    0         0        n/a      eight passes (48,276 violations after the
                                  final stage, GDS                                                        first), 3 h 15 min at 14 threads on jemalloc;
                                                                                                          1,102,442 um of wire; no ECO round
+v4s   signoff_v4.rst             GDS, sign-off     -72.7   -844       -46.4  0         0        n/a      signoff --only on the GDS: DRC and LVS clean,
+                                 checks                                                                  172 slew pins at SS; WNS, TNS and hold are
+                                                                                                         signoff's
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
