@@ -15,8 +15,10 @@ store.
 
 ## Targets and results
 
-**The block is not signed off.** The RTL is complete, frozen at commit
-732516f, and passes its testbench, coverage and mutant checks. Run `v3`
+**The block is not signed off.** The RTL is complete. It was frozen at
+commit 732516f and has changed since only for reasons that the sign-off
+runs gave (commits f85b24e and ee35a14), and at every commit it passes its
+testbench, coverage and mutant checks. Run `v3`
 (commits 3ef9eac for synthesis to placement, 566b5ef for the clock tree,
 aca64ca for the global route, ccbe234 for the detailed route and the final
 stage) takes the frozen RTL to a routed database and GDS. The detailed
@@ -24,8 +26,8 @@ route was stopped after its first pass, with 76,310 violations left in the
 layout, and the ECO round was left out, so the GDS is routed but not clean.
 The full `signoff` run on it, in both modes (configuration of commit
 96035bf), ended `SIGNOFF OPEN`: 20 checks pass, and size, rtl, routing,
-drc, lvs, slack, clocks and electrical are open, each under its row in
-`signoff/pending`. Its figures are in `runs/signoff.csv`, written by the
+drc, lvs, slack, clocks and electrical were open, each under its row in
+`signoff/pending`, and drc and lvs have since passed on run `v4`. Its figures are in `runs/signoff.csv`, written by the
 run, and its lines in `runs/signoff_v3.rst`.
 
 Two RTL changes followed, each with its reason from that run (the
@@ -38,9 +40,9 @@ with no violation after eight passes (48,276 after the first, 3 h 15 min
 in all). The final stage and the GDS followed, without the ECO round
 (`runs/route_v4.rst`). On that GDS, `signoff run --only` finds DRC and
 LVS clean and setup 72.7 ps short at SS (`runs/signoff_v4.rst`). Commit
-ee35a14 stores once
-each value that synthesis had merged from two flops, for the rtl check:
-on its synthesized netlist the check passes, and it has no layout yet.
+ee35a14 stores once each value that synthesis had merged from two flops,
+for the rtl check: on its synthesized netlist the check passes, and it has
+no layout yet.
 Each figure below names the commit and run behind it.
 
 | Target | Required | Measured | Commit, run | State |
