@@ -17,7 +17,7 @@ store.
 
 **The block is not signed off.** The RTL is complete. It was frozen at
 commit 732516f and has changed since only for reasons that the sign-off
-runs gave (commits f85b24e and ee35a14), and at every commit it passes its
+runs gave (commits f85b24e and ee35a14), and at ee35a14 it passes its
 testbench, coverage and mutant checks. Run `v3`
 (commits 3ef9eac for synthesis to placement, 566b5ef for the clock tree,
 aca64ca for the global route, ccbe234 for the detailed route and the final
