@@ -53,5 +53,17 @@ LVS                 3,660 shorts               pass
 The worst setup path now runs inside the aligner
 (``reference_pick[1]`` to ``operand_a_diff[49]``), and the worst hold path
 from the ``tone_ready`` input to the output stage's head register. Both
-are what the ECO round repairs. Clocks and routing had not reported when
-the session ended, and this record was written before they did.
+are what the ECO round repairs.
+
+The clocks check reported later, at 5,600 s::
+
+    OPEN  clocks       13 of 16 items passed, 5600 s
+            fail port_skew/func/SS/clk: 0.068027 ns (at most 0.04705), u_input_writer/data1[105]$_DFFE_PP_/CLK at 0.6341, mean 0.5661; 296 of 459 port registers over [open: routed run v3 (commit ccbe234): clk port registers 
+            fail port_skew/func/TT/clk: 0.056241 ns (at most 0.04705), u_input_writer/data1[105]$_DFFE_PP_/CLK at 0.4736, mean 0.4174; 171 of 459 port registers over [open: routed run v3 (commit ccbe234): clk port registers 
+            fail port_skew/func/FF/clk: 0.050031 ns (at most 0.04705), u_input_writer/data1[105]$_DFFE_PP_/CLK at 0.3847, mean 0.3347; 73 of 459 port registers over [open: routed run v3 (commit ccbe234): clk port registers u
+
+Clock-pin slew now passes at TT (241.65 ps on run ``v3``, where the
+table's gated clocks ran through the congested patch). The port registers
+spread further than on run ``v3``, and the input writer's data registers
+are the latest. The routing check had not reported when the session
+ended.

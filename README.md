@@ -58,7 +58,7 @@ Each figure below names the commit and run behind it.
 | Outline | rectangle, aspect at most 1.3, 53% starting utilization | 249.75 x 248.4 um, aspect 1.005; final logic 54.7%, 55.1% with taps | ccbe234, run `v3` (`make utilization`) | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
 | Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | ccbe234, full `signoff` run | met |
-| Clock skew, port registers, clock-pin slew | port registers within 47 ps of their mean, slew under 60 ps at TT | routed: skew 210.8 ps at SS, port registers within 80.4 ps (SS), 62.3 (FF), 68.7 (TT); slew up to 241.6 ps at TT on the scalar table's gated clocks | ccbe234, run `v3` (`make clocks`, extracted parasitics); the full `signoff` run's clocks check reads 61.3 ps at SS (107 of 459 port registers over) and 241.65 ps of slew at TT | open |
+| Clock skew, port registers, clock-pin slew | port registers within 47 ps of their mean, slew under 60 ps at TT | run `v4`: port registers up to 68.0 ps from the mean at SS (296 of 459 over), 56.2 at TT, 50.0 at FF, latest the input writer's data registers; clock-pin slew passes. Run `v3`: 61.3 ps at SS, slew 241.65 ps at TT | 8bfcd6e, run `v4`, `signoff --only` (clocks); ccbe234, full `signoff` run | open |
 | Routing | M1 to M7, detailed route clean | run `v4`: M2 to M7, no router violation after eight passes, 1,102,442 um of wire. Run `v3` (first pass only): 76,310 router violations; its full run finds 0 open nets, 8,977 shorts and 52,394 rule markers (41 of 45 items) | 8bfcd6e, run `v4` (`runs/route_v4.rst`); ccbe234, full `signoff` run (routing) | open until the routing check passes on run `v4` |
 | SLVT share | at most 32% of cells | 2.5% (4,760 of 187,848) | ccbe234, run `v3` (`make vt-share`) | met |
 | Static IR drop per rail | 3% at SS with 3 mW per macro | passes (static, over the 12 M9 pin shapes of each rail) | ccbe234, full `signoff` run (ir) | met |
