@@ -61,9 +61,8 @@ set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$reg_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 
-# The resets assert asynchronously and only reach the reset synchronizers,
-# so we bound them to one shift period and leave the removal to the
-# synchronizer.
+# The reset inputs are asynchronous and only reach the first stage of their
+# synchronizers, so we bound them to one shift period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

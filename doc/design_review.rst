@@ -16,9 +16,9 @@ First plan
 R1     high      An output stage driven by the registered ready      A beat moves on an edge where ``tone_valid`` and    ``test=backpressure``
                  alone loses beat n+1 or repeats a frozen beat       ``tone_ready`` are both high. Raw ready feeds only  (seeds 1 and 2)
                  when ready is sampled 1, 0, 1.                      the output stage and the ready flop. Two entries.
-R2     high      A port completes a transfer on the first edge of    ``grp_ready``, ``tone_valid`` and ``reg_ack`` are   ``test=resets_core``,
-                 reset because its flop is reset synchronously.      ANDed after their flops with the domain's reset,    ``test=resets_reg``,
-                                                                     which asserts asynchronously.                       ``test=resets_both``
+R2     high      A port completes a transfer on the first edge of    ``grp_ready``, ``tone_valid`` and ``reg_ack`` take  ``test=resets_core``,
+                 reset because its flop is reset synchronously.      the synchronized reset one edge before the logic    ``test=resets_reg``,
+                                                                     behind them (S2).                                   ``test=resets_both``
 R3     high      Registers behind a closed clock gate miss their     Every gate enable is (unit enable and not stall)    ``test=ready_low``,
                  synchronous reset when the stall or an idle unit    or reset. All six ``ce_in`` are low in reset.       four-state check,
                  closes the gate.                                                                                        gate-level runs
@@ -105,17 +105,19 @@ S1    high      The grouped port stays open after a report's    Already handled:
                 last beat, so the decoder's first beat of the   against groups and columns, grp_ready falls after     (exactly Ng*2*Nc beats),
                 next report is taken into the running report's  the last and stays low until the next start, and a    test=dims
                 store.                                          report ends only when every beat is written (D1).
-S2    medium    The port gating of grp_ready and tone_valid     Open. The planned fix is a reset synchronizer that    not yet covered
-                follows the asynchronous assertion of the       asserts on the clock too, with the port gating, gate
-                reset synchronizer, so a reset that falls late  enables and macro enables on that clocked reset, so
-                in the cycle changes a port near the            a port stops at the second rising edge after the
-                neighbour's clock edge.                         reset falls. A first try with the testbench's reset
-                                                                checks moved to that edge failed test=resets_reg and
-                                                                test=resets_both: a register request that the host
-                                                                withdraws as the reset falls is still acknowledged
-                                                                in the two-edge window, and a START completed there
-                                                                starts a report. The interface must first say what a
-                                                                transfer in that window does.
+S2    medium    The port gating of grp_ready and tone_valid     Fixed (change s2). Each reset has a two-stage         test=resets_core,
+                follows the asynchronous assertion of the       synchronizer for both edges. grp_ready, tone_valid    test=resets_reg,
+                reset synchronizer, so a reset that falls late  and reg_ack come straight from flops that take the    test=resets_both (window beats
+                in the cycle changes a port near the            synchronized reset, and the rest of the domain takes  and transfers, flags low from
+                neighbour's clock edge. Run v4 shows it as a    it one edge later, so a port closes on the third      the third edge, each reset at
+                -33.9 ps setup miss on tone_valid at SS.        edge after its reset falls and never hands a          its minimum),
+                                                                transfer to logic in reset. doc/interface.rst         tests/unit/control,
+                                                                defines that window: its handshakes complete          tests/unit/engine, four-state
+                                                                normally, a request withdrawn as the reset falls can  check
+                                                                get one acknowledge that completes nothing, a START
+                                                                completed in it is pending at a register reset and
+                                                                dropped by a core reset. The minimum lengths become
+                                                                42 ns for rst_n and 60 ns for reg_rst_n.
 S3    medium    STATUS reads idle right after START, before     Already handled: START sets STATUS.pending at once,   test=regs, test=ready_low,
                 busy has crossed, so a polling host takes the   the busy synchronizer resets to 1, configuration      tests/unit/control
                 report as done.                                 writes are ignored while pending, and the core takes

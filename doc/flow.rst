@@ -138,8 +138,7 @@ Scan
 After the floorplan, every ``DFFHQNx*`` flop is rebuilt as the
 ``SDFHx*_ASAP7_75t_L`` of the same size, under its own name, with ``SE`` on
 ``scan_en`` (``flow/scan_replace.tcl``). The flops of ``sync_2ff`` and
-``reset_sync`` instances are left alone, and the reset synchronizers'
-asynchronously reset flops have no scan twin anyway.
+``reset_sync`` instances are left alone.
 
 After global placement, ``flow/scan_stitch.tcl`` traces each flop's clock
 to its port. The ``reg_clk`` flops form chain 15. The ``clk`` flops are cut

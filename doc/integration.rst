@@ -17,13 +17,14 @@ each.
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
-released inside the block through two-stage synchronizers. Each must be held
-low for at least 40 ns (four ``reg_clk`` periods). They may be asserted
-alone or together, at any time, with the outcomes given in
-``doc/interface.rst``. Neither needs the other's clock to be running while it
-is asserted, but ``reg_clk`` must run during a core reset for STATUS to show
-it.
+``rst_n`` and ``reg_rst_n`` are active low and may change at any time. Inside
+the block each goes through a two-stage synchronizer on its own clock, for
+its fall as well as its rise, so ``clk`` must run during a core reset and
+``reg_clk`` during a register reset. ``rst_n`` must be held low for at least
+42 ns and ``reg_rst_n`` for at least 60 ns. They may be asserted alone or
+together, with the outcomes given in ``doc/interface.rst``. Neither needs the
+other's clock while it is asserted, but ``reg_clk`` must run during a core
+reset for STATUS to show it.
 
 Port timing
 -----------

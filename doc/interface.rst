@@ -124,44 +124,89 @@ groups times ``Ngrp`` as that product.
 Resets
 ------
 
-Each reset is asserted asynchronously and released on its own clock through
-a two-stage synchronizer. No port completes a transfer while the logic
-behind it is in reset: ``grp_ready`` and ``tone_valid`` are low while the
-core is in reset, from the moment ``rst_n`` falls, and ``reg_ack`` is low
-while the register block is in reset.
+Each reset input is taken on its own clock by a two-stage synchronizer, on
+its fall as well as its rise, so that clock must run while the reset is low.
+Counting the rising edges of the domain's clock (``clk`` for ``rst_n``,
+``reg_clk`` for ``reg_rst_n``) after the input falls, the domain goes through
+these steps:
 
-==============  ========================  ===================================
-Reset           Minimum low time          Outcome
-==============  ========================  ===================================
-``rst_n``       40 ns (four ``reg_clk``   The report in progress is aborted.
-                periods)                  All core state returns to idle and
-                                          both stores are left undefined. The
-                                          register block reads busy while the
-                                          core is in reset and for up to
-                                          three ``reg_clk`` cycles after. A
-                                          pending start is dropped, so the
-                                          host must write START again once
-                                          busy reads 0.
-``reg_rst_n``   40 ns (four ``reg_clk``   The registers return to their reset
-                periods)                  values and pending clears. A report
-                                          in progress runs to its end with
-                                          the configuration it took at start.
-                                          STATUS reads busy 1 and core_reset
-                                          1 until the core's real state has
-                                          crossed, at most five ``reg_clk``
-                                          cycles after ``reg_rst_n`` rises.
-                                          A register reset while a start is
-                                          pending either starts the report
-                                          with the configuration written
-                                          before the reset, or starts
-                                          nothing. STATUS.busy then tells
-                                          which.
-Both            40 ns                     Everything is idle, as after power
-                                          up.
-==============  ========================  ===================================
+=======  ==================================================================
+Edge     Domain
+=======  ==================================================================
+1 to 3   Runs as if the reset had not fallen. A handshake on these edges
+         completes normally.
+3        Its port flags fall and stay low for the rest of the reset
+         (``grp_ready`` and ``tone_valid`` for ``rst_n``, ``reg_ack`` for
+         ``reg_rst_n``).
+4        The logic behind the ports takes its reset, and holds it until the
+         reset is released.
+=======  ==================================================================
 
-An access on the first cycle after a reset ends is allowed on every port.
-The register block samples ``reg_req`` from the third rising edge of
+An input that falls close to edge 1 may be seen one edge later, and every
+step then comes one edge later too. The ports always close one edge before
+the logic behind them is reset, so no port completes a transfer while that
+logic is in reset. Edges 1 to 3 are the window of the reset, and a transfer
+in the window ends as follows:
+
+* An output beat taken in the window is the next beat of the report, with
+  its data and ``tone_last``. The report then stops, and its remaining beats
+  are never sent.
+* A grouped beat taken in the window is accepted and then lost with the
+  rest of the report.
+* A register transfer whose ``reg_req`` and ``reg_ack`` meet in the window
+  completes. A read returns its data. A write takes effect and is undone on
+  edge 4, when the registers return to their reset values. If a START
+  completed there sets pending, the core either starts the report with the
+  configuration it copied before the reset, or starts nothing, as for any
+  start pending at a register reset.
+* A host may lower ``reg_req`` as ``reg_rst_n`` falls. If the block sampled
+  the request before that, it still raises ``reg_ack`` for one cycle. With
+  ``reg_req`` low at the next edge nothing completes, and the host ignores
+  that acknowledge.
+* A START that completes after ``rst_n`` falls is dropped (pending clears
+  and STATUS.dropped is set), even if the core took it in its window. The
+  core's reset level crosses to the register side from the synchronizer,
+  one edge before any busy that such a start can raise.
+
+==============  ================  ==========================================
+Reset           Minimum low time  Outcome
+==============  ================  ==========================================
+``rst_n``       42 ns             The report in progress is aborted. All
+                                  core state returns to idle and both stores
+                                  are left undefined. STATUS reads busy 1
+                                  and core_reset 1 on reads that the
+                                  register block samples from three
+                                  ``reg_clk`` cycles after ``rst_n`` falls
+                                  until up to three cycles after the core
+                                  leaves reset. A pending start is dropped,
+                                  so the host must write START again once
+                                  busy reads 0.
+``reg_rst_n``   60 ns             The registers return to their reset
+                                  values and pending clears. A report in
+                                  progress runs to its end with the
+                                  configuration it took at start. STATUS
+                                  reads busy 1 and core_reset 1 until the
+                                  core's real state has crossed, which a
+                                  read sampled from the sixth rising edge of
+                                  ``reg_clk`` after ``reg_rst_n`` rises
+                                  shows. A register reset while a start is
+                                  pending either starts the report with the
+                                  configuration written before the reset,
+                                  or starts nothing. STATUS.busy then tells
+                                  which.
+Both            42 ns and 60 ns   Everything is idle, as after power up.
+==============  ================  ==========================================
+
+Each length is the 40 ns (four ``reg_clk`` periods) for which a domain must
+be held in reset, plus two periods of its own clock. The clocked reset
+starts up to three periods after the input falls and ends at least one
+period after it rises, so it can be two periods shorter than the input
+(``doc/specification.rst``, Budgets).
+
+The release is taken the same way. Counting from the rise of the input, the
+port flags can rise from the third edge and the logic behind them runs from
+the fourth. An access on the first cycle after a reset ends is allowed on
+every port. The register block samples ``reg_req`` from the third rising edge of
 ``reg_clk`` after ``reg_rst_n`` rises, so a request raised earlier is held by
 the host and acknowledged in the cycle after that edge. ``tone_ready`` and
 ``grp_valid`` are simply sampled. The grouped stream stays closed until a start, so after a

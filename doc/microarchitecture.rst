@@ -12,7 +12,7 @@ Modules
 Module                     Clock    Contents
 =========================  =======  =======================================================
 ``alassio_smi``            both     Top: ports, reset synchronizers, unit instances
-``reset_sync``             any      Two-stage reset synchronizer, async assert
+``reset_sync``             any      Two-stage reset synchronizer for both edges
 ``sync_2ff``               any      Two-stage level synchronizer
 ``clock_gate``             any      ICG cell wrapper, test enable on ``scan_en``
 ``sram_256x128``           clk      Macro wrapper with the read hold register
@@ -61,10 +61,18 @@ written during reset or scan shift. A module
 that issues a request in a cycle in which ``stall`` is high is itself frozen
 at the next edge, so it simply presents the request again.
 
-``rst`` is active high, synchronous to ``clk``, and asserts asynchronously
-with ``rst_n``. Control registers take it synchronously; datapath registers
-have no reset. ``grp_ready`` and ``tone_valid`` are ANDed with ``~rst`` after
-their flops, and ``reg_ack`` with ``~reg_rst``.
+Each ``reset_sync`` takes its reset input through two flops on its own
+clock and gives two active-high levels. ``port_rst`` is the synchronizer's
+output and clears the port flags (``grp_ready`` and the output stage's head
+valid, which is ``tone_valid``, on ``clk``, and the acknowledge on
+``reg_clk``). ``rst`` is ``port_rst`` one flop later and resets the rest of
+the domain. So a port closes one edge before its logic is reset, and a
+handshake on the last edge before it closes meets logic that still runs.
+Every flop takes its reset synchronously. Control registers are reset, and
+datapath registers have none. The gate enables and ``ce_in`` use ``rst``, so
+units and macros run normally until the domain's reset takes effect. The
+register side's view of the core reset is ``port_rst``, for the reason given
+under Core control.
 
 Core control
 ------------
@@ -80,10 +88,13 @@ struck during the copy, so the copy is discarded and the core stays idle.
 
 Two levels cross back to ``reg_clk``, each through its own
 ``sync_2ff``: the core's busy level (``active``, or a start taken while the
-request is still high) and ``rst``. STATUS.busy is their OR, and a pending
-start that meets ``rst`` is marked dropped. Crossing reset on its own keeps
-a start lost to a core reset from reading as taken, which could happen if
-busy arrived one ``reg_clk`` cycle before the reset level.
+request is still high) and the core's ``port_rst``. STATUS.busy is their OR,
+and a pending start that meets the reset level is marked dropped. Crossing
+reset on its own keeps a start lost to a core reset from reading as taken,
+which could happen if busy arrived one ``reg_clk`` cycle before the reset
+level. A start that completes after ``rst_n`` falls can still be taken
+before ``rst`` takes effect, but its busy rises at least one ``clk`` cycle
+after ``port_rst``, so the register side never sees it first.
 
 Macro wrapper
 -------------
@@ -378,7 +389,7 @@ Output stage
 ``smi_output_stage`` takes a word from the sequencer on every edge where
 ``push`` is high; the sequencer raises ``push`` only with ``~stall``. It has
 two entries, whose valid and last flops are reset. ``tone_data``,
-``tone_last`` and ``tone_valid`` come straight from the head entry's flops (``tone_valid`` through one AND with ``~rst``).
+``tone_last`` and ``tone_valid`` come straight from the head entry's flops.
 The head moves on every edge where ``tone_valid`` and ``tone_ready`` are
 high. Raw ``tone_ready`` feeds only the head's load enable and the ready
 flop.

@@ -247,6 +247,11 @@ f85b24e  Scalar table read by a registered one-hot   Setup slack of the routed
 ee35a14  Registers that copied another flop's value  The rtl check of the full
          are stored once                             run on run v3 (266
                                                      registers differ)
+s2       ``grp_ready``, ``tone_valid`` and           Review finding S2, the
+         ``reg_ack`` come straight from flops. Each  ``tone_valid`` setup miss
+         reset is synchronized on both edges, and    of -33.9 ps at SS on the
+         the ports close one edge before the logic   routed run v4
+         behind them is reset
 =======  ==========================================  ===========================
 
 ``clk`` feeds one tree. Every datapath unit sits behind its own clock gate
@@ -254,7 +259,8 @@ ee35a14  Registers that copied another flop's value  The rtl check of the full
 the register tree after it is built. ``reg_clk`` has a small tree at the
 register block. Both are asynchronous to each other, and the start request,
 the busy level and the core's reset level cross on two-stage
-synchronizers.
+synchronizers. Each reset input is taken on its own clock by a two-stage
+synchronizer on both edges (``doc/interface.rst``, Resets).
 
 Budgets
 -------
@@ -271,6 +277,13 @@ Throughput, 8x2         3 passes of 4 cycles and about 0.75 cycles of drains a t
                         against 56 / 4 = 14; the testbench measures 13.25
 Alignment loop          22 cycles from a column's read to its reference, fixed by
                         the aligner's frame
+Reset length            40 ns in reset (four ``reg_clk`` periods, so the register
+                        side sees a core reset) plus two periods of the domain's
+                        clock that the synchronizer can cut from the clocked reset,
+                        since it sees the fall up to three periods late and the
+                        rise at least one period late. 40 + 2 x 0.941 = 41.9, so
+                        42 ns for ``rst_n``, and 40 + 2 x 10 = 60 ns for
+                        ``reg_rst_n``
 Static IR drop          3% of 0.63 V, 18.9 mV per rail at SS, with 3 mW a macro
 Size                    171,428 cells at synthesis (commit 732516f) against the
                         estimate of 50,000: the lanes take 84,572, the aligner about

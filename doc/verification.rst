@@ -49,7 +49,8 @@ Top-level testbench
 -------------------
 
 ``tb/alassio_smi_tb.sv`` has ten runs (``design.json``). All pass on the
-RTL of commit 732516f through ``signoff run --only bench``.
+RTL of commit 732516f through ``signoff run --only bench``, and again on the
+RTL of change s2 (``signoff run --only design,bench``).
 
 =============================  ===============================================================
 Run                            Purpose
@@ -64,15 +65,37 @@ Run                            Purpose
 ``test=ready_low``             ready low from reset, grouped port stops, then the report
 ``test=regs``                  register map, ignored writes and starts, clamping
 ``test=resets_core``,          each reset alone and both, mid-traffic, at every cycle of a
-``_reg``, ``_both``            start and status transfer, then an access right after reset
+``_reg``, ``_both``            start and status transfer, then an access right after reset.
+                               Each reset is held for its minimum (42 ns, 60 ns), the port
+                               flags must be low from the third edge, and transfers in the
+                               window are judged as the interface gives them
 =============================  ===============================================================
+
+The reset runs follow the window of ``doc/interface.rst`` (Resets). An output
+beat taken on the first three edges of a core reset is checked against the
+expected stream, a register transfer completed on the first edge of a
+register reset counts as done (its write is then expected to be undone by
+the reset), and an acknowledge with ``reg_req`` low is accepted only in the
+window and only for a request sampled on the edge before. A first version of
+change s2 moved the bench's reset checks to the second rising edge after the
+reset falls, before the interface defined the window, and failed
+``test=resets_reg`` and ``test=resets_both``: a request withdrawn as the
+reset fell was still acknowledged in the window, and a START completed there
+started a report. Both are now outcomes that the interface allows, and
+both runs pass. A copy of the bench with counters showed that the window is
+reached. In ``test=resets_reg`` there were 18 acknowledges of withdrawn
+requests and 24 transfers completed in the window (4 of them START), and in
+``test=resets_core`` 14 grouped and 3 output beats were taken in the window.
 
 The rate measured by ``test=workload`` is 13.25 cycles a tone, so 53.0
 lane-cycles a tone against the limit of 56. Coverage is above 90% of lines
 and branches. The mutant check passes its bars (commit 732516f, run
 ``build/so_mut``). The mutants that survived are listed here, since each is
 a weakness of the bench. The reasons are our reading of the RTL and have
-not been confirmed by a targeted run:
+not been confirmed by a targeted run. On the RTL of change s2, coverage is
+99.7% of lines and 99.5% of branches, the mutant check catches 28 of 30 and
+16 of 20 in control logic, and the survivors are those below except the one
+in ``reset_sync``, whose stages no longer have a reset:
 
 ==================================================  ===========================================
 Mutant                                              Probable reason
@@ -96,6 +119,15 @@ Not run yet: gate-level simulation of the synthesized and final netlists,
 equivalence, the scan-shift simulation on a final netlist (it passes on a
 globally placed one, ``runs/scan_sim_first.rst``), and power from the
 workload.
+
+For change s2 we ran the ten bench runs, coverage and mutants
+(``signoff run --only design,bench,coverage,mutants``), the control and
+engine unit benches, the four-state check and a Yosys parse and elaboration
+of the RTL. The other unit benches cover none of the changed modules and
+were not rerun. The change has no synthesized netlist or layout yet, so
+gate-level simulation, equivalence, the crossing check and timing were not
+run on it, and the ``tone_valid`` figure of run v4 stands until a new routed
+run.
 
 Own sign-off scripts
 --------------------

@@ -24,7 +24,9 @@ module alassio_smi #(
     output [15:0]  scan_out
 );
 
+    wire         port_rst;
     wire         rst;
+    wire         reg_port_rst;
     wire         reg_rst;
 
     wire         regs_ack;
@@ -52,7 +54,6 @@ module alassio_smi #(
     wire         done;
     wire         stall;
 
-    wire         writer_ready;
     wire         wr_req;
     wire [1:0]   wr_macro;
     wire [7:0]   wr_addr;
@@ -77,12 +78,14 @@ module alassio_smi #(
     reset_sync u_core_reset (
         .clk      (clk),
         .rst_n_in (rst_n),
+        .port_rst (port_rst),
         .rst      (rst)
     );
 
     reset_sync u_reg_reset (
         .clk      (reg_clk),
         .rst_n_in (reg_rst_n),
+        .port_rst (reg_port_rst),
         .rst      (reg_rst)
     );
 
@@ -92,6 +95,7 @@ module alassio_smi #(
     ) u_regs (
         .reg_clk       (reg_clk),
         .reg_rst       (reg_rst),
+        .reg_port_rst  (reg_port_rst),
         .reg_req       (reg_req),
         .reg_write     (reg_write),
         .reg_addr      (reg_addr),
@@ -109,13 +113,15 @@ module alassio_smi #(
         .cfg_tones     (reg_tones)
     );
 
-    assign reg_ack = regs_ack & ~reg_rst;
-    assign reg_rdata = regs_rdata & {32{reg_ack}};
+    assign reg_ack = regs_ack;
+    assign reg_rdata = regs_rdata & {32{regs_ack}};
 
     // Clock crossings. The synchronizers reset to 1, so the register side
     // reads busy until it has seen the core, and the core does not take the
     // reset value of its synchronizer for a released request. The core reset
     // crosses apart from busy so that a start lost to it is never read as taken.
+    // It crosses from the port level, which rises a cycle before any busy that
+    // a start taken in the reset window can raise.
     sync_2ff #(
         .RESET_VALUE (1)
     ) u_start_sync (
@@ -139,7 +145,7 @@ module alassio_smi #(
     ) u_core_reset_sync (
         .clk (reg_clk),
         .rst (reg_rst),
-        .d   (rst),
+        .d   (port_rst),
         .q   (core_reset_sync)
     );
 
@@ -171,13 +177,14 @@ module alassio_smi #(
     smi_input_writer u_input_writer (
         .clk           (clk),
         .rst           (rst),
+        .port_rst      (port_rst),
         .start         (start),
         .cfg_rows      (cfg_rows),
         .cfg_cols      (cfg_cols),
         .cfg_groups    (cfg_groups),
         .grp_valid     (grp_valid),
         .grp_data      (grp_data),
-        .grp_ready     (writer_ready),
+        .grp_ready     (grp_ready),
         .wr_req        (wr_req),
         .wr_macro      (wr_macro),
         .wr_addr       (wr_addr),
@@ -185,8 +192,6 @@ module alassio_smi #(
         .wr_gnt        (wr_gnt),
         .written_count (written_count)
     );
-
-    assign grp_ready = writer_ready & ~rst;
 
     smi_group_store u_group_store (
         .clk        (clk),
@@ -234,6 +239,7 @@ module alassio_smi #(
     smi_tone_engine u_tone_engine (
         .clk           (clk),
         .rst           (rst),
+        .port_rst      (port_rst),
         .scan_en       (scan_en),
         .active        (active),
         .stall         (stall),

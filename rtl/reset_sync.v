@@ -1,23 +1,29 @@
-// Reset synchronizer, asserted asynchronously and released on clk
+// Reset synchronizer, asserted and released on clk
 module reset_sync (
     input  clk,
     input  rst_n_in,
+    output port_rst,
     output rst
 );
 
     reg meta_n;
     reg stable_n;
+    reg domain_n;
 
-    always @(posedge clk or negedge rst_n_in) begin
-        if (!rst_n_in) begin
-            meta_n <= 1'b0;
-            stable_n <= 1'b0;
-        end else begin
-            meta_n <= 1'b1;
-            stable_n <= meta_n;
-        end
+    // Two stages
+    always @(posedge clk) begin
+        meta_n <= rst_n_in;
+        stable_n <= meta_n;
     end
 
-    assign rst = ~stable_n;
+    // The port flags close on the synchronized level and the rest of the
+    // domain is reset one edge later, so a handshake on the last edge
+    // before a flag falls still meets running logic.
+    always @(posedge clk) begin
+        domain_n <= stable_n;
+    end
+
+    assign port_rst = ~stable_n;
+    assign rst = ~domain_n;
 
 endmodule

@@ -6,6 +6,7 @@
 module smi_input_writer (
     input              clk,
     input              rst,
+    input              port_rst,
     input              start,
     input      [3:0]   cfg_rows,
     input      [2:0]   cfg_cols,
@@ -69,12 +70,10 @@ module smi_input_writer (
             used <= 2'd0;
             tail <= 1'b0;
             head <= 1'b0;
-            grp_ready <= 1'b0;
             written_count <= 9'd0;
         end else begin
             open <= open_next;
             used <= used_next;
-            grp_ready <= open_next & ~start & (used_next != 2'd2);
 
             if (start) begin
                 in_beat <= 3'd0;
@@ -96,6 +95,14 @@ module smi_input_writer (
             else if (drain & head_tag[10])
                 written_count <= written_count + 9'd1;
         end
+    end
+
+    // Port flop
+    always @(posedge clk) begin
+        if (port_rst)
+            grp_ready <= 1'b0;
+        else
+            grp_ready <= open_next & ~start & (used_next != 2'd2);
     end
 
     // Buffer entries

@@ -2,6 +2,7 @@
 module smi_output_stage (
     input          clk,
     input          rst,
+    input          port_rst,
     input          tone_ready,
     input          push,
     input  [127:0] push_data,
@@ -35,18 +36,23 @@ module smi_output_stage (
 
     always @(posedge clk) begin
         if (rst) begin
-            head_valid <= 1'b0;
             spare_valid <= 1'b0;
             done_q <= 1'b0;
         end else begin
-            if (head_free)
-                head_valid <= spare_valid | push;
             if (head_free)
                 spare_valid <= spare_valid & push;
             else
                 spare_valid <= spare_valid | push;
             done_q <= pop & tone_last;
         end
+    end
+
+    // The head's valid flag drives tone_valid, so it takes the port reset
+    always @(posedge clk) begin
+        if (port_rst)
+            head_valid <= 1'b0;
+        else if (head_free)
+            head_valid <= spare_valid | push;
     end
 
     // Entry data
@@ -81,7 +87,7 @@ module smi_output_stage (
         end
     end
 
-    assign tone_valid = head_valid & ~rst;
+    assign tone_valid = head_valid;
     assign tone_data = head_data;
     assign tone_last = head_last;
     assign done = done_q;

@@ -4,6 +4,7 @@ module smi_regs #(
 ) (
     input             reg_clk,
     input             reg_rst,
+    input             reg_port_rst,
     input             reg_req,
     input             reg_write,
     input      [7:0]  reg_addr,
@@ -42,9 +43,9 @@ module smi_regs #(
     wire write_start = complete & reg_write & (reg_addr == ADDR_CONTROL) & reg_wdata[0];
     wire start_accepted = write_start & ~core_busy & ~start_request;
 
-    // Acknowledge
+    // Acknowledge, the port flop
     always @(posedge reg_clk) begin
-        if (reg_rst)
+        if (reg_port_rst)
             ack <= 1'b0;
         else
             ack <= reg_req & ~ack;

@@ -4,6 +4,7 @@
 module smi_tone_engine (
     input          clk,
     input          rst,
+    input          port_rst,
     input          scan_en,
     input          active,
     output         stall,
@@ -283,6 +284,7 @@ module smi_tone_engine (
     smi_output_stage output_stage (
         .clk        (clk),
         .rst        (rst),
+        .port_rst   (port_rst),
         .tone_ready (tone_ready),
         .push       (push),
         .push_data  (y_word),

@@ -36,7 +36,7 @@ workload = "test=workload"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "outside resets, asserted asynchronously and released through reset_sync"
+reason = "outside resets, taken on both edges through the two-stage reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"

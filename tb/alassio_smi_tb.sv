@@ -20,7 +20,10 @@ module alassio_smi_tb;
   localparam real REG_PERIOD_NS = 10.0;
   localparam real REG_PHASE_NS = 3.37;
   localparam real REG_DRIVE_NS = 1.0;
-  localparam real RESET_NS = 40.0;
+  localparam real CORE_RESET_NS = 42.0;
+  localparam real REG_RESET_NS = 60.0;
+  // A port flag may still be high until this rising edge of its clock after its reset falls.
+  localparam integer PORT_CLOSE_EDGES = 3;
 
   localparam integer READY_HIGH = 0;
   localparam integer READY_LOW = 1;
@@ -85,6 +88,7 @@ module alassio_smi_tb;
   real watchdog_ns = 100000.0;
   integer error_count = 0;
   reg checks_on = 1'b0;
+  reg reg_checks_on = 1'b0;
   reg verdict_printed = 1'b0;
   reg [31:0] random_state = 32'h1;
   integer lanes = 0;
@@ -168,6 +172,9 @@ module alassio_smi_tb;
   integer reg_edges_after_release = 100;
   real core_fall_at = -1000.0;
   real core_rise_at = -1000.0;
+  reg core_window = 1'b0;
+  reg reg_window = 1'b0;
+  reg req_before = 1'b0;
   reg expect_dropped = 1'b0;
   real start_time = -1.0;
   reg start_clean = 1'b0;
@@ -380,7 +387,7 @@ module alassio_smi_tb;
     if (grp_ready)
       grp_ready_cycles = grp_ready_cycles + 1;
     if (checks_on) begin
-      if (grp_ready && !rst_n)
+      if (grp_ready && !rst_n && !core_window)
         fail("grp_ready high during core reset");
       else if (grp_ready && (!grp_expect || grp_index >= in_total))
         fail($sformatf("grp_ready high with no beat due (%0d of %0d taken)", grp_index, in_total));
@@ -498,7 +505,7 @@ module alassio_smi_tb;
     core_cycle = core_cycle + 1;
     tone_taken = tone_valid && tone_ready;
     if (checks_on) begin
-      if (tone_valid && !rst_n)
+      if (tone_valid && !rst_n && !core_window)
         fail("tone_valid high during core reset");
       else if (tone_valid && (!out_expect || out_index >= out_total))
         fail($sformatf("tone_valid high with no beat due (%0d of %0d sent)", out_index, out_total));
@@ -528,39 +535,47 @@ module alassio_smi_tb;
   // register port monitor and resets
 
   always @(posedge reg_clk) begin
-    if (checks_on) begin
-      if (reg_ack && !reg_rst_n)
+    if (reg_checks_on) begin
+      if (reg_ack && !reg_rst_n && !reg_window)
         fail("reg_ack high during register reset");
       if (reg_ack && ack_before)
         fail("reg_ack high for two cycles");
-      if (reg_ack && !reg_req)
+      if (reg_ack && !reg_req && !(reg_window && req_before))
         fail("reg_ack without a request");
       if (!reg_ack && reg_rdata != 32'd0)
         fail($sformatf("reg_rdata %h without reg_ack", reg_rdata));
     end
     ack_before = reg_ack;
+    req_before = reg_req;
     reg_edges_after_release = reg_edges_after_release + 1;
   end
 
   always @(posedge rst_n)
     core_rise_at = $realtime;
 
+  // Until the ports close, beats move as usual and output beats are still checked.
   always @(negedge rst_n) begin
     core_fall_at = $realtime;
     core_reset_count = core_reset_count + 1;
+    core_window = 1'b1;
+    repeat (PORT_CLOSE_EDGES) @(posedge clk);
+    #(0.01);
+    core_window = 1'b0;
     grp_expect = 1'b0;
     out_expect = 1'b0;
-    #(0.01);
-    if (checks_on && (grp_ready || tone_valid))
-      fail("grp_ready or tone_valid still high after rst_n fell");
+    if (checks_on && !rst_n && (grp_ready || tone_valid))
+      fail("grp_ready or tone_valid still high after the third clk edge of the core reset");
   end
 
   always @(negedge reg_rst_n) begin
     reg_reset_count = reg_reset_count + 1;
     shadow_reset();
+    reg_window = 1'b1;
+    repeat (PORT_CLOSE_EDGES) @(posedge reg_clk);
     #(0.01);
-    if (checks_on && reg_ack)
-      fail("reg_ack still high after reg_rst_n fell");
+    reg_window = 1'b0;
+    if (reg_checks_on && !reg_rst_n && reg_ack)
+      fail("reg_ack still high after the third reg_clk edge of the register reset");
   end
 
   task automatic release_reg_reset;
@@ -571,7 +586,7 @@ module alassio_smi_tb;
 
   // Both resets fall just after time 0 and are released a little after an edge of their clock.
   task automatic power_up;
-    #(RESET_NS);
+    #(REG_RESET_NS);
     fork
       begin
         @(posedge reg_clk);
@@ -592,7 +607,8 @@ module alassio_smi_tb;
   // A transfer completes on the second reg_clk edge after the request is raised, but never
   // before the fourth edge after reg_rst_n rises, because the block first samples the request
   // on the third. A register reset that falls during the transfer cuts it, and the request
-  // is dropped.
+  // is dropped, unless the transfer completes on the first edge after the fall. Such a
+  // transfer counts, but the reset then clears what it wrote.
   task automatic reg_transfer(input write, input [7:0] address, input [31:0] data, input keep);
     integer edges;
     integer resets_before;
@@ -613,18 +629,18 @@ module alassio_smi_tb;
     while (!access_done && !access_cut && edges < expected_edges + 2) begin
       @(posedge reg_clk);
       edges = edges + 1;
-      if (reg_reset_count != resets_before) begin
-        access_cut = 1'b1;
-      end else if (reg_ack) begin
+      if (reg_ack) begin
         access_done = 1'b1;
         read_data = reg_rdata;
         access_time = $realtime;
+      end else if (reg_reset_count != resets_before) begin
+        access_cut = 1'b1;
       end
       #(REG_DRIVE_NS);
     end
     if (!keep || !access_done)
       reg_req = 1'b0;
-    if (access_done && write)
+    if (access_done && write && reg_reset_count == resets_before)
       shadow_update(address, data);
     if (access_done && edges != expected_edges)
       fail($sformatf("register %s of 0x%02h took %0d cycles, expected %0d", kind, address, edges,
@@ -1041,7 +1057,7 @@ module alassio_smi_tb;
     reg [31:0] next_tones;
 
     // reset values, read while the core is still held in reset
-    #(RESET_NS);
+    #(REG_RESET_NS);
     @(posedge reg_clk);
     #(REG_DRIVE_NS);
     release_reg_reset();
@@ -1207,9 +1223,9 @@ module alassio_smi_tb;
   // ------------------------------------------------------------------
   // resets
 
-  // Asserts the reset at the trigger, at the given phase of clk, and holds it for exactly
-  // the minimum length. grp_valid and tone_ready stay asserted through a core reset, so
-  // they are sampled on the first cycle after it.
+  // Asserts the reset at the trigger, at the given phase of clk, and holds each reset for
+  // exactly its own minimum length. grp_valid and tone_ready stay asserted through a core
+  // reset, so they are sampled on the first cycle after it.
   task automatic apply_reset(input integer kind, input integer trigger, input integer trigger_value,
                              input real delay_ns, input real clk_phase);
     case (trigger)
@@ -1229,15 +1245,18 @@ module alassio_smi_tb;
       reg_rst_n = 1'b0;
       step_reg_fall = $realtime;
     end
-    #(RESET_NS);
-    if (kind & RESET_CORE) begin
-      rst_n = 1'b1;
-      step_core_rise = $realtime;
-    end
-    if (kind & RESET_REG) begin
-      release_reg_reset();
-      step_reg_rise = $realtime;
-    end
+    fork
+      if (kind & RESET_CORE) begin
+        #(CORE_RESET_NS);
+        rst_n = 1'b1;
+        step_core_rise = $realtime;
+      end
+      if (kind & RESET_REG) begin
+        #(REG_RESET_NS);
+        release_reg_reset();
+        step_reg_rise = $realtime;
+      end
+    join
   endtask
 
   function reg resets_over(input integer kind);
@@ -1448,8 +1467,21 @@ module alassio_smi_tb;
     #(0.5);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+
+    // Each port is judged once the power-up reset has closed it
+    fork
+      begin
+        repeat (PORT_CLOSE_EDGES) @(posedge clk);
+        #(0.005);
+        checks_on = 1'b1;
+      end
+      begin
+        repeat (PORT_CLOSE_EDGES) @(posedge reg_clk);
+        #(0.005);
+        reg_checks_on = 1'b1;
+      end
+    join_none
     #(0.5);
-    checks_on = 1'b1;
 
     case (test_name)
       "workload": test_workload();

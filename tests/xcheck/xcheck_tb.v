@@ -140,8 +140,9 @@ module xcheck_tb;
         reg_addr = 8'd0;
         reg_wdata = 32'd0;
         scan_in = 16'd0;
-        #40;
+        #42;
         rst_n = 1'b1;
+        #18;
         reg_rst_n = 1'b1;
         checking = 1;
 

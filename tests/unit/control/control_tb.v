@@ -14,7 +14,9 @@ module control_tb;
     reg done = 1'b0;
     reg [8:0] written_count = 9'd0;
 
+    wire port_rst;
     wire rst;
+    wire reg_port_rst;
     wire reg_rst;
     wire regs_ack;
     wire [31:0] regs_rdata;
@@ -38,7 +40,7 @@ module control_tb;
     wire start;
     wire active;
 
-    wire reg_ack = regs_ack & ~reg_rst;
+    wire reg_ack = regs_ack;
     wire [31:0] reg_rdata = regs_rdata & {32{reg_ack}};
 
     real clk_half = 0.4705;
@@ -48,11 +50,11 @@ module control_tb;
         forever #5 reg_clk = ~reg_clk;
     end
 
-    reset_sync u_core_reset (.clk(clk), .rst_n_in(rst_n), .rst(rst));
-    reset_sync u_reg_reset (.clk(reg_clk), .rst_n_in(reg_rst_n), .rst(reg_rst));
+    reset_sync u_core_reset (.clk(clk), .rst_n_in(rst_n), .port_rst(port_rst), .rst(rst));
+    reset_sync u_reg_reset (.clk(reg_clk), .rst_n_in(reg_rst_n), .port_rst(reg_port_rst), .rst(reg_rst));
 
     smi_regs #(.LANES(4)) u_regs (
-        .reg_clk(reg_clk), .reg_rst(reg_rst), .reg_req(reg_req), .reg_write(reg_write),
+        .reg_clk(reg_clk), .reg_rst(reg_rst), .reg_port_rst(reg_port_rst), .reg_req(reg_req), .reg_write(reg_write),
         .reg_addr(reg_addr), .reg_wdata(reg_wdata), .ack(regs_ack), .rdata(regs_rdata),
         .busy(core_busy_sync), .core_reset(core_reset_sync), .start_request(start_request),
         .cfg_rows(reg_rows), .cfg_cols(reg_cols), .cfg_grp16(reg_grp16), .cfg_smooth(reg_smooth),
@@ -61,7 +63,7 @@ module control_tb;
 
     sync_2ff #(.RESET_VALUE(1)) u_start_sync (.clk(clk), .rst(rst), .d(start_request), .q(start_request_sync));
     sync_2ff #(.RESET_VALUE(1)) u_busy_sync (.clk(reg_clk), .rst(reg_rst), .d(core_busy), .q(core_busy_sync));
-    sync_2ff #(.RESET_VALUE(1)) u_core_reset_sync (.clk(reg_clk), .rst(reg_rst), .d(rst), .q(core_reset_sync));
+    sync_2ff #(.RESET_VALUE(1)) u_core_reset_sync (.clk(reg_clk), .rst(reg_rst), .d(port_rst), .q(core_reset_sync));
 
     smi_core_ctrl u_ctrl (
         .clk(clk), .rst(rst), .start_request(start_request_sync), .done(done), .written_count(written_count),
@@ -146,8 +148,9 @@ module control_tb;
         end
     end
 
-    // Acknowledge falls as soon as the register reset asserts
+    // Acknowledge is low from the third register edge after the reset falls
     always @(negedge reg_rst_n) begin
+        repeat (3) @(posedge reg_clk);
         #0.01;
         if (reg_ack) begin
             $display("FAIL reg_ack survives the reset edge");
@@ -441,7 +444,8 @@ module control_tb;
         repeat (5) @(posedge reg_clk);
         check("report running", active, 1);
         rst_n = 1'b0;
-        #1.5;
+        repeat (4) @(posedge clk);
+        #0.1;
         check("active cleared", active, 0);
         #25;
         expect_reg(8'h18, 32'h9);
@@ -464,7 +468,7 @@ module control_tb;
         reg_req = 1'b1;
         reg_write = 1'b0;
         reg_addr = 8'h0C;
-        register_reset(40);
+        register_reset(60);
         reg_req = 1'b0;
         wait (reg_rst == 1'b0);
         #0.5;
@@ -496,13 +500,13 @@ module control_tb;
                         repeat (k) @(posedge reg_clk);
                         #(1.3 + 2.9 * phase);
                         if (phase == 0)
-                            core_reset(40);
+                            core_reset(42);
                         else if (phase == 1)
-                            register_reset(40);
+                            register_reset(60);
                         else begin
                             fork
-                                core_reset(40);
-                                register_reset(40);
+                                core_reset(42);
+                                register_reset(60);
                             join
                         end
                     end
@@ -532,7 +536,7 @@ module control_tb;
             #(0.5 + 2.5 * k);
             rst_n = 1'b0;
             write_reg(8'h14, 32'd1);
-            #40;
+            #42;
             rst_n = 1'b1;
             wait_idle;
             expect_reg(8'h18, 32'h4);
@@ -544,7 +548,9 @@ module control_tb;
         end
 
         // Register reset while the core copies the configuration, with a
-        // slow core clock so that the copy can follow the reset
+        // slow core clock so that the copy can follow the reset. The START
+        // completes on the third register edge after the reset falls, the
+        // last one before the register block is reset.
         $display("register reset during the copy");
         report_length = 5;
         for (k = 0; k < 24; k = k + 1) begin
@@ -552,9 +558,13 @@ module control_tb;
             wait_idle;
             configure(4'd3, 3'd1, 1'b0, 1'b0, 9'd7, 13'd9);
             starts_before_reset = starts_taken;
-            write_reg(8'h14, 32'd1);
-            #(1.3 * (k / 3));
-            register_reset(40);
+            fork
+                register_reset(60);
+                begin
+                    #(9.6 + 1.3 * (k / 3));
+                    write_reg(8'h14, 32'd1);
+                end
+            join
             wait_idle;
             if (starts_taken != starts_before_reset) begin
                 check("copy after a register reset", expected_cfg, {13'd9, 9'd7, 1'b0, 1'b0, 3'd1, 4'd3});
@@ -567,24 +577,24 @@ module control_tb;
 
         // Access on the first cycle after each reset
         $display("first cycle after reset");
-        register_reset(40);
+        register_reset(60);
         wait (reg_rst == 1'b0);
         #0.5;
         transfer(1'b0, 8'h18, 32'd0, 1'b0, read_value);
         check("busy in the first cycles", read_value, 32'h9);
-        register_reset(40);
+        register_reset(60);
         wait (reg_rst == 1'b0);
         #0.5;
         write_reg(8'h0C, 32'd42);
         expect_reg(8'h0C, 32'd42);
-        register_reset(40);
+        register_reset(60);
         wait (reg_rst == 1'b0);
         #0.5;
         expect_reg(8'h00, 32'h4);
         write_reg(8'h0C, 32'd42);
         expect_reg(8'h0C, 32'd42);
         rst_n = 1'b0;
-        #40;
+        #42;
         rst_n = 1'b1;
         wait (rst == 1'b0);
         write_reg(8'h14, 32'd1);

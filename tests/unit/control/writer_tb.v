@@ -19,9 +19,9 @@ module writer_tb;
     reg fill_req = 1'b0;
     reg [7:0] fill_addr = 8'd0;
 
+    wire port_rst;
     wire rst;
-    wire writer_ready;
-    wire grp_ready = writer_ready & ~rst;
+    wire grp_ready;
     wire wr_req;
     wire [1:0] wr_macro;
     wire [7:0] wr_addr;
@@ -34,11 +34,11 @@ module writer_tb;
 
     always #0.4705 clk = ~clk;
 
-    reset_sync u_reset (.clk(clk), .rst_n_in(rst_n), .rst(rst));
+    reset_sync u_reset (.clk(clk), .rst_n_in(rst_n), .port_rst(port_rst), .rst(rst));
 
     smi_input_writer u_writer (
-        .clk(clk), .rst(rst), .start(start), .cfg_rows(cfg_rows), .cfg_cols(cfg_cols),
-        .cfg_groups(cfg_groups), .grp_valid(grp_valid), .grp_data(grp_data), .grp_ready(writer_ready),
+        .clk(clk), .rst(rst), .port_rst(port_rst), .start(start), .cfg_rows(cfg_rows), .cfg_cols(cfg_cols),
+        .cfg_groups(cfg_groups), .grp_valid(grp_valid), .grp_data(grp_data), .grp_ready(grp_ready),
         .wr_req(wr_req), .wr_macro(wr_macro), .wr_addr(wr_addr), .wr_wdata(wr_wdata), .wr_gnt(wr_gnt),
         .written_count(written_count)
     );
@@ -289,6 +289,7 @@ module writer_tb;
                 repeat (60) @(posedge clk);
                 #0.37;
                 rst_n = 1'b0;
+                repeat (3) @(posedge clk);
                 #0.01;
                 if (grp_ready)
                     fail("ready in reset");

@@ -5,6 +5,7 @@ module tb_smi_tone_engine;
     localparam TIMEOUT = 400000;
 
     reg clk;
+    reg port_rst;
     reg rst;
     reg active;
     reg start;
@@ -32,6 +33,7 @@ module tb_smi_tone_engine;
     smi_tone_engine dut (
         .clk           (clk),
         .rst           (rst),
+        .port_rst      (port_rst),
         .scan_en       (1'b0),
         .active        (active),
         .stall         (stall),
@@ -117,6 +119,11 @@ module tb_smi_tone_engine;
                 aligned_count <= aligned_count + 9'd1;
             end
         end
+    end
+
+    // The rest of the engine is reset one cycle after the port flag, as at the top
+    always @(posedge clk) begin
+        rst <= port_rst;
     end
 
     // Start held through stalled cycles, busy until done
@@ -250,9 +257,9 @@ module tb_smi_tone_engine;
         tone_ready = 0;
         grant_ok = 0;
         held_valid = 0;
-        rst = 1;
+        port_rst = 1;
         repeat (6) @(posedge clk);
-        rst <= 0;
+        port_rst <= 0;
         check_known;
         repeat (3) @(posedge clk);
 
@@ -263,9 +270,9 @@ module tb_smi_tone_engine;
             @(posedge clk);
             launch <= 0;
             repeat (abort) @(posedge clk);
-            rst <= 1;
+            port_rst <= 1;
             repeat (8) @(posedge clk);
-            rst <= 0;
+            port_rst <= 0;
             check_known;
             repeat (3) @(posedge clk);
         end
