@@ -105,7 +105,7 @@ S1    high      The grouped port stays open after a report's    Already handled:
                 last beat, so the decoder's first beat of the   against groups and columns, grp_ready falls after     (exactly Ng*2*Nc beats),
                 next report is taken into the running report's  the last and stays low until the next start, and a    test=dims
                 store.                                          report ends only when every beat is written (D1).
-S2    medium    The port gating of grp_ready and tone_valid     Fixed (change s2). Each reset has a two-stage         test=resets_core,
+S2    medium    The port gating of grp_ready and tone_valid     Fixed (73a7511). Each reset has a two-stage           test=resets_core,
                 follows the asynchronous assertion of the       synchronizer for both edges. grp_ready, tone_valid    test=resets_reg,
                 reset synchronizer, so a reset that falls late  and reg_ack come straight from flops that take the    test=resets_both (window beats
                 in the cycle changes a port near the            synchronized reset, and the rest of the domain takes  and transfers, flags low from

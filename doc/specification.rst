@@ -247,7 +247,7 @@ f85b24e  Scalar table read by a registered one-hot   Setup slack of the routed
 ee35a14  Registers that copied another flop's value  The rtl check of the full
          are stored once                             run on run v3 (266
                                                      registers differ)
-s2       ``grp_ready``, ``tone_valid`` and           Review finding S2, the
+73a7511  ``grp_ready``, ``tone_valid`` and           Review finding S2, the
          ``reg_ack`` come straight from flops. Each  ``tone_valid`` setup miss
          reset is synchronized on both edges, and    of -33.9 ps at SS on the
          the ports close one edge before the logic   routed run v4

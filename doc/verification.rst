@@ -50,7 +50,7 @@ Top-level testbench
 
 ``tb/alassio_smi_tb.sv`` has ten runs (``design.json``). All pass on the
 RTL of commit 732516f through ``signoff run --only bench``, and again on the
-RTL of change s2 (``signoff run --only design,bench``).
+RTL of commit 73a7511 (``signoff run --only design,bench``).
 
 =============================  ===============================================================
 Run                            Purpose
@@ -76,8 +76,8 @@ beat taken on the first three edges of a core reset is checked against the
 expected stream, a register transfer completed on the first edge of a
 register reset counts as done (its write is then expected to be undone by
 the reset), and an acknowledge with ``reg_req`` low is accepted only in the
-window and only for a request sampled on the edge before. A first version of
-change s2 moved the bench's reset checks to the second rising edge after the
+window and only for a request sampled on the edge before. An earlier attempt
+moved the bench's reset checks to the second rising edge after the
 reset falls, before the interface defined the window, and failed
 ``test=resets_reg`` and ``test=resets_both``: a request withdrawn as the
 reset fell was still acknowledged in the window, and a START completed there
@@ -92,7 +92,7 @@ lane-cycles a tone against the limit of 56. Coverage is above 90% of lines
 and branches. The mutant check passes its bars (commit 732516f, run
 ``build/so_mut``). The mutants that survived are listed here, since each is
 a weakness of the bench. The reasons are our reading of the RTL and have
-not been confirmed by a targeted run. On the RTL of change s2, coverage is
+not been confirmed by a targeted run. On the RTL of commit 73a7511, coverage is
 99.7% of lines and 99.5% of branches, the mutant check catches 28 of 30 and
 16 of 20 in control logic, and the survivors are those below except the one
 in ``reset_sync``, whose stages no longer have a reset:
@@ -120,7 +120,7 @@ equivalence, the scan-shift simulation on a final netlist (it passes on a
 globally placed one, ``runs/scan_sim_first.rst``), and power from the
 workload.
 
-For change s2 we ran the ten bench runs, coverage and mutants
+For commit 73a7511 we ran the ten bench runs, coverage and mutants
 (``signoff run --only design,bench,coverage,mutants``), the control and
 engine unit benches, the four-state check and a Yosys parse and elaboration
 of the RTL. The other unit benches cover none of the changed modules and
