@@ -62,7 +62,10 @@ set_output_delay {*}$reg_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 
 # The reset inputs are asynchronous and only reach the first stage of their
-# synchronizers, so we bound them to one shift period.
+# synchronizers. Each counts from its own clock, so that the first stage is
+# a constrained endpoint, and the max delay of one shift period bounds it.
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
