@@ -9,14 +9,16 @@ export FLOW_HOME BUILD NUM_CORES
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+# Each stage's wall time and peak memory go to logs/stage_times.txt.
+STAGE_TIME = /usr/bin/time -a -o $(BUILD)/logs/stage_times.txt -f "$(notdir $@) %e s %M kB"
+OPENROAD = $(STAGE_TIME) openroad -exit -no_init -threads $(NUM_CORES)
 # The detailed router runs on jemalloc (Debian's libjemalloc2): with the C
 # library's allocator its memory rose past 47 GB in the first pass
 # (runs/route_v3.rst).
 JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 # The detailed routes run alone on the machine, at a pinned thread count.
 DRT_THREADS ?= 14
-DRT = test -f $(JEMALLOC) && LD_PRELOAD=$(JEMALLOC) NUM_CORES=$(DRT_THREADS) openroad -exit -no_init -threads $(DRT_THREADS)
+DRT = test -f $(JEMALLOC) && LD_PRELOAD=$(JEMALLOC) NUM_CORES=$(DRT_THREADS) $(STAGE_TIME) openroad -exit -no_init -threads $(DRT_THREADS)
 SIGNOFF_CONFIG = signoff/alassio_smi.toml
 
 .PHONY: all synth floorplan place cts route eco final views picture signoff ci-place check scan-sim vt-share unit FORCE

@@ -85,6 +85,143 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+# port registers at the mean arrival
+# The budgets of the data ports count from the mean arrival of every clk
+# register, and sign-off holds the registers on port paths within 5% of the
+# period (47.05 ps) of it. The ungated registers, the input writer's among
+# them, hang below the delay buffers that balance the ungated tree against
+# the gated branches, and came 61 to 68 ps after the mean at SS on run v4.
+set port_inputs {}
+foreach port [all_inputs] {
+    set name [get_name $port]
+    if {$name in {clk reg_clk scan_en} || [string match scan_in* $name]} continue
+    lappend port_inputs $port
+}
+set port_outputs {}
+foreach port [all_outputs] {
+    if {![string match scan_out* [get_name $port]]} { lappend port_outputs $port }
+}
+set port_cells {}
+foreach pin [concat [get_fanout -from $port_inputs -flat -endpoints_only] \
+                    [get_fanin -to $port_outputs -flat -startpoints_only]] {
+    if {[get_property $pin is_port]} continue
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+}
+
+proc port_offsets {port_cells} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [dict get $means ss]
+    set offsets {}
+    dict for {pin corners} $pins {
+        if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
+        lappend offsets [list $pin [expr {([dict get $corners ss] - $mean) * 1e12}]]
+    }
+    return [lsort -real -index 1 $offsets]
+}
+
+proc report_offsets {label offsets} {
+    set late 0
+    foreach entry $offsets {
+        if {abs([lindex $entry 1]) > 30.0} { incr late }
+    }
+    puts [format "cts: %s, %d clk port registers from %+.1f to %+.1f ps of the mean at SS, %d beyond 30" \
+        $label [llength $offsets] [lindex $offsets 0 1] [lindex $offsets end 1] $late]
+}
+
+proc pin_arrival {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
+}
+
+# Leaf buffers of late port registers are grouped by the buffer that feeds
+# them. Each group gets a copy of that buffer beside it, fed from the net up
+# the branch whose arrival is earlier by the group's mean offset, so the
+# nets above take one load more and no other register moves. On run v4's
+# tree this took the port registers from -17.2..+59.0 ps of the mean to
+# -25.2..+22.4 in two rounds.
+set offsets [port_offsets $port_cells]
+report_offsets "tree as built" $offsets
+foreach round {1 2 3} {
+    set leaves {}
+    foreach entry $offsets {
+        lassign $entry pin offset
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]]} continue
+        dict lappend leaves [$leaf getName] $offset
+    }
+    set groups {}
+    dict for {name leaf_offsets} $leaves {
+        set late [expr {[tcl::mathop::+ {*}$leaf_offsets] / [llength $leaf_offsets]}]
+        if {$late <= 15.0} continue
+        set parent_output [[[$block findInst $name] findITerm A] getNet]
+        set parent_output [$parent_output getFirstOutput]
+        if {$parent_output eq "NULL" || ![string match BUF* [[[$parent_output getInst] getMaster] getName]]} continue
+        dict lappend groups [[$parent_output getInst] getName] [list $name $late]
+    }
+    set copies 0
+    dict for {parent_name members} $groups {
+        set parent [$block findInst $parent_name]
+        set late 0.0
+        foreach member $members { set late [expr {$late + [lindex $member 1] / [llength $members]}] }
+        set parent_input [$parent findITerm A]
+        set now [pin_arrival $parent_input]
+        set best ""
+        set best_error $late
+        set net [$parent_input getNet]
+        while {1} {
+            set upper [$net getFirstOutput]
+            if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} break
+            set upper_input [[$upper getInst] findITerm A]
+            set net [$upper_input getNet]
+            set error [expr {abs($late - ($now - [pin_arrival $upper_input]))}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best eq ""} continue
+
+        incr copies
+        set name ${parent_name}_port$round
+        set copy [odb::dbInst_create $block [$parent getMaster] $name]
+        set copy_net [odb::dbNet_create $block $name]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $best
+        [$copy findITerm Y] connect $copy_net
+        lassign [$parent getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        foreach member $members {
+            set input [[$block findInst [lindex $member 0]] findITerm A]
+            $input disconnect
+            $input connect $copy_net
+        }
+
+        # buffers left without a load go, up to the branch they hang on
+        set old_net [[$parent findITerm Y] getNet]
+        while {[llength [$old_net getITerms]] == 1} {
+            set old_driver [$old_net getFirstOutput]
+            if {$old_driver eq "NULL" || ![string match BUF* [[[$old_driver getInst] getMaster] getName]]} break
+            set next_net [[[$old_driver getInst] findITerm A] getNet]
+            odb::dbInst_destroy [$old_driver getInst]
+            odb::dbNet_destroy $old_net
+            set old_net $next_net
+        }
+    }
+    puts "cts: round $round, [dict size $groups] groups of leaf buffers, $copies fed from further up"
+    if {!$copies} break
+    detailed_placement
+    estimate_parasitics -placement
+    set offsets [port_offsets $port_cells]
+    report_offsets "after round $round" $offsets
+}
+
+# the budgets' reference register after the moves
+read_sdc constraints/flow.sdc
+estimate_parasitics -placement
+
 # setup, then hold at both corners
 repair_timing -setup -setup_margin 10 -max_utilization 78
 

@@ -11,7 +11,8 @@ set passes {}
 if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
     set passes [list -droute_end_iter $::env(DRT_END_ITER)]
 }
-detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$passes
+# Every pass writes its markers, so that the first pass can be read by region.
+detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$passes
 check_antennas
 
 write_db $build/5_route.odb

@@ -20,39 +20,66 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance
 
-# Only the cells that the repair adds or resizes may move, and only their
-# nets are routed again.
+# Only the cells that the repair adds or resizes to another footprint may
+# move, and only their nets are routed again. A swap between the LVT and
+# SLVT twin of a cell keeps its outline and pins, so its wires stay.
+proc footprint {master} {
+    return [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}]
+}
+proc pins_of {net} {
+    return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+}
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation]]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
+set connections {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { dict set connections [$net getName] [pins_of $net] }
+}
 
+# Setup is repaired by resizing alone, which tries the cell's other Vt
+# first: that keeps its footprint, so its wires stay. Slew, capacitance and
+# hold need new cells.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 5
 
-foreach inst [$block getInsts] {
+proc moved {inst} {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus PLACED
+    if {![dict exists $::before $name]} { return 1 }
+    lassign [dict get $::before $name] shape location
+    return [expr {$shape ne [footprint [$inst getMaster]] || $location ne [$inst getLocation]}]
+}
+foreach inst [$block getInsts] {
+    if {[moved $inst]} { $inst setPlacementStatus PLACED }
 }
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-# new or resized cells lose their wires
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# Nets of new, resized or moved cells, and nets whose pins changed (a
+# buffer removed or a load moved to a clone), lose their wires.
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    set redo [expr {![dict exists $connections $name] || [pins_of $net] ne [dict get $connections $name]}]
+    foreach iterm [$net getITerms] {
+        if {$redo} break
+        set redo [moved [$iterm getInst]]
+    }
+    if {$redo} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
     }
 }
+puts "eco: $touched nets lose their wires"
+
 global_route -end_incremental
 
 report_worst_slack -max

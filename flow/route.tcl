@@ -10,22 +10,39 @@ set_propagated_clock [all_clocks]
 # Signals stay on M2 to M7, clocks on M4 to M7. M8 and M9 carry power.
 set_routing_layers -signal M2-M7 -clock M4-M7
 # M2 and M3 carry most pin access, so the global router may fill them less
-# than the layers above. With 0.25 on every layer it used 45% of M2 and M3
-# against 4 to 24% of M4 to M7, and 41,352 of the detailed router's 76,310
-# first-pass violations were on M2 (runs/route_v3.rst).
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
+# than the layers above. With 0.25 on every layer, 41,352 of the detailed
+# router's 76,310 first-pass violations were on M2 (run v3). With 0.5 on
+# M2 and 0.4 on M3 there were 48,276, still 30,361 of them on M2 and most
+# of those end-of-line keep-outs (run v4), so M2 and M3 give up more.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.2
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose
 
-# No repair on global-route parasitics. Every buffer that repair adds here
-# makes the router update its congested neighbourhood, and repair_design
-# alone ran for over 25 minutes without an end. Repair happens before the
-# tree, after it, and on the extracted routed database.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Repair on global-route parasitics, whose wires come closer to the routed
+# ones than the placement estimates (run v4: setup -17.4 ps after the tree,
+# -52.0 at global route, -72.7 extracted). The repair runs outside the
+# router's incremental mode, since with it open every buffer made the router
+# update its neighbourhood and repair_design had not ended after 25 minutes.
+# Only the nets that repair and legalization touched are routed again.
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -setup -setup_margin 10 -max_utilization 78
+repair_timing -hold -hold_margin 10 -max_utilization 78
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance
 
 # No antenna repair. ASAP7's LEF has no antenna rules and no diode cell
 # (GRT-0246), so repair_antennas found nothing after 19 minutes of pin

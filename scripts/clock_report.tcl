@@ -54,20 +54,35 @@ if {$parasitics eq "placement"} {
 }
 
 # port registers
+# Scan ports are data ports only in shift, where scan_en is free.
 set data_inputs {}
 foreach port [all_inputs] {
-    if {[get_name $port] ni {clk reg_clk rst_n reg_rst_n scan_en}} { lappend data_inputs $port }
+    set name [get_name $port]
+    if {$name in {clk reg_clk scan_en}} continue
+    if {$mode eq "func" && [string match scan_in* $name]} continue
+    lappend data_inputs $port
+}
+set data_outputs {}
+foreach port [all_outputs] {
+    if {$mode eq "func" && [string match scan_out* [get_name $port]]} continue
+    lappend data_outputs $port
 }
 set port_registers {}
 foreach pin [get_fanout -from $data_inputs -flat -endpoints_only] {
-    if {[get_property $pin direction] eq "input" && ![get_property $pin is_register_clock]} {
+    if {![get_property $pin is_port] && ![get_property $pin is_register_clock]} {
         dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
     }
 }
-foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-    if {[get_property $pin direction] eq "input"} {
+foreach pin [get_fanin -to $data_outputs -flat -startpoints_only] {
+    if {![get_property $pin is_port]} {
         dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
     }
+}
+
+# Macros are left out of the mean, as the port budgets leave them out.
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { dict set macro_masters [[$inst getMaster] getName] 1 }
 }
 
 # Each arrival is taken midway between the early and the late arrival of
@@ -82,6 +97,7 @@ foreach clock {clk reg_clk} {
     set arrivals {}
     set slews {}
     set unclocked {}
+    set macro_pins {}
     foreach pin $sinks {
         set name [get_full_name $pin]
         set early [get_property $pin arrival_min_rise]
@@ -97,6 +113,7 @@ foreach clock {clk reg_clk} {
         }
         lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
         lappend slews [list $name $slew]
+        if {[dict exists $macro_masters [get_property [get_cells -of_objects $pin] ref_name]]} { dict set macro_pins $name 1 }
     }
     if {![llength $arrivals]} { give_up "no rising edge reaches any clock pin of $clock" }
     if {[llength $unclocked]} {
@@ -106,35 +123,39 @@ foreach clock {clk reg_clk} {
     set slews [lsort -real -decreasing -index 1 $slews]
 
     set total 0.0
+    set counted 0
     set on_ports {}
     foreach entry $arrivals {
         lassign $entry name time
-        set total [expr {$total + $time}]
-        if {[dict exists $port_registers [string range $name 0 [string last / $name]-1]]} { lappend on_ports $entry }
+        set cell [string range $name 0 [string last / $name]-1]
+        if {![dict exists $macro_pins $name]} {
+            set total [expr {$total + $time}]
+            incr counted
+        }
+        if {[dict exists $port_registers $cell]} { lappend on_ports $entry }
     }
     set first [lindex $arrivals 0 1]
     set last [lindex $arrivals end 1]
-    set mean [expr {$total / [llength $arrivals]}]
+    set mean [expr {$total / $counted}]
     set figures [format "%s: %d clock pins, insertion min %.1f mean %.1f max %.1f, skew %.1f" \
         $clock [llength $arrivals] $first $mean $last [expr {$last - $first}]]
 
-    # port registers against their own mean
-    set port_mean 0.0
+    # port registers against the mean of the clock's registers
+    set limit [expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0)}]
     if {[llength $on_ports]} {
-        set port_total 0.0
-        foreach entry $on_ports { set port_total [expr {$port_total + [lindex $entry 1]}] }
-        set port_mean [expr {$port_total / [llength $on_ports]}]
         set spread 0.0
         set widest ""
+        set over 0
         foreach entry $on_ports {
-            set offset [expr {abs([lindex $entry 1] - $port_mean)}]
+            set offset [expr {abs([lindex $entry 1] - $mean)}]
+            if {$offset > $limit} { incr over }
             if {$offset >= $spread} {
                 set spread $offset
                 set widest [lindex $entry 0]
             }
         }
-        append figures [format ", %d port registers within %.1f of their mean %.1f" [llength $on_ports] $spread $port_mean]
-        if {$spread > 47.0} { lappend failures [format "%s port register %s is %.1f ps from the mean" $clock $widest $spread] }
+        append figures [format ", %d port registers within %.1f of the mean (%d over %.2f)" [llength $on_ports] $spread $over $limit]
+        if {$spread > $limit} { lappend failures [format "%s port register %s is %.1f ps from the mean" $clock $widest $spread] }
     } else {
         lappend failures "no port register on $clock measured"
     }
@@ -158,9 +179,9 @@ foreach clock {clk reg_clk} {
     foreach entry [lrange $arrivals 0 9] { puts $report [format "  %8.1f  %s" [lindex $entry 1] [lindex $entry 0]] }
     puts $report "latest"
     foreach entry [lrange $arrivals end-9 end] { puts $report [format "  %8.1f  %s" [lindex $entry 1] [lindex $entry 0]] }
-    puts $report "port registers, offset from their mean"
+    puts $report "port registers, offset from the mean"
     foreach entry $on_ports {
-        puts $report [format "  %8.1f  %+7.1f  %s" [lindex $entry 1] [expr {[lindex $entry 1] - $port_mean}] [lindex $entry 0]]
+        puts $report [format "  %8.1f  %+7.1f  %s" [lindex $entry 1] [expr {[lindex $entry 1] - $mean}] [lindex $entry 0]]
     }
     puts $report "highest slew"
     foreach entry [lrange $slews 0 9] { puts $report [format "  %8.1f  %s" [lindex $entry 1] [lindex $entry 0]] }
