@@ -144,13 +144,16 @@ final: $(BUILD)/6_final.gds
 
 # hand-off views, each Liberty corner in a session of its own
 VIEWS = $(BUILD)/views
-$(VIEWS)/alassio_smi.lef: $(BUILD)/6_final.odb flow/views.tcl constraints/func.sdc
+$(VIEWS)/alassio_smi.lef: $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/views.tcl flow/corner.tcl \
+    constraints/func.sdc constraints/scan_shift.sdc
+	rm -f $@
 	mkdir -p $(VIEWS)
-	VIEW=lef $(OPENROAD) -log $(BUILD)/logs/views_lef.log flow/views.tcl
 	VIEW=ss $(OPENROAD) -log $(BUILD)/logs/views_ss.log flow/views.tcl
 	VIEW=ff $(OPENROAD) -log $(BUILD)/logs/views_ff.log flow/views.tcl
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(VIEWS)/
-	cp constraints/func.sdc $(VIEWS)/alassio_smi.sdc
+	cp $(BUILD)/6_final.gds $(VIEWS)/alassio_smi.gds
+	# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+	cp $(BUILD)/6_final.spef $(VIEWS)/alassio_smi.spef
+	VIEW=lef $(OPENROAD) -log $(BUILD)/logs/views_lef.log flow/views.tcl
 
 views: $(VIEWS)/alassio_smi.lef
 
@@ -159,7 +162,7 @@ picture: $(BUILD)/6_final.gds
 	$(PYTHON_EXE) scripts/gds_png.py $< $(BUILD)/layout.png
 
 # checks of our own
-.PHONY: xcheck utilization clocks
+.PHONY: xcheck utilization clocks view-timing
 
 ci-place: $(BUILD)/3_1_place_global.odb
 
@@ -179,6 +182,14 @@ xcheck:
 utilization: $(BUILD)/6_final.odb
 	DB=$< $(OPENROAD) -log $(BUILD)/logs/utilization.log scripts/utilization.tcl
 
+# Liberty views against flat timing of the routed block, one corner a session
+view-timing: $(VIEWS)/alassio_smi.lef
+	status=0; \
+	for corner in ss ff; do \
+	    CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/view_timing_$$corner.log scripts/check_views.tcl || status=1; \
+	done; \
+	exit $$status
+
 # One corner a session, because corners loaded together mix their latencies.
 CLOCK_RUNS = func-ss func-ff func-tt scan_shift-ss scan_shift-ff scan_shift-tt
 clocks: $(BUILD)/6_final.odb
@@ -189,7 +200,7 @@ clocks: $(BUILD)/6_final.odb
 	exit $$status
 
 # Every check runs whatever the others gave, and any failure fails the target.
-OWN_CHECKS = check xcheck scan-sim utilization clocks vt-share
+OWN_CHECKS = check xcheck scan-sim utilization clocks vt-share view-timing
 signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \

@@ -197,10 +197,15 @@ Hand-off views
 --------------
 
 ``make views`` writes, under ``build/flow/views/``, the abstract LEF, the
-netlist, the SDC, the GDS, the SPEF and one Liberty file for each of SS and
-FF. Each Liberty file is written in a session with only that corner
-loaded, from the functional SDC without its driving cells, because a
-timing model counts the port driver into every arc.
+netlist with and without fill, taps and supplies, the SDC of each mode, the
+GDS, the SPEF and one Liberty file for each of SS and FF. Each Liberty file
+is written in a session with only that corner loaded, from the functional
+SDC without its driving cells and output loads, because a timing model
+counts the port driver and load into every arc. The same SS session writes
+the hand-off SDC, in which the register nearest the mean clock arrival is
+named instead of found by the sign-off tool's helper. ASAP7 has one set of
+extraction rules, so the one SPEF serves both corners. The views and their
+limits are described in ``doc/integration.rst``.
 
 Checks
 ------
@@ -222,7 +227,10 @@ Command                  Holds
                          netlist in Verilator, with the inversion of
                          each chain accounted for
 ``make vt-share``        SLVT at most 32% of the logic cells
-``make signoff``         The sign-off command and the three above
+``make view-timing``     Each Liberty view's port arcs and clock-tree
+                         paths within 2 ps of flat timing of the routed
+                         block at its corner, without derates
+``make signoff``         The sign-off command and the checks above
 =======================  ================================================
 
 ``.ci/run`` runs the bench through ``signoff``, then ``make ci-place``,

@@ -3,7 +3,52 @@ Integration notes
 
 These notes are for the chip team that places Alassio-SMI in the baseband.
 The tri-band chip carries three instances, one per radio, and each is the
-same hard block with its own clocks and resets.
+same hard block with its own clocks and resets. Every layout figure below
+comes from run ``v4`` (commit 8bfcd6e of the flow), which is routed without
+violations but not signed off: setup misses by 72.7 ps at SS and hold by
+42.2 ps at FF (``runs/signoff_v4.rst``). The views will be written again
+from the database that signs off.
+
+The instance
+------------
+
+The block is the LEF macro ``alassio_smi`` (``CLASS BLOCK``), 249.75 um by
+248.4 um, with its origin at the lower left corner. Every signal pin is a
+small rectangle on the die edge: 0.084 um by 0.024 um on M4 on the west and
+east edges, 0.024 um by 0.084 um on M5 on the south edge, and
+0.024 um by 0.192 um on M5 for ``clk``. The north edge has no pin. The
+positions are pin centres along the edge, measured from the origin (y on
+the west and east edges, x on the south edge):
+
+=================  =====  =====  ====  ==================
+Port               Edge   Layer  Pins  Position (um)
+=================  =====  =====  ====  ==================
+``grp_data``       west   M4     128   99.420 to 148.956
+``grp_valid``      west   M4     1     133.980
+``grp_ready``      west   M4     1     137.052
+``tone_data``      east   M4     128   99.420 to 149.340
+``tone_last``      east   M4     1     114.012
+``tone_ready``     east   M4     1     136.668
+``tone_valid``     east   M4     1     148.188
+``scan_in``        south  M5     16    10.332 to 16.092
+``scan_en``        south  M5     1     88.668
+``scan_out``       south  M5     16    89.052 to 94.812
+``reg_clk``        south  M5     1     124.380
+``rst_n``          south  M5     1     124.764
+``clk``            south  M5     1     124.860
+``reg_rst_n``      south  M5     1     125.148
+``reg_wdata``      south  M5     32    137.052 to 165.468
+``reg_rdata``      south  M5     32    137.436 to 157.404
+``reg_addr``       south  M5     8     138.204 to 156.636
+``reg_req``        south  M5     1     144.732
+``reg_write``      south  M5     1     147.420
+``reg_ack``        south  M5     1     158.172
+=================  =====  =====  ====  ==================
+
+The buses interleave on the south edge, so the register port takes
+137.0 um to 165.5 um as a whole. The abstract obstructs M1 to M9 over the
+block from y = 0 to 247.531 um, pins included, as the kit's own macros do, so
+the parent routes nothing across it.
 
 Clocks
 ------
@@ -12,7 +57,29 @@ Clocks
 register port at 100 MHz and is asynchronous to ``clk``. Both enter on the
 south edge, ``clk`` at its centre. In scan shift both run at 100 MHz. The
 block's clock tree is built inside it, so the parent sees one clock pin
-each.
+each, and its latency is part of the block's timing.
+
+The latency from the clock pin to the register clock pins of run ``v4``,
+rising edges, in ps. Earliest and latest carry the SDC's OCV derates (0.95
+and 1.05), and the mean is the average of the registers' midpoints, which
+the port budgets count from. The Liberty views give the same earliest and
+latest without derates (``min_clock_tree_path`` and
+``max_clock_tree_path``):
+
+===========  ======  ========  ======  =====  ===========  ===========
+Clock        Corner  Earliest  Latest  Mean   Liberty min  Liberty max
+===========  ======  ========  ======  =====  ===========  ===========
+``clk``      SS      436.6     652.3   532.6  459.6        621.2
+``clk``      FF      265.7     398.3   323.4  279.6        379.4
+``reg_clk``  SS      45.9      55.7    50.8   48.3         53.1
+``reg_clk``  FF      28.2      34.3    31.3   29.7         32.7
+===========  ======  ========  ======  =====  ===========  ===========
+
+The latest ``clk`` register is ``u_group_store/gs_ram2/hold[20]`` at both
+corners. Falling edges arrive later through the tree (``clk`` up to
+749.4 ps at SS), and the Liberty views carry them too. The macros' clock
+pins load the tree with the capacitance of their typical-only model, so
+these figures are estimates where they depend on it.
 
 Resets
 ------
@@ -29,13 +96,14 @@ Port timing
 -----------
 
 The block's budgets assume the neighbour's flops launch and capture the
-remainder of each cycle:
+remainder of each cycle. The budgets count from the mean clock arrival at
+the block's registers, not from the clock pin:
 
 ==========  ==================================  ==========================
 Interface   Inside the block                    Left for the neighbour
 ==========  ==================================  ==========================
-``grp_``    488 ps, after 28 ps uncertainty  4  25 ps, in and out
-``tone_``   301 ps, after 28 ps uncertainty  6  12 ps, and ready on input
+``grp_``    488 ps, after 28 ps uncertainty     425 ps, in and out
+``tone_``   301 ps, after 28 ps uncertainty     612 ps, and ready on input
 ``reg_``    6 ns of the 10 ns period            4 ns
 ``scan_``   60% of the shift period             40%
 ==========  ==================================  ==========================
@@ -43,6 +111,38 @@ Interface   Inside the block                    Left for the neighbour
 Every output comes from a flop through at most one gate, and every input
 goes to a flop at the edge of the block, so these figures hold for any
 neighbour that meets its own share.
+
+The Liberty views state the same boundary as arcs at the block's pins,
+relative to the clock edge at the clock pin. The worst arc of each
+interface, in ps, without OCV:
+
+================================  ======  ======  ========
+Arc                               SS      FF      OCV, SS
+================================  ======  ======  ========
+``grp_`` inputs, setup            -203.7  -145.6  47.3
+``grp_`` inputs, hold             457.8   299.1   43.6
+``grp_ready``, clock to output    1004.1  600.4   50.2
+``tone_ready``, setup             -342.6  -210.8  37.6
+``tone_ready``, hold              502.2   317.3   33.2
+``tone_`` outputs, clock to out   854.0   528.6   42.7
+``reg_`` inputs, setup            298.5   153.5   18.7
+``reg_`` inputs, hold             9.6     10.9    10.0
+``reg_`` outputs, clock to out    338.6   180.1   17.0
+================================  ======  ======  ========
+
+The last column is the most by which the SDC's derates move an arc of that
+interface in flat timing at SS (about 60% of that at FF). A negative setup
+means the data may arrive after the clock edge at the pin, because the
+clock reaches the port flops over 400 ps later. For example, at SS
+``tone_ready`` must reach the pin by 941 - 28 + 342.6 = 1255.6 ps after the
+launching edge at the pin. The budget places it at the mean latency plus
+612 ps, 1144.6 ps, which leaves 111 ps before OCV. The hold arcs are large
+for the same reason. At SS an input must stay stable until 458 ps
+(``grp_``) to 502 ps (``tone_ready``) after the edge at the pin, which the
+neighbour's 0 ps minimum delay from the mean arrival (532.6 ps) covers
+before OCV. With OCV, ``tone_ready`` needs 535.4 ps and 8 ps of
+uncertainty, more than the mean arrival, and this is the hold miss at that
+port that the sign-off run reports on run ``v4``.
 
 The writer rule
 ---------------
@@ -57,15 +157,86 @@ grouped stream after two further beats.
 Power and the grid
 ------------------
 
-The block's supply pins are the M8 and M9 straps of its grid (``VDD`` and
-``VSS``). The parent connects to them from above. Signals use M1 to M7 only.
-The static IR drop is held within 3% of 0.63 V (18.9 mV) at the slow corner,
-counting 3 mW for each of the six macros.
+The block's supply pins are the M8 and M9 straps of its grid, ``VDD`` and
+``VSS``. Each net has 12 straps on each layer, 1.6 um wide at a pitch of
+21.6 um. The M9 straps run north to south from y = 2.151 um to 246.249 um,
+the M8 straps east to west from x = 2.16 um to 247.59 um. ``VSS`` straps
+start at 5.36 um and ``VDD`` straps at 7.36 um (left or lower edge of the
+first strap), on both layers. The parent connects to the M9 straps from
+above, or lays its own M8 and M9 straps on the same tracks. Signals use M1
+to M7 only.
+
+The static IR drop is held within 3% of 0.63 V (18.9 mV) at the slow
+corner, counting 3 mW for each of the six macros. The ``ir`` check of the
+full sign-off run on run ``v3`` passed against the whole 3% with the block
+fed at its own pins, but no run has recorded the drop itself, and the
+check was not run on run ``v4``. The part of the 3% that the block uses is
+therefore not measured. Because the chip grid's drop adds to the block's,
+the two must share the 3%, and the block's share has to be measured before
+the chip grid is closed.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/``: the GDS, the
-LEF abstract, the gate-level netlist, Liberty for the SS and FF corners
-(each written in its own session from an SDC without driving cells), SPEF
-for each corner and the SDC of each mode.
+``make views`` writes the hand-off views from the final database into
+``build/flow/views/``, and ``make view-timing`` holds each Liberty view to
+flat timing of the routed block at its corner (``scripts/check_views.tcl``,
+part of ``make signoff``).
+
+==============================  ==========================================  ==========================================
+File                            Written from                                Known limits
+==============================  ==========================================  ==========================================
+``alassio_smi.gds``             The final DEF, streamed by KLayout with     The six macro cells are empty, because the
+                                the cells' layouts merged in                kit has no layout of the macro
+``alassio_smi.lef``             ``write_abstract_lef`` with every used      Obstructs M1 to M9 and the implant layers
+                                layer obstructed                            over the whole row area
+``alassio_smi.v``               ``write_verilog`` without filler and tap    No supply connections
+                                cells
+``alassio_smi_pg.v``            ``write_verilog`` with supplies             Holds the 779,703 filler and 6,847 tap
+                                                                            cells, for LVS
+``alassio_smi_ss.lib``,         ``write_timing_model``, one corner a        No OCV, one clock-to-output delay, the
+``alassio_smi_ff.lib``          session, from the functional SDC without    functional mode only, and the macros'
+                                driving cells and loads, clocks propagated  typical model at both corners
+``alassio_smi.spef``            OpenRCX with the kit's extraction rules     One RC corner for both SS and FF
+``alassio_smi_func.sdc``,       ``constraints/`` with the mean-arrival      The reference registers are the ones
+``alassio_smi_scan_shift.sdc``  helper replaced by fixed reference pins     nearest the mean at SS
+==============================  ==========================================  ==========================================
+
+The Liberty views are written without driving cells and output loads,
+because a timing model counts both into its arcs and the chip then counts
+its own again. Each corner is written in a session of its own, since with
+both loaded every view takes the slow clock-to-output. The comparison
+finds the setup and hold arcs of every input and both clock-tree paths
+equal to flat timing within 0.01 ps, and every clock-to-output within
+1.13 ps at SS and 0.70 ps at FF, at the SDC's 5 fF load
+(``runs/views_v4.rst``).
+
+Three limits of the views matter to the chip:
+
+* ``write_timing_model`` times the block without the SDC's derates, so
+  every arc is nominal at its corner. The chip must apply OCV to the
+  block's arcs itself. The table above gives how much the block's own
+  derates would add.
+* A view has one clock-to-output delay per edge, the latest, which the
+  chip's hold analysis also takes as the earliest. The earliest flat
+  arrival is up to 165.0 ps sooner at SS and 111.9 ps sooner at FF
+  (``tone_valid`` rising, whose latest path starts at the core reset flop).
+  Hold at the writer and the decoder must therefore be timed on the flat
+  netlist with the SPEF, or with that margin.
+* Paths through the macros rest on their typical-only model, so any figure
+  that depends on it is an estimate. No port arc of the views runs
+  through a macro, and the comparison marks any that would.
+
+The SPEF rests on the kit's single set of extraction rules
+(``rcx_patterns.rules``, one process corner), so the SS and FF views and
+the flat timing read the same parasitics, and there is no maximum or
+minimum RC. The hand-off SDC needs no file outside itself, but its driving cell
+(``BUFx4_ASAP7_75t_R``) is in the kit's RVT INVBUF library, which must be
+loaded with it. The port
+delays of ``constraints/`` count from the register nearest the mean clock
+arrival, which a helper of the sign-off tool finds in each session. In
+the views that register is named (``u_tone_engine/lane[2].unit/``
+``high_im_s13[27]`` for ``clk`` and ``u_regs/cfg_groups[8]`` for
+``reg_clk``), as chosen at SS, and the clocks are propagated. At FF the
+sign-off run picks its own register, so timing from the view SDC can differ
+from it there by that register's distance from the FF mean.

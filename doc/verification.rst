@@ -104,7 +104,8 @@ Own sign-off scripts
 from its own make target. Every check runs even when the command or an
 earlier check has failed, and the target fails if any of them did. Each
 check prints its figures and says what failed. The reports of ``xcheck``,
-``utilization`` and ``clocks`` are written to ``build/flow/reports/``.
+``utilization``, ``clocks`` and ``view-timing`` are written to
+``build/flow/reports/``.
 
 ================  ===============================  =========================================
 Target            Script                           Fails when
@@ -120,6 +121,10 @@ Target            Script                           Fails when
                                                    file, clock pin or value is missing
 ``vt-share``      ``scripts/vt_share.tcl``         SLVT cells are over 32% of the logic
                                                    cells
+``view-timing``   ``scripts/check_views.tcl``      a Liberty view's port arc or clock-tree
+                                                   path is more than 2 ps from flat timing
+                                                   at its corner, is missing, or has no
+                                                   flat path
 ================  ===============================  =========================================
 
 Utilization

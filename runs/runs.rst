@@ -48,6 +48,9 @@ v4r   route_v4.rst               detailed route,   n/a     n/a        n/a    0  
 v4s   signoff_v4.rst             GDS, sign-off     -72.7   -844       -46.4  0         0        n/a      signoff --only on the GDS: DRC and LVS clean,
                                  checks                                                                  172 slew pins at SS; WNS, TNS and hold are
                                                                                                          signoff's
+v4v   views_v4.rst               hand-off views    n/a     n/a        n/a    n/a       n/a      n/a      views of run v4's final database; Liberty
+                                                                                                         within 1.13 ps of flat timing without
+                                                                                                         derates; a damaged view fails
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed

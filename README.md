@@ -105,6 +105,8 @@ Makefile).
 | Command | What it does |
 |---|---|
 | `make` | Synthesis, layout to GDS and the hand-off views, under `build/` |
+| `make views` | The hand-off views of the final database, under `build/flow/views/` (`doc/integration.rst`) |
+| `make view-timing` | Each Liberty view against flat timing of the routed block at its corner |
 | `make signoff` | The full `signoff` run and the project's own checks |
 | `make unit` | Unit benches of the RTL blocks |
 | `make ci-place` and `make check` | The flow through global placement, and the floorplan and scan target check |
