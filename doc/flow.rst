@@ -45,9 +45,15 @@ cycle goes to clock-to-output, setup, uncertainty and the derate.
 ABC's buffering strings a wide select into a chain of a dozen BUFx2, each
 driving ten loads, which is harmless without wires. After placement one such
 chain in the aligner cost 1.1 ns, and ``repair_design`` keeps it, because
-every stage meets its slew. Setup repair after placement resizes the chains.
-Taking every synthesis buffer out at the floorplan instead left
-``repair_design`` running for over 30 minutes without an end in sight.
+every stage meets its slew. Setup repair resizes the chains, but once
+routed, eight rungs of one still took 360 ps of the aligner's worst path
+(run v4). The placement stage therefore feeds every rung of a ladder three
+or more deep from the ladder's root net (205 ladders, 470 rungs), which
+leaves one level of buffers for repair to size. Taking the buffers out
+instead left ``repair_design`` on the unbuffered selects for over 40
+minutes. ``repair_design`` runs with 20% margins on slew and capacitance,
+which the routed wires then use up.
+
 Sign-off counts the synthesized cells with buffers and ties aside.
 
 Floorplan
@@ -169,6 +175,17 @@ at FF that chain runs up to 130 ps later than a gated tree, so scan paths
 from a gated unit into an ungated one need about that much delay. With
 BUFx2 alone, hold repair stopped at -80 ps.
 
+Port budgets count from the mean clock arrival of every ``clk`` register,
+and sign-off holds the registers on port paths within 5% of the period
+(47.05 ps) of it. The ungated port registers, the input writer's above all,
+hang below the chain of delay buffers and came 61 to 68 ps after the mean
+at SS (run v4). After the tree, the leaf buffers of port registers more
+than 15 ps late are grouped by the buffer that feeds them, and each group
+gets a copy of that buffer, fed from the net up its branch whose arrival is
+earlier by the group's mean offset. The nets above take one load more and
+no other register moves. Two rounds took run v5's port registers from
+-31.4..+56.2 ps to -16.3..+19.0 ps of the mean, with placement parasitics.
+
 The flow reads ``constraints/flow.sdc``, which is the functional SDC with
 ``scan_en`` released. The scan path between neighbouring flops then gets
 hold repair, while the setup of ``scan_en`` itself is left to the shift
@@ -178,14 +195,23 @@ Routing, ECO and final
 ----------------------
 
 Signals route on M2 to M7 and clocks on M4 to M7, with pins on M1. M8 and
-M9 carry only power. The stage does not repair on global-route
-parasitics: every buffer added there makes the router update its congested
-neighbourhood, and ``repair_design`` alone ran for over 25 minutes without
-an end on a trial database. Repair happens after placement, after the tree
-and on the extracted routed database. ASAP7's LEF has no antenna rules, so
-antenna repair finds nothing to do. The ECO stage reads the routed
-database with parasitics extracted by OpenRCX, and only if setup or hold
-fails does it repair, move the changed cells and route their nets again.
+M9 carry only power. The global router keeps back 65% of M2 and 50% of M3
+for pin access, and 20% of M4 to M7. Setup and hold are then repaired on
+global-route parasitics, which came closer to the extracted wires than the
+placement estimate (run v4: -17.4 ps after the tree, -52.0 at global
+route, -72.7 extracted). The repair runs outside the router's incremental
+mode, and only the nets that it and the legalization touched are routed
+again. ASAP7's LEF has no antenna rules, so antenna repair finds nothing to
+do.
+
+The ECO stage reads the routed database with parasitics extracted by
+OpenRCX. It repairs slew and capacitance, then setup by resizing alone,
+which tries a cell's other Vt first and so keeps its wires, then hold with
+delay cells. Only added, resized and moved cells may move, and only the
+nets whose pins or cells changed lose their wires and are routed again. A
+pin that the router finds no access to on an untouched net (DRT-1231)
+makes that net lose its wires as well, and the route runs again.
+
 The final stage fills every row with filler cells (no decap, which can
 break spacing to wires placed before it) and writes the database, DEF and
 netlist. The GDS is streamed by KLayout from the DEF, with the cells'

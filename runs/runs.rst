@@ -51,6 +51,12 @@ v4s   signoff_v4.rst             GDS, sign-off     -72.7   -844       -46.4  0  
 v4v   views_v4.rst               hand-off views    n/a     n/a        n/a    n/a       n/a      n/a      views of run v4's final database; Liberty
                                                                                                          within 1.13 ps of flat timing without
                                                                                                          derates; a damaged view fails
+v5p   route_v5.rst               placement         -1.01   -1.86      n/a    n/a       n/a      34,636   34af82b on 73a7511: select ladders fed from
+                                                                                                         their root; 20% slew and cap margins
+v5c   route_v5.rst               clock tree        +9.78   0          +0.83  n/a       n/a      36,473   port registers -16.3..+19.0 ps of the mean
+                                                                                                         after two rounds (-31.4..+56.2 as built)
+v5g   route_v5.rst               global route      +7.69   0          +7.14  0         n/a      n/a      adjustments 0.65, 0.5, 0.2; repair on
+                                                                                                         global-route RC from -63.3 and -12.1
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -67,4 +73,5 @@ setup repair out after placement. Run ``ci`` is ``make ci-place``,
 stages, timed with placement parasitics, and ``v3g`` its global route,
 timed with global-route parasitics. Run ``v4`` is ``make`` under its own
 ``build/flow`` on the RTL of commit f85b24e and the flow of commit 8bfcd6e,
-with the same outline and the same row conventions.
+with the same outline and the same row conventions. Run ``v5`` is the same
+on the RTL of commit 73a7511 and the flow of commit 34af82b.

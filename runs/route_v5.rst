@@ -1,0 +1,99 @@
+Run v5: trees for the select ladders, port registers at the mean, repair at global route
+========================================================================================
+
+Run ``v5`` is ``make`` under ``build/flow`` at commit 34af82b (flow) on the
+RTL of commit 73a7511, whose port flags come straight from flops and whose
+resets are synchronized on both edges (review finding S2). It answers four
+of run ``v4``'s routed misses: the aligner's setup, the port flags, the
+spread of the port registers' clocks and the hold misses at the ports.
+
+Causes
+------
+
+The worst routed setup path of run ``v4`` (-72.7 ps at SS) ran from
+``u_aligner/reference_pick[1]`` through a ladder of eight buffers that ABC
+had built, each driving nine multiplexer inputs and the next rung::
+
+     3   18.7161    0.0598    0.0590    0.7191 v u_aligner/reference_pick[1]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+    10   38.3151    0.0433    0.0462    0.7653 v u_aligner/_21923_/Y (BUFx10_ASAP7_75t_SL)
+    10   37.8851    0.0588    0.0416    0.8069 v u_aligner/_22005_/Y (BUFx6f_ASAP7_75t_SL)
+    ...
+    10   41.8288    0.0858    0.0438    1.0772 v u_aligner/_22075_/Y (BUFx4f_ASAP7_75t_SL)
+                                        -0.0727   slack (VIOLATED)
+
+Each rung drove 30 to 40 fF of wire once routed, so the ladder alone took
+360 ps. Placement saw -1.5 ps there and the global route -52.0 ps, so no
+repair step looked at it with wires close to the routed ones.
+
+The port registers' clocks came 61 to 68 ps after the mean clock arrival at
+SS. The tree builder balances the ungated registers against the gated
+branches with a chain of delay buffers at the root, and the input writer's
+and output stage's registers are ungated. The port budgets count from the
+mean arrival, so the same lateness also took the hold of the input paths
+(``tone_ready`` to ``head_data``, -42.2 ps at FF). ``scripts/clock_report.tcl``
+measured the port registers against their own mean and counted the scan
+chains' ends among them, so it read 85.4 ps on run ``v4``'s GDS, at a scan
+chain's end. It now leaves the scan ports out in functional mode and
+measures against the mean of every ``clk`` register, and reads 68.0 ps
+(``u_input_writer/data1[105]``), as sign-off does.
+
+``tone_valid`` missed setup by 33.9 ps from the core reset's AND gate after
+its flop. Commit 73a7511 drives the three port flags straight from flops.
+
+Fixes
+-----
+
+* Placement feeds every rung of a ladder three or more deep from its root
+  net (205 ladders, 470 rungs), and ``repair_design`` runs with 20% margins
+  on slew and capacitance.
+* After the tree, the leaf buffers of port registers more than 15 ps late
+  are grouped by the buffer that feeds them, and each group gets a copy of
+  that buffer fed from higher up its branch (``flow/cts.tcl``).
+* The global router keeps back 65% of M2 and 50% of M3 (was 50% and 40%),
+  and setup and hold are repaired on global-route parasitics.
+
+Placement, tree and global route
+--------------------------------
+
+The port registers after the tree, with placement parasitics (``flow/cts.tcl``)::
+
+    cts: tree as built, 429 clk port registers from -31.4 to +56.2 ps of the mean at SS, 389 beyond 30
+    cts: after round 1, 429 clk port registers from -16.4 to +38.5 ps of the mean at SS, 116 beyond 30
+    cts: after round 2, 429 clk port registers from -16.3 to +19.0 ps of the mean at SS, 0 beyond 30
+
+Setup repair on global-route parasitics::
+
+    0*    |  0 |    0 |  0 | 0 |   0 | +0.0% | -63.280 | -80103.3 | -3063.0 | 561 | u_aligner/operand_a_diff\[33\]$_DFF_P_/D
+    final |  8 | 1005 | 68 | 3 | 106 | +0.0% |  10.041 | -77309.4 |     0.0 |   0 | u_aligner/multiplier\[2\].cmul/k1_high\[21\]$_DFF_P_/D
+    worst slack max 7.69
+    worst slack min 7.14
+
+==========================================  =============  =============
+Figure                                      Run v4         Run v5
+==========================================  =============  =============
+Cells at synthesis (``signoff`` size)       1.5678e+05     1.6708e+05
+Setup WNS after placement (ps)              -1.5           -1.01
+Standard-cell area after placement (um2)    34,492         34,636
+Setup WNS after the tree (ps)               -17.4          +9.78
+Hold WNS after the tree (ps)                -12.3          +0.83
+Standard-cell area after the tree (um2)     36,285         36,473
+Port registers from the mean after the      n/a            -16.3 to +19.0
+tree, SS (ps)
+M2 demand at global route                   433,777        320,026
+M3 demand at global route                   655,713        597,308
+Global-route wire length (um)               1,421,712      1,428,920
+Setup WNS on global-route RC (ps)           -52.0          -63.3, then
+                                                           +7.69 repaired
+Hold WNS on global-route RC (ps)            -47.8          -12.1, then
+                                                           +7.14 repaired
+Overflow                                    0              0
+==========================================  =============  =============
+
+The synthesized cell count rose with the RTL of commit 73a7511 and is
+signoff's own count. The global route had no overflow.
+
+Stage times at 8 threads: synthesis 2:37, floorplan 0:47, global placement
+5:21, placement 33:52, tree 21:30, global route with its repair 19:30
+(5.1 GB). Only the global route's peak memory was recorded
+(``logs/stage_times.txt``, which this run's earlier stages did not yet
+write).
