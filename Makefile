@@ -19,7 +19,7 @@ DRT_THREADS ?= 14
 DRT = test -f $(JEMALLOC) && LD_PRELOAD=$(JEMALLOC) NUM_CORES=$(DRT_THREADS) openroad -exit -no_init -threads $(DRT_THREADS)
 SIGNOFF_CONFIG = signoff/alassio_smi.toml
 
-.PHONY: all synth floorplan place cts route eco final views picture signoff ci-place check scan-sim vt-share unit FORCE
+.PHONY: all synth floorplan place cts route eco final views picture signoff ci-place check scan-sim vt-share unit lockstep FORCE
 all: final views
 
 # A stage's key holds the hash of its inputs and is rewritten only when the
@@ -201,5 +201,9 @@ unit:
 	    [ -x "$$bench" ] || continue; \
 	    echo "== $$bench"; "$$bench" || exit 1; \
 	done
+
+# surviving mutants beside the RTL, output by output (doc/verification.rst, Mutants)
+lockstep:
+	tests/mutants/run.sh
 
 FORCE:

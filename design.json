@@ -75,7 +75,9 @@
             "+test=regs",
             "+test=resets_core",
             "+test=resets_reg",
-            "+test=resets_both"
+            "+test=resets_both",
+            "+test=resets_cross",
+            "+test=random_start +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
         ]
     },
     "spec": "doc/specification.rst",

@@ -16,7 +16,7 @@ reciprocal square root (relative error below 1.2e-4), alignment (the inner
 product with the previous group real and positive), smoothing and
 interpolation (within 0.5 LSB), and the output (columns orthonormal, last
 row real and nonnegative, within a few LSB). ``--corrupt`` flips one output
-bit and the check then fails. ``model/gen_cases.py`` writes the eleven
+bit and the check then fails. ``model/gen_cases.py`` writes the twelve
 cases of ``tests/cases/`` from a fixed seed.
 
 Unit benches
@@ -48,9 +48,9 @@ Bench                           What it checks
 Top-level testbench
 -------------------
 
-``tb/alassio_smi_tb.sv`` has ten runs (``design.json``). All pass on the
-RTL of commit 732516f through ``signoff run --only bench``, and again on the
-RTL of commit 73a7511 (``signoff run --only design,bench``).
+``tb/alassio_smi_tb.sv`` has twelve runs (``design.json``). All pass on the
+RTL of commit 73a7511 through
+``signoff run --only design,bench,coverage,mutants``.
 
 =============================  ===============================================================
 Run                            Purpose
@@ -61,7 +61,8 @@ Run                            Purpose
                                repeated
 ``test=dims``                  back-to-back reports of 8x1, 4x3, 1x4, 8x4, last batches of 1
                                and 63, 3x2 and a single tone
-``test=edge``                  full-scale values, zero and repeated columns, tiny values
+``test=edge``                  full-scale values, zero and repeated columns, tiny values, and
+                               the ``orthogonal`` case, whose projections are all exactly zero
 ``test=ready_low``             ready low from reset, grouped port stops, then the report
 ``test=regs``                  register map, ignored writes and starts, clamping
 ``test=resets_core``,          each reset alone and both, mid-traffic, at every cycle of a
@@ -69,6 +70,11 @@ Run                            Purpose
                                Each reset is held for its minimum (42 ns, 60 ns), the port
                                flags must be low from the third edge, and transfers in the
                                window are judged as the interface gives them
+``test=resets_cross``          each reset at every cycle of the start and busy crossings, the
+                               register reset moved across the core reset, and the first
+                               access after each reset
+``test=random_start``          every flop and memory from random values, then both resets at
+                               their minimum and each reset in a report (seed 3)
 =============================  ===============================================================
 
 The reset runs follow the window of ``doc/interface.rst`` (Resets). An output
@@ -88,45 +94,159 @@ requests and 24 transfers completed in the window (4 of them START), and in
 ``test=resets_core`` 14 grouped and 3 output beats were taken in the window.
 
 The rate measured by ``test=workload`` is 13.25 cycles a tone, so 53.0
-lane-cycles a tone against the limit of 56. Coverage is above 90% of lines
-and branches. The mutant check passes its bars (commit 732516f, run
-``build/so_mut``). The mutants that survived are listed here, since each is
-a weakness of the bench. The reasons are our reading of the RTL and have
-not been confirmed by a targeted run. On the RTL of commit 73a7511, coverage is
-99.7% of lines and 99.5% of branches, the mutant check catches 28 of 30 and
-16 of 20 in control logic, and the survivors are those below except the one
-in ``reset_sync``, whose stages no longer have a reset:
+lane-cycles a tone against the limit of 56.
 
-==================================================  ===========================================
-Mutant                                              Probable reason
-==================================================  ===========================================
-``reset_sync``: first stage not reset               only visible for one cycle after a
-                                                    reset that no run aligns with
-``smi_core_ctrl``: ``waiting`` stuck at 0           needs a request that stays high across the
-                                                    end of a report, which the interface
-                                                    prevents
-``smi_group_store``: aligner read enable stuck at   the extra read lands on a cycle where no
-1                                                   other unit uses that macro pair
-``smi_lane``: ``valid_s4`` stuck at 1 in reset      the stage is cleared again before use
-``smi_scalar_unit``: ``valid_pipe[15]`` inverted    the issue slot it guards is free in every
-or stuck at 1                                       tested schedule
-``smi_scalar_mult``: one carry-save AND bit         a low product bit that the rounding drops
-``smi_scalar_unit``: one constant bit of the zero   the zero path with that bit set is not
-table entry                                         reached by the cases
-==================================================  ===========================================
+Resets
+~~~~~~
+
+Every reset that the testbench applies after power-up is held for exactly its
+minimum, 42 ns for ``rst_n`` and 60 ns for ``reg_rst_n``. The table gives the
+runs that check each case of ``doc/interface.rst`` (Resets).
+
+=================================  ===============================================================
+Case                               Runs
+=================================  ===============================================================
+``rst_n`` alone in mid-traffic     ``test=resets_core`` during grouped input and during output,
+                                   and ``test=random_start``
+``reg_rst_n`` alone in             ``test=resets_reg`` during grouped input and during output, and
+mid-traffic                        ``test=random_start``
+Access in the first cycle after    ``test=resets_core`` holds ``grp_valid`` and ``tone_ready`` high
+``rst_n``                          through the reset, and nothing may be taken.
+                                   ``test=resets_cross`` raises START as ``rst_n`` rises. The block
+                                   may take or drop it, and STATUS must agree with what ran. Then
+                                   START follows in the cycle after STATUS first reads busy 0, with
+                                   the first grouped beat already offered
+Access in the first cycle after    ``test=resets_reg`` and ``test=resets_both`` raise a STATUS read
+``reg_rst_n``                      as the reset rises, which the block must sample on the third
+                                   edge. ``test=resets_cross`` raises a write there, which must
+                                   land, and then a START, which must be ignored and set dropped
+                                   (register reset alone and both resets)
+Each reset alone at its minimum    ``test=resets_core``, ``test=resets_reg``
+Both resets at their minimum       ``test=resets_both`` (falling together), ``test=resets_cross``
+                                   (register reset from 90 ns before to 90 ns after the core reset
+                                   in 5 ns steps) and ``test=random_start`` (power-up)
+From a random start state          ``test=random_start``. The simulator starts every flop and
+                                   memory from random values (``+verilator+rand+reset+2``, seed
+                                   3), and both resets fall together and rise after exactly 42 ns
+                                   and 60 ns. A report with random ``tone_ready`` follows, then
+                                   each reset alone and both during a report. The other reset runs
+                                   also start three reports each from random register values and
+                                   reset times
+Reset in each cycle of the start   In ``test=resets_cross`` ``rst_n`` falls at every ``clk`` cycle
+request crossing                   from 8 before to 40 after the START completes, which covers the
+                                   request's synchronizer, the take, the copy and the commit.
+                                   ``test=resets_reg`` and ``test=resets_both`` apply their resets
+                                   at every register cycle of the START write and the polling
+                                   after it, at four phases of ``clk``
+Reset in each cycle of the busy    Busy rising and the clearing of pending lie inside the START
+and status crossings               sweep above. For busy falling, ``test=resets_cross`` drops
+                                   ``rst_n`` at every ``clk`` cycle from the last output beat but
+                                   one to 44 cycles later, and ``reg_rst_n`` at each of the six
+                                   register cycles after it, at two phases. The core's reset level
+                                   crosses while the register reset is moved across it (row "Both
+                                   resets at their minimum")
+=================================  ===============================================================
+
+With seed 3 the block starts with ``grp_ready``, ``tone_last`` and
+``reg_ack`` high, and ``test=random_start`` prints the starting outputs. We
+also ran that test with seeds 1 to 30 outside sign-off, and every seed
+passes. ``tests/unit/control`` checks the same start and busy crossing at the
+unit level, with each reset at every register cycle of a START.
+
+The reset checks that ``test=resets_cross`` adds were seen to fail on copies
+of the RTL under ``build/mutants/`` (``tests/mutants/run.sh``, below). With
+the logic of each domain released one edge late (``+mutant=901``), the run
+fails with ``register 0x0c read 00000001, expected 00000155`` and ``register
+reset: STATUS 00000000 after a START in the first cycle after the reset``.
+With a START accepted while STATUS reads busy (``+mutant=902``), it fails
+with ``grp_ready high with no beat due``. The check that the block is idle
+with STATUS 0 after the moved resets, and the check that a START raised as
+``rst_n`` rises is either run or marked dropped, have not been seen to fail
+on their own.
+
+Mutants
+~~~~~~~
+
+On the RTL of commit 73a7511 and the twelve runs, coverage is 99.7% of lines
+and 99.6% of branches, and the mutant check catches 29 of 30 mutants and 16
+of 20 in control logic (``build/so_check``). Before the ``orthogonal`` case it
+caught 28 of 30 (``build/so_mut``). Of its six survivors, one is now killed,
+and the other five were run beside the RTL to show that they change no output
+in any run.
+
+``tests/mutants/run.sh`` (``make lockstep``) writes two copies of the RTL
+under ``build/mutants/``. The reference keeps the RTL as it is, and the other
+carries every survivor behind ``+mutant=N``. It builds the testbench around
+both, so the bench sees the mutated copy, while every output of both copies
+is compared at every cycle of its clock, valid or not. Each of the twelve runs
+then starts from zeros, since the two copies would otherwise start from
+different random values. That is 402,012 compared cycles for each mutant.
+With ``+mutant=0`` every run passes with no difference. The same script runs
+``tests/mutants/square_tb.v``, which puts all 65,536 roots through the
+squarer of the scalar unit with and without mutant 27. It fails unless the
+mutant changes the low bits of some product and never bits 31 to 16, and
+without ``+mutant=27`` it does fail (``mutant changes bits 15:0 of 0``).
+
+=========================================  ===============================================  ====================
+Survivor                                   Outcome                                          Run
+=========================================  ===============================================  ====================
+27, ``smi_scalar_mult``: bit 1 of          No output changes. Rows 3 to 8 have zero low     ``square_tb``,
+``carry_1b & carry_1c`` inverted in        bits, so the bit is always 0 and the mutant      lockstep
+``root_square_mult``                       adds 4 to R*R + 2^15. Only bits 31 to 16 are
+                                           used (R2), and no square leaves a remainder
+                                           from 32764 to 32767 modulo 2^16, so the carry
+                                           never reaches bit 16. For every root the low
+                                           bits change and R2 never does
+28, ``smi_scalar_unit``: bit 25 of the     Killed. The zero entry is applied to a nonzero   ``test=edge``
+zero table entry inverted                  column when a projection P is exactly zero and
+                                           the energy is not, which the new ``orthogonal``
+                                           case gives in every pass. ``test=edge`` then
+                                           fails (279 output cycles differ)
+96, ``smi_group_store``: the aligner       No output changes. ``aln_pair`` holds its        lockstep
+read condition of ``read_pair`` stuck at   column between requests, and the aligner
+1                                          captures ``aln_rdata`` only on the edge after
+                                           its read, when ``read_pair`` holds the pair it
+                                           read with or without the mutant
+97, ``smi_lane``: ``valid_s4`` of lane 1   No output changes. The sequencer and the         lockstep
+set in reset                               scalar unit take their timing from the valid
+                                           bits of lane 0 alone, and read the sums and
+                                           last-row flag of lane 1 only on that schedule.
+                                           The first row of every reduction reloads those
+                                           sums
+101, ``smi_scalar_unit``: enable of        No output changes. The mutant loads              lockstep
+``issue_tone`` inverted                    ``issue_tone`` in the cycles between
+                                           reductions instead of on the issue cycle.
+                                           ``red_tone`` changes only with ``red_valid``,
+                                           and a lane issues a reduction at most every
+                                           2 x Nc cycles, so every table write still gets
+                                           the tone of its reduction
+105, ``smi_core_ctrl``: ``waiting``        No output changes at the clocks of the           lockstep
+stuck at 0 in the take condition           specification. A second take during the copy
+                                           needs the synchronized request to fall and rise
+                                           within three ``clk`` cycles. The request is a
+                                           ``reg_clk`` flop that stays low for at least a
+                                           register reset and a START, more than 60 ns
+=========================================  ===============================================  ====================
+
+The lockstep comparison itself reports the killed mutant 28 and the bad
+inputs 901 to 904 of the previous section as differences, so it does find a
+changed output when there is one. Mutant 27 is shown harmless for every
+input that the squarer can get. For 96, 97, 101 and 105 the reasons are our
+reading of the RTL, and the lockstep runs show that no run of the bench
+reaches a difference, not that no input could.
 
 Not run yet: gate-level simulation of the synthesized and final netlists,
 equivalence, the scan-shift simulation on a final netlist (it passes on a
 globally placed one, ``runs/scan_sim_first.rst``), and power from the
 workload.
 
-For commit 73a7511 we ran the ten bench runs, coverage and mutants
-(``signoff run --only design,bench,coverage,mutants``), the control and
-engine unit benches, the four-state check and a Yosys parse and elaboration
-of the RTL. The other unit benches cover none of the changed modules and
-were not rerun. The change has no synthesized netlist or layout yet, so
-gate-level simulation, equivalence, the crossing check and timing were not
-run on it, and the ``tone_valid`` figure of run v4 stands until a new routed
+For the reset and mutant work on commit 73a7511 we ran the twelve bench
+runs, coverage and mutants (``signoff run --only
+design,bench,coverage,mutants``), ``tests/mutants/run.sh``, the control unit
+bench and the four-state check. The RTL is unchanged, so the other unit
+benches were not rerun. Commit 73a7511 has no synthesized netlist or layout
+yet, so gate-level simulation, equivalence, the crossing check and timing
+were not run on it, and the ``tone_valid`` figure of run v4 stands until a new routed
 run.
 
 Own sign-off scripts

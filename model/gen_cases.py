@@ -134,6 +134,21 @@ def edge_groups(rng, cfg):
     return [plan(matrix) for plan, matrix in zip(plans, normal)]
 
 
+def orthogonal_groups(rng, cfg):
+    """Each column on its own rows, so that every projection P of a pass is exactly zero."""
+    span = cfg.rows // cfg.cols
+    groups = []
+    for _ in range(cfg.groups):
+        matrix = []
+        for c in range(cfg.cols):
+            column = [(0, 0)] * smi_model.MAX_ROWS
+            for r in range(c * span, (c + 1) * span):
+                column[r] = (rng.randrange(-24000, 24000), rng.randrange(-24000, 24000))
+            matrix.append(column)
+        groups.append(matrix)
+    return groups
+
+
 # cases
 
 CASES = [
@@ -149,6 +164,7 @@ CASES = [
     ("single", 5, 2, 0, 1, 1, 1, "realistic"),
     ("edge_values", 8, 2, 0, 1, 12, 45, "edge"),
     ("backpressure", 8, 2, 0, 1, 40, 157, "realistic"),
+    ("orthogonal", 8, 4, 0, 1, 6, 22, "orthogonal"),
 ]
 
 OUTPUT_LIMIT = 6000
@@ -159,7 +175,12 @@ def build_case(rng, case):
     cfg = smi_model.Config(rows, cols, grp16, smooth, groups, tones)
     if cfg.fields() != [rows, cols, grp16, smooth, groups, tones]:
         raise ValueError("%s: configuration is clamped to %r" % (name, cfg))
-    matrices = edge_groups(rng, cfg) if data == "edge" else realistic_groups(rng, cfg)
+    if data == "edge":
+        matrices = edge_groups(rng, cfg)
+    elif data == "orthogonal":
+        matrices = orthogonal_groups(rng, cfg)
+    else:
+        matrices = realistic_groups(rng, cfg)
     beats = []
     for matrix in matrices:
         beats.extend(smi_model.matrix_beats(matrix))

@@ -176,6 +176,12 @@ module alassio_smi_tb;
   reg reg_window = 1'b0;
   reg req_before = 1'b0;
   reg expect_dropped = 1'b0;
+  real reset_fall_at = 0.0;
+  reg start_tone_valid;
+  reg start_tone_last;
+  reg [127:0] start_tone_data;
+  reg start_grp_ready;
+  reg start_reg_ack;
   real start_time = -1.0;
   reg start_clean = 1'b0;
 
@@ -941,6 +947,7 @@ module alassio_smi_tb;
     power_up();
     wait_idle(8, "after reset");
     run_case("edge_values");
+    run_case("orthogonal");
   endtask
 
   // Ready low from reset freezes the datapath, so the grouped port may take only its two
@@ -1223,16 +1230,18 @@ module alassio_smi_tb;
   // ------------------------------------------------------------------
   // resets
 
-  // Asserts the reset at the trigger, at the given phase of clk, and holds each reset for
-  // exactly its own minimum length. grp_valid and tone_ready stay asserted through a core
-  // reset, so they are sampled on the first cycle after it.
+  // Asserts the reset at the trigger plus the delay, at the given phase of clk, and holds each
+  // reset for exactly its own minimum length. grp_valid and tone_ready stay asserted through a
+  // core reset, so they are sampled on the first cycle after it.
   task automatic apply_reset(input integer kind, input integer trigger, input integer trigger_value,
                              input real delay_ns, input real clk_phase);
     case (trigger)
       TRIGGER_GROUPED: while (grp_index < trigger_value) @(posedge clk);
       TRIGGER_OUTPUT: while (out_index < trigger_value) @(posedge clk);
-      default: #(delay_ns);
+      default: ;
     endcase
+    if (delay_ns > 0.0)
+      #(delay_ns);
     @(posedge clk);
     #(clk_phase * period_ns);
     if (kind & RESET_CORE) begin
@@ -1435,6 +1444,201 @@ module alassio_smi_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // resets across the clock crossings
+
+  // Holds the given resets for exactly their minimum lengths from one instant, and returns
+  // when both have been released.
+  task automatic pulse_resets(input integer kind);
+    start_clean = 1'b0;
+    @(posedge clk);
+    #(0.3 * period_ns);
+    fork
+      if (kind & RESET_CORE) begin
+        rst_n = 1'b0;
+        #(CORE_RESET_NS);
+        rst_n = 1'b1;
+      end
+      if (kind & RESET_REG) begin
+        reg_rst_n = 1'b0;
+        #(REG_RESET_NS);
+        release_reg_reset();
+      end
+    join
+  endtask
+
+  // Both resets at their minimum, the register reset shifted against the core reset so that
+  // it falls or rises while the core's reset level crosses to the register side. STATUS is
+  // polled throughout. No START is pending, so the block must come back idle with dropped
+  // clear and the registers at their reset values.
+  task automatic staggered_resets(input real offset_ns, input string where);
+    reg resets_done;
+    resets_done = 1'b0;
+    start_clean = 1'b0;
+    @(posedge clk);
+    #(0.3 * period_ns);
+    fork
+      begin
+        fork
+          begin
+            if (offset_ns < 0.0)
+              #(-offset_ns);
+            rst_n = 1'b0;
+            #(CORE_RESET_NS);
+            rst_n = 1'b1;
+          end
+          begin
+            if (offset_ns > 0.0)
+              #(offset_ns);
+            reg_rst_n = 1'b0;
+            #(REG_RESET_NS);
+            release_reg_reset();
+          end
+        join
+        resets_done = 1'b1;
+      end
+      while (!resets_done) begin
+        wait (reg_rst_n === 1'b1);
+        read_status(1'b0, where);
+      end
+    join
+    wait_idle(12, where);
+    if (access_done && read_data !== 32'd0)
+      fail($sformatf("%s: STATUS %h after both resets", where, read_data));
+    check_config_registers();
+  endtask
+
+  // The first register access after a register reset, raised as the reset rises. A write
+  // must land, and a START must be ignored and marked dropped, since STATUS.busy reads 1
+  // until the core's state has crossed.
+  task automatic first_access_after_reg_reset(input integer kind, input string name);
+    pulse_resets(kind);
+    reg_write_word(ADDR_GROUPS, 32'h0000_0155, 1'b1);
+    expect_read(ADDR_GROUPS, 32'h0000_0155, 1'b0);
+
+    pulse_resets(kind);
+    write_ignored_start(1'b0);
+    wait_idle(12, {name, " reset then START"});
+    if (access_done && read_data !== 32'h0000_0004)
+      fail($sformatf("%s: STATUS %h after a START in the first cycle after the reset", name,
+                     read_data));
+    run_case("single");
+  endtask
+
+  // START raised as rst_n rises, which the block may take or drop depending on whether the
+  // core's release has crossed. Then START again in the cycle after STATUS first reads busy 0.
+  // The grouped beat is offered from before the START, so it is taken on the first cycle
+  // that grp_ready is high.
+  task automatic first_access_after_core_reset;
+    reg taken;
+    load_case("single");
+    configure_case();
+    pulse_resets(RESET_CORE);
+    arm_case();
+    start_clean = 1'b0;
+    write_start(1'b1);
+    wait_idle(40, "core reset then START");
+    taken = out_index != 0 || grp_index != 0;
+    if (access_done && read_data[2] == taken)
+      fail($sformatf("core reset then START: STATUS %h with %0d beats out", read_data, out_index));
+    if (taken && (out_index != out_total || grp_index != in_total))
+      fail($sformatf("core reset then START: %0d of %0d beats out", out_index, out_total));
+    $display("resets: START as rst_n rises %s", taken ? "taken" : "dropped");
+
+    pulse_resets(RESET_CORE);
+    arm_case();
+    read_data = 32'h1;
+    while (read_data[0])
+      read_status(1'b1, "core reset then poll");
+    write_start(1'b0);
+    finish_report("core reset then START after busy 0");
+  endtask
+
+  task automatic test_resets_cross;
+    integer offset;
+    integer phase;
+    power_up();
+    wait_idle(8, "after reset");
+    terse = 1'b1;
+
+    // START completes 19 ns after the request rises, and the core takes it, commits it
+    // and raises busy within about seven clk cycles. Busy crosses back in two or three
+    // register cycles, after which pending clears.
+    load_case("single");
+    for (offset = -8; offset <= 40; offset = offset + 1) begin
+      reset_during_report(RESET_CORE, TRIGGER_TIME, 0, 19.0 + offset * period_ns, 0.3, -1,
+                          $sformatf("core reset %0d clk cycles after START", offset));
+      run_case("single");
+    end
+    $display("resets: core reset at every clk cycle of the START and busy crossings checked");
+
+    // report end, where busy falls and crosses back
+    for (offset = 0; offset <= 44; offset = offset + 1) begin
+      load_case("single");
+      reset_during_report(RESET_CORE, TRIGGER_OUTPUT, out_total - 1, offset * period_ns, 0.3, -1,
+                          $sformatf("core reset %0d clk cycles after the last beat but one", offset));
+      run_case("single");
+    end
+    for (offset = 0; offset < 6; offset = offset + 1)
+      for (phase = 0; phase < 2; phase = phase + 1) begin
+        load_case("single");
+        reset_during_report(RESET_REG, TRIGGER_OUTPUT, out_total - 1,
+                            offset * REG_PERIOD_NS + 0.5 + 4.7 * phase, 0.3, -1,
+                            $sformatf("register reset %0d cycles after the last beat but one", offset));
+        run_case("single");
+      end
+    $display("resets: each reset at every cycle of the busy crossing at report end checked");
+
+    // register reset against the core reset level crossing
+    for (offset = -18; offset <= 18; offset = offset + 1) begin
+      staggered_resets(5.0 * offset, $sformatf("register reset %0d ns after core reset", 5 * offset));
+      run_case("single");
+    end
+    $display("resets: register reset over the core reset crossing checked");
+
+    // first access after each reset
+    terse = 1'b0;
+    first_access_after_reg_reset(RESET_REG, "register reset");
+    first_access_after_reg_reset(RESET_BOTH, "both resets");
+    first_access_after_core_reset();
+    $display("resets: first access after each reset checked");
+  endtask
+
+  // The simulator starts every flop and memory from random values (Verilator
+  // +verilator+rand+reset+2 with a seed). Both resets fall together and are held for exactly
+  // their minimum lengths, then each alone at its minimum during a report.
+  task automatic test_random_start;
+    $display("random_start: outputs before reset tone_valid %b tone_last %b grp_ready %b reg_ack %b",
+             start_tone_valid, start_tone_last, start_grp_ready, start_reg_ack);
+    $display("random_start: tone_data before reset %h", start_tone_data);
+    #(reset_fall_at + CORE_RESET_NS - $realtime);
+    rst_n = 1'b1;
+    #(reset_fall_at + REG_RESET_NS - $realtime);
+    release_reg_reset();
+    expect_read(ADDR_STATUS, 32'h9, 1'b0);
+    wait_idle(8, "after random start");
+    expect_read(ADDR_STATUS, 32'h0, 1'b0);
+    expect_read(ADDR_CAPABILITY, 32'd4, 1'b0);
+    check_config_registers();
+    random_ready_case("backpressure", 1'b0);
+    run_case("small_3x2");
+    $display("random_start: both resets at their minimum from a random start checked");
+
+    load_case("backpressure");
+    reset_during_report(RESET_CORE, TRIGGER_GROUPED, in_total / 2, 0.0, 0.45, -1,
+                        "core reset after random start");
+    run_case("single");
+    load_case("backpressure");
+    reset_during_report(RESET_REG, TRIGGER_OUTPUT, out_total / 3, 0.0, 0.7, -1,
+                        "register reset after random start");
+    run_case("single");
+    load_case("backpressure");
+    reset_during_report(RESET_BOTH, TRIGGER_OUTPUT, out_total / 2, 0.0, 0.2, -1,
+                        "both resets after random start");
+    run_case("dims_4x3");
+    $display("random_start: each reset alone and both after a random start checked");
+  endtask
+
+  // ------------------------------------------------------------------
   // main
 
   initial begin
@@ -1449,12 +1653,13 @@ module alassio_smi_tb;
     if (random_state == 32'd0)
       random_state = 32'h1;
     case (test_name)
-      "edge": watchdog_ns = 10000.0;
+      "edge": watchdog_ns = 20000.0;
       "ready_low": watchdog_ns = 30000.0;
       "workload": watchdog_ns = 40000.0;
       "dims": watchdog_ns = 40000.0;
       "backpressure": watchdog_ns = 60000.0;
       "regs": watchdog_ns = 100000.0;
+      "resets_cross": watchdog_ns = 400000.0;
       default: watchdog_ns = 200000.0;
     endcase
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
@@ -1464,9 +1669,16 @@ module alassio_smi_tb;
       run_register_clock();
       run_watchdog();
     join_none
-    #(0.5);
+    #(0.25);
+    start_tone_valid = tone_valid;
+    start_tone_last = tone_last;
+    start_tone_data = tone_data;
+    start_grp_ready = grp_ready;
+    start_reg_ack = reg_ack;
+    #(0.25);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    reset_fall_at = $realtime;
 
     // Each port is judged once the power-up reset has closed it
     fork
@@ -1493,6 +1705,8 @@ module alassio_smi_tb;
       "resets_core": test_resets(RESET_CORE);
       "resets_reg": test_resets(RESET_REG);
       "resets_both": test_resets(RESET_BOTH);
+      "resets_cross": test_resets_cross();
+      "random_start": test_random_start();
       default: fail({"unknown test ", test_name});
     endcase
     reg_cycles(4);
