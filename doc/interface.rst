@@ -227,3 +227,34 @@ Requests that can meet on one resource resolve as follows.
   still high when a short report ends is therefore never taken twice.
 * A register reset during a report does not touch the report. A core reset
   during a register transfer does not touch the transfer.
+* ``grp_valid`` raised before a START is not taken until the grouped port
+  opens, and the beat is taken on the first cycle that ``grp_ready`` is high.
+* ``tone_ready`` low at any beat, the last one of a report included, holds
+  ``tone_valid``, ``tone_data`` and ``tone_last`` until it rises.
+
+The bench runs (``doc/verification.rst``) show these cases as follows.
+
+===============================================  =========================================
+Case                                             Run
+===============================================  =========================================
+Configuration write while STATUS reads pending   ``test=regs`` (ignored)
+Configuration write while STATUS reads busy      ``test=regs`` (taken, used by the next
+                                                 report)
+START while busy or pending                      ``test=regs`` (ignored, dropped set)
+Register access in the first cycle after         STATUS read in ``test=resets_reg`` and
+``reg_rst_n`` or both resets                     ``test=resets_both``, a write and a START
+                                                 in ``test=resets_cross``. The other
+                                                 registers are not read in that cycle
+Register access in the first cycle after         STATUS read and START in
+``rst_n``                                        ``test=resets_cross``
+``grp_valid`` before a START                     ``test=resets_cross``
+``tone_ready`` low at a report's last tone       ``test=backpressure`` (random ready with
+                                                 the hold check on every beat; how often
+                                                 the last beat met ready low is not
+                                                 counted)
+Reset of one domain in each cycle of a           ``test=resets_cross`` (start and busy
+transfer between the clocks                      crossings, every cycle), ``test=resets_reg``
+                                                 and ``test=resets_both``
+Reset window transfers (Resets above)            ``test=resets_core``, ``test=resets_reg``,
+                                                 ``test=resets_both``
+===============================================  =========================================
