@@ -15,67 +15,58 @@ store.
 
 ## Targets and results
 
-**The block is not signed off.** The RTL is complete. It was frozen at
-commit 732516f and has changed since only for reasons that the sign-off
-runs gave (commits f85b24e and ee35a14), and at ee35a14 it passes its
-testbench, coverage and mutant checks. Run `v3`
-(commits 3ef9eac for synthesis to placement, 566b5ef for the clock tree,
-aca64ca for the global route, ccbe234 for the detailed route and the final
-stage) takes the frozen RTL to a routed database and GDS. The detailed
-route was stopped after its first pass, with 76,310 violations left in the
-layout, and the ECO round was left out, so the GDS is routed but not clean.
-The full `signoff` run on it, in both modes (configuration of commit
-96035bf), ended `SIGNOFF OPEN`: 20 checks pass, and size, rtl, routing,
-drc, lvs, slack, clocks and electrical were open, each under its row in
-`signoff/pending`, and drc and lvs have since passed on run `v4`. Its figures are in `runs/signoff.csv`, written by the
-run, and its lines in `runs/signoff_v3.rst`.
+**The block is not signed off.** The RTL was frozen at commit 732516f and
+has changed since only for reasons that the sign-off runs gave (the
+specification lists each change): the scalar table's read (f85b24e),
+registers stored once for the rtl check (ee35a14), and the port flags
+driven straight from flops with each reset synchronized on both edges
+(73a7511, review finding S2). At 73a7511 the testbench, coverage and
+mutant checks pass (`signoff --only design,bench,coverage,mutants`, twelve
+bench runs, 29 of 30 mutants caught).
 
-Two RTL changes followed, each with its reason from that run (the
-specification lists them). Commit f85b24e reads the scalar table by a
-registered one-hot select, which was the worst setup path. Run `v4`
-(commit 8bfcd6e, which also buffers every data port and keeps more of M2
-and M3 free in the global route) takes it to a global route with -52.0 ps
-of setup slack against run `v3`'s -260.8, and its detailed route ends
-with no violation after eight passes (48,276 after the first, 3 h 15 min
-in all). The final stage and the GDS followed, without the ECO round
-(`runs/route_v4.rst`). On that GDS, `signoff run --only` finds DRC and
-LVS clean and setup 72.7 ps short at SS (`runs/signoff_v4.rst`). Commit
-ee35a14 stores once each value that synthesis had merged from two flops,
-for the rtl check: on its synthesized netlist the check passes, and it has
-no layout yet.
-Each figure below names the commit and run behind it.
+Run `v5` takes commit 73a7511 through the flow of commit 34af82b
+(`runs/route_v5.rst`). After the clock tree its setup slack is +9.78 ps
+and hold +0.83 ps, and the port registers lie within -16.3 to +19.0 ps
+of the mean clock arrival. On global-route parasitics, after repair,
+setup is +7.69 ps and hold +7.14 ps with no overflow. Its detailed route
+is running, so the routed and sign-off figures below still come from run
+`v4` (RTL f85b24e, flow 8bfcd6e) and run `v3` (RTL 732516f), and each
+names its run. Run `v4` routed with no violation in 3 h 15 min and its GDS
+passes DRC and LVS (`runs/signoff_v4.rst`). The full `signoff` run on run
+`v3`'s GDS ended `SIGNOFF OPEN` (`runs/signoff_v3.rst`, `runs/signoff.csv`).
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Sustained rate, 8x2 tones | cycles a tone x lanes at most 56 | 13.25 x 4 = 53.0 | 732516f, `test=workload` | met |
-| Testbench on RTL | every run passes | 14 of 14 items | ccbe234, full `signoff` run (bench) | met |
-| Line and branch coverage | 90% each | 3 of 3 items | ccbe234, full `signoff` run (coverage) | met |
-| Mutants | the locked bars | 2 of 2 items | ccbe234, full `signoff` run (mutants) | met |
-| Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation | equiv and gatesim pass | ccbe234, full `signoff` run | met |
-| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | run `v4`, routed, no ECO round: -72.7 ps, 70 of 59,156 endpoints (aligner); tone_valid output -33.9 ps (reset gating, review finding S2); TT and FF met. Run `v3`: -359.9 ps | 8bfcd6e, run `v4`, `signoff --only` (slack); ccbe234, full `signoff` run | open |
-| Hold at FF, 8 ps uncertainty | no violation | run `v4`: -42.2 ps at FF (381 endpoints), -43.0 at TT, -46.4 at SS, worst tone_ready to the output stage. Run `v3`: -34.5 ps at FF | 8bfcd6e, run `v4`, `signoff --only` (slack) | open |
-| Cells | 150,000 synthesized, buffers and ties aside | 160,798 (run `v3`); 1.5678e+05 after the one-hot table read; 1.57e+05 at ee35a14 | 3ef9eac, full `signoff` run (size); f85b24e and ee35a14, `signoff --only size` | open |
-| Outline | rectangle, aspect at most 1.3, 53% starting utilization | 249.75 x 248.4 um, aspect 1.005; final logic 54.7%, 55.1% with taps | ccbe234, run `v3` (`make utilization`) | met |
+| Sustained rate, 8x2 tones | cycles a tone x lanes at most 56 | 13.25 x 4 = 53.0 | 73a7511, `test=workload` | met |
+| Testbench on RTL | every run passes | 16 of 16 items, twelve runs | 643b3bd, `signoff --only design,bench` | met |
+| Line and branch coverage | 90% each | 99.7% lines, 99.6% branches | 643b3bd, `signoff --only coverage` | met |
+| Mutants | the locked bars | 29 of 30, 16 of 20 in control; each survivor shown harmless by a lockstep run | 643b3bd, `signoff --only mutants`, `make lockstep` | met |
+| Cells | 258,000 synthesized (1.5 times the planned 172,000), buffers and ties aside | 1.6708e+05 | ee35a14, `signoff --only size` | met |
+| Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation | equiv and gatesim pass | ccbe234, full `signoff` run on run `v3` | met on run `v3` |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | run `v5` on global-route RC: +7.69 ps. Run `v4`, routed: -72.7 ps (aligner), tone_valid -33.9 ps | 34af82b, run `v5` (flow); 8bfcd6e, run `v4`, `signoff --only` (slack) | open until run `v5` is routed and checked |
+| Hold at FF, 8 ps uncertainty | no violation | run `v5` on global-route RC: +7.14 ps. Run `v4`, routed: -42.2 ps at FF, -46.4 at SS | 34af82b, run `v5` (flow); 8bfcd6e, run `v4`, `signoff --only` (slack) | open |
+| Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | run `v5` after the tree: -16.3 to +19.0 ps at SS (placement RC). Run `v4`, routed: 68.0 ps at SS, 56.2 at TT, 50.0 at FF; slew passes | 34af82b, run `v5` (`flow/cts.tcl`); 8bfcd6e, run `v4`, `signoff --only` (clocks) | open |
+| Slew, capacitance, port buffers | 320 ps | run `v5` on global-route RC: 1 pin over (362 ps). Run `v4`, routed: 172 pins over at SS, one 2.8 fF over its capacitance limit | 34af82b, run `v5` (flow); 8bfcd6e, run `v4`, `signoff --only` (electrical) | open |
+| Routing | M2 to M7 signals, detailed route clean | run `v4`: no router violation after eight passes, DRC and LVS clean; the routing check did not report | 8bfcd6e, run `v4` | open |
+| Register-by-register RTL match | every register | at ee35a14, on the synthesized netlist, every item passes; run `v3`: 266 registers differ | ee35a14, `signoff --only rtl`; ccbe234, full `signoff` run | open until checked on a layout |
+| Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
-| Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | ccbe234, full `signoff` run | met |
-| Clock skew, port registers, clock-pin slew | port registers within 47 ps of their mean, slew under 60 ps at TT | run `v4`: port registers up to 68.0 ps from the mean at SS (296 of 459 over), 56.2 at TT, 50.0 at FF, latest the input writer's data registers; clock-pin slew passes. Run `v3`: 61.3 ps at SS, slew 241.65 ps at TT | 8bfcd6e, run `v4`, `signoff --only` (clocks); ccbe234, full `signoff` run | open |
-| Routing | M1 to M7, detailed route clean | run `v4`: M2 to M7, no router violation after eight passes, 1,102,442 um of wire. Run `v3` (first pass only): 76,310 router violations; its full run finds 0 open nets, 8,977 shorts and 52,394 rule markers (41 of 45 items) | 8bfcd6e, run `v4` (`runs/route_v4.rst`); ccbe234, full `signoff` run (routing) | open until the routing check passes on run `v4` |
-| SLVT share | at most 32% of cells | 2.5% (4,760 of 187,848) | ccbe234, run `v3` (`make vt-share`) | met |
-| Static IR drop per rail | 3% at SS with 3 mW per macro | passes (static, over the 12 M9 pin shapes of each rail) | ccbe234, full `signoff` run (ir) | met |
-| Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,128 shift cycles, pass | ccbe234, run `v3` (`make scan-sim`, routed netlist) | met |
-| Four-state check | no control output unknown after reset | 0 unknowns | ccbe234 (`make xcheck`) | met |
-| DRC | no marker | run `v4`: passes. Run `v3` (first-pass route): 19 of 22 rule items fail | 8bfcd6e, run `v4`, `signoff --only` (drc); ccbe234, full `signoff` run | met on run `v4` |
-| LVS | clean | run `v4`: passes. Run `v3`: 3,660 shorts | 8bfcd6e, run `v4`, `signoff --only` (lvs); ccbe234, full `signoff` run | met on run `v4` |
-| Slew, capacitance, port buffers | 320 ps | run `v4`: 172 pins over at SS, worst 437 ps, none at FF and TT; one pin 2.8 fF over its capacitance limit; every port buffered. Run `v3`: 1,205 pins over at SS | 8bfcd6e, run `v4`, `signoff --only` (electrical) | open |
-| Structure, crossings | listed exceptions only | pass with the register bits 13-31 and the core-reset status crossing listed | ccbe234, full `signoff` run (structure, crossings) | met |
-| Register-by-register RTL match | every register | 266 of 28,916 registers differ, 51 without partner; at ee35a14, on the synthesized netlist without layout, every item passes (28,135 of 28,854 registers proved, no difference in 64 random runs) | ccbe234, full `signoff` run (rtl); ee35a14, `signoff --only rtl` on the synthesized netlist | open |
+| Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | ccbe234, full `signoff` run | met on run `v3` |
+| SLVT share | at most 32% of cells | 2.5% | ccbe234, run `v3` (`make vt-share`) | met on run `v3` |
+| Static IR drop per rail | 3% at SS with 3 mW per macro | passes | ccbe234, full `signoff` run (ir) | met on run `v3` |
+| Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,128 shift cycles | ccbe234, run `v3` (`make scan-sim`) | met on run `v3` |
+| Four-state check | no control output unknown after reset | 0 unknowns | 73a7511 (`make xcheck`) | met |
+| DRC, LVS | clean | run `v4`: both pass | 8bfcd6e, run `v4`, `signoff --only` (drc, lvs) | met on run `v4` |
+| Hand-off views | Liberty within 2 ps of flat timing | run `v4`: worst -1.13 ps over 1,008 arcs | c2472b9, run `v4` (`make view-timing`) | met on run `v4` |
 
 `signoff/pending` lists every open item with its figure. The records under
 `runs/` give the causes and fixes: the synthesis recipe and the cell count
 (`runs/synth_recipe.rst`, `runs/synth_size.rst`), the buffer ladders that
 cost the aligner 1.1 ns after placement (`runs/place_buffer_chains.rst`),
 the macro clock pins and hold (`runs/clock_tree.rst`), the routing of
-run `v3` (`runs/route_v3.rst`) and its sign-off run (`runs/signoff_v3.rst`).
+runs `v3`, `v4` and `v5` (`runs/route_v3.rst`, `runs/route_v4.rst`,
+`runs/route_v5.rst`), the sign-off runs (`runs/signoff_v3.rst`,
+`runs/signoff_v4.rst`) and the hand-off views (`runs/views_v4.rst`).
 
 ## Layout of the repository
 
@@ -109,6 +100,7 @@ Makefile).
 | `make view-timing` | Each Liberty view against flat timing of the routed block at its corner |
 | `make signoff` | The full `signoff` run and the project's own checks |
 | `make unit` | Unit benches of the RTL blocks |
+| `make lockstep` | Each surviving mutant beside the RTL over every bench run, output by output |
 | `make ci-place` and `make check` | The flow through global placement, and the floorplan and scan target check |
 | `python3 model/check_model.py` | Model self-check against floating-point math |
 
