@@ -57,6 +57,7 @@ passes DRC and LVS (`runs/signoff_v4.rst`). The full `signoff` run on run
 | Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,128 shift cycles | ccbe234, run `v3` (`make scan-sim`) | met on run `v3` |
 | Four-state check | no control output unknown after reset | 0 unknowns | 73a7511 (`make xcheck`) | met |
 | DRC, LVS | clean | run `v4`: both pass | 8bfcd6e, run `v4`, `signoff --only` (drc, lvs) | met on run `v4` |
+| Power, workload activity at TT | reported | 120.97 mW; the macros' share rests on their typical-only Liberty and is an estimate | ccbe234, full `signoff` run on run `v3` (power) | reported |
 | Hand-off views | Liberty within 2 ps of flat timing | run `v4`: worst -1.13 ps over 1,008 arcs | c2472b9, run `v4` (`make view-timing`) | met on run `v4` |
 
 `signoff/pending` lists every open item with its figure. The records under
