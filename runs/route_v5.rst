@@ -97,3 +97,44 @@ Stage times at 8 threads: synthesis 2:37, floorplan 0:47, global placement
 (5.1 GB). Only the global route's peak memory was recorded
 (``logs/stage_times.txt``, which this run's earlier stages did not yet
 write).
+
+Detailed route
+--------------
+
+The detailed route ran at 14 threads on jemalloc. Bench simulations on up
+to three threads shared the machine for the first ten minutes of its first
+pass, and an early sign-off run on two threads for 20 minutes of its
+second. The global router's extra room on M2 took the first pass from 48,276
+violations to 43,361, 25,969 of them on M2 against 30,361, and from 45:31
+to 35:45::
+
+    [INFO DRT-0199]   Number of violations = 43361.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    569      0    440      0     34      0     59      0
+    EOL                  0      0   1697      0    178      0    315      0     30      0      9      0      4
+    Metal Spacing      169      0    778      0   2108      0   1019      0    387      0     85      0     25
+    Recheck             21      0   8057      0   5321      0   1694      0    280      0     39      0      5
+    Short                0      3   2027     43    550     31    796     54    386      9     71      2     39
+    eolKeepOut           0      0  13410      0    748      0   1599      0    210      0     48      0     12
+    [INFO DRT-0267] cpu time = 07:46:09, elapsed time = 00:35:45, memory = 3433.59 (MB), peak = 47799.56 (MB)
+
+=====  ==================  ==================
+Pass   Run v4              Run v5
+=====  ==================  ==================
+0      48,276 in 45:31     43,361 in 35:45
+1      6,774 in 54:57      5,833 in 55:15
+2      4,924 in 38:52      3,924 in 34:17
+3      226 in 29:14        331 in 25:41
+4      18 in 14:06         66 in 13:58
+=====  ==================  ==================
+
+The router's memory peaked at 47.8 GB in the first pass (48.75 GB of
+resident memory sampled by ``ps``, with up to 1.6 GB in swap), over the
+44 GB that the machine allows without swapping. Its memory rises and
+falls within each pass in steps of about a quarter of the die, which
+matches a batch of workers held until the batch ends. We did not find a
+setting that lowers it, and the thread count was not varied.
+
+The option that makes every pass write its markers (``-drc_report_iter_step
+1``) wrote no file for the first pass, so the first pass's violations
+could not be mapped by region or cell type in this run.
