@@ -186,7 +186,7 @@ foreach round {1 2 3} {
         incr copies
         set name ${parent_name}_port$round
         set copy [odb::dbInst_create $block [$parent getMaster] $name]
-        set copy_net [odb::dbNet_create $block $name]
+        set copy_net [odb::dbNet_create $block ${name}_net]
         $copy_net setSigType CLOCK
         [$copy findITerm A] connect $best
         [$copy findITerm Y] connect $copy_net

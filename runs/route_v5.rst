@@ -126,7 +126,24 @@ Pass   Run v4              Run v5
 2      4,924 in 38:52      3,924 in 34:17
 3      226 in 29:14        331 in 25:41
 4      18 in 14:06         66 in 13:58
+5      1 in 3:20           24 in 22:34
+6      1 in 1:13           15 in 13:01
+7      0 in 7:10           6 in 7:33
+8                          0 in 24:21
+total  3:14:35             3:52:37
 =====  ==================  ==================
+
+The route ended clean after nine passes, with 1,100,157 um of wire and
+1,843,522 vias. Passes 5 to 8 ran one worker at a time for most of their
+length, so the last 66 violations took 67 minutes::
+
+    [INFO DRT-0195] Start 8th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 37:21:56, elapsed time = 03:52:37, memory = 6142.79 (MB), peak = 47799.56 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+The stage took 4:00:31 with pin access and writing, at 48.9 GB peak
+resident memory (``logs/stage_times.txt``).
 
 The router's memory peaked at 47.8 GB in the first pass (48.75 GB of
 resident memory sampled by ``ps``, with up to 1.6 GB in swap), over the
@@ -138,3 +155,18 @@ setting that lowers it, and the thread count was not varied.
 The option that makes every pass write its markers (``-drc_report_iter_step
 1``) wrote no file for the first pass, so the first pass's violations
 could not be mapped by region or cell type in this run.
+
+Final stage and picture
+-----------------------
+
+The final stage took the routed database as it is (``FINAL_INPUT=5_route``,
+under its own build folder), without the ECO round, and wrote the GDS.
+
+.. image:: v5_route.png
+
+Sign-off's ``rtl`` check could not read that netlist: each clock-buffer
+copy that ``flow/cts.tcl`` made had the same name as its net, which Yosys
+refuses (``clkbuf_3_0_0_clk_regs_port1_port2``). ``flow/cts.tcl`` now names
+the net apart. For this run the seven nets were renamed on the final
+database by a one-off odb command, which changes no connection or wire,
+and the rtl check ran on that copy.

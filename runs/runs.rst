@@ -57,8 +57,9 @@ v5c   route_v5.rst               clock tree        +9.78   0          +0.83  n/a
                                                                                                          after two rounds (-31.4..+56.2 as built)
 v5g   route_v5.rst               global route      +7.69   0          +7.14  0         n/a      n/a      adjustments 0.65, 0.5, 0.2; repair on
                                                                                                          global-route RC from -63.3 and -12.1
-v5r   route_v5.rst               detailed route    n/a     n/a        n/a    0         66       n/a      43,361 after the first pass (48,276 on v4), 66
-                                 (running)                                                               after the fifth; peak 47.8 GB
+v5r   route_v5.rst               detailed route,   n/a     n/a        n/a    0         0        n/a      nine passes (43,361 after the first, 48,276 on
+                                 final stage, GDS                                                        v4), 3 h 53 min at 14 threads, peak 48.9 GB;
+                                                                                                         no ECO round
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed

@@ -11,7 +11,7 @@ steering-memory writer. It is one flat ASAP7 block at 1.0625 GHz with six
 fakeram_256x128 macros: four for the grouped store and two for the expanded
 store.
 
-![Routed layout of run v4 (commit 8bfcd6e), routing metals M2 to M7, no ECO round: the detailed route ended with no violation](runs/v4_route.png)
+![Routed layout of run v5 (RTL 73a7511, flow 34af82b), routing metals M2 to M7, no ECO round: the detailed route ended with no violation](runs/v5_route.png)
 
 ## Targets and results
 
@@ -29,9 +29,11 @@ Run `v5` takes commit 73a7511 through the flow of commit 34af82b
 and hold +0.83 ps, and the port registers lie within -16.3 to +19.0 ps
 of the mean clock arrival. On global-route parasitics, after repair,
 setup is +7.69 ps and hold +7.14 ps with no overflow. Its detailed route
-had 43,361 violations after the first pass (48,276 on run `v4`) and 66
-after the fifth, and was still running at this commit, so the routed and
-sign-off figures below still come from run
+had 43,361 violations after the first pass (48,276 on run `v4`) and
+none after the ninth, in 3 h 53 min. Its final stage and GDS were made
+without the ECO round, and the sign-off checks on that GDS were running
+at this commit, so the routed and sign-off figures below still come from
+run
 `v4` (RTL f85b24e, flow 8bfcd6e) and run `v3` (RTL 732516f), and each
 names its run. Run `v4` routed with no violation in 3 h 15 min and its GDS
 passes DRC and LVS (`runs/signoff_v4.rst`). The full `signoff` run on run
@@ -49,7 +51,7 @@ passes DRC and LVS (`runs/signoff_v4.rst`). The full `signoff` run on run
 | Hold at FF, 8 ps uncertainty | no violation | run `v5` on global-route RC: +7.14 ps. Run `v4`, routed: -42.2 ps at FF, -46.4 at SS | 34af82b, run `v5` (flow); 8bfcd6e, run `v4`, `signoff --only` (slack) | open |
 | Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | run `v5` after the tree: -16.3 to +19.0 ps at SS (placement RC). Run `v4`, routed: 68.0 ps at SS, 56.2 at TT, 50.0 at FF; slew passes | 34af82b, run `v5` (`flow/cts.tcl`); 8bfcd6e, run `v4`, `signoff --only` (clocks) | open |
 | Slew, capacitance, port buffers | 320 ps | run `v5` on global-route RC: 1 pin over (362 ps). Run `v4`, routed: 172 pins over at SS, one 2.8 fF over its capacitance limit | 34af82b, run `v5` (flow); 8bfcd6e, run `v4`, `signoff --only` (electrical) | open |
-| Routing | M2 to M7 signals, detailed route clean | run `v5`: 66 router violations after five passes, still running. Run `v4`: none after eight passes, DRC and LVS clean; the routing check did not report | 34af82b, run `v5`; 8bfcd6e, run `v4` | open |
+| Routing | M2 to M7 signals, detailed route clean | run `v5`: no router violation after nine passes, 1,100,157 um of wire; the routing check is running. Run `v4`: none after eight passes, DRC and LVS clean; the routing check did not report | 34af82b, run `v5`; 8bfcd6e, run `v4` | open |
 | Register-by-register RTL match | every register | at ee35a14, on the synthesized netlist, every item passes; run `v3`: 266 registers differ | ee35a14, `signoff --only rtl`; ccbe234, full `signoff` run | open until checked on a layout |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
