@@ -28,3 +28,16 @@ the pending row still stood, which is now removed::
 So the register-by-register match that failed on run ``v3`` (266 registers)
 holds on the routed netlist of run ``v5``, with 1,064 compare points shown
 by random simulation rather than proved.
+
+The same name clash kept seven clock nets of the port registers out of the
+SPEF that the timing checks read (``STA-1652 ... pin
+clkbuf_3_3_0_clk_regs_port1:211 not found``), so the first run's timing
+was stopped after its TT corner, and slack, clocks and electrical ran again
+on the renamed copy. The routing check had finished 17 of its tiles when
+that run was stopped, and was not started again in this session.
+
+On the renamed copy the TT corner of the functional mode reported, with no
+net left without parasitics: setup +473.5 ps, hold -4.9 ps, and one pin
+over the 320 ps slew limit (``u_aligner/_28445_/B``, 332.2 ps). The SS and
+FF corners, the clocks check and the scan-shift mode had not reported when
+the session ended.

@@ -31,8 +31,10 @@ of the mean clock arrival. On global-route parasitics, after repair,
 setup is +7.69 ps and hold +7.14 ps with no overflow. Its detailed route
 had 43,361 violations after the first pass (48,276 on run `v4`) and
 none after the ninth, in 3 h 53 min. Its final stage and GDS were made
-without the ECO round, and the sign-off checks on that GDS were running
-at this commit, so the routed and sign-off figures below still come from
+without the ECO round. On that GDS, DRC and LVS pass, the register-by-register
+rtl check passes, and the TT corner reads setup +473.5 ps and hold -4.9 ps
+(`runs/signoff_v5.rst`). SS, FF, clocks and routing had not reported at
+this commit, so the other routed and sign-off figures below still come from
 run
 `v4` (RTL f85b24e, flow 8bfcd6e) and run `v3` (RTL 732516f), and each
 names its run. Run `v4` routed with no violation in 3 h 15 min and its GDS
@@ -48,11 +50,11 @@ passes DRC and LVS (`runs/signoff_v4.rst`). The full `signoff` run on run
 | Cells | 258,000 synthesized (1.5 times the planned 172,000), buffers and ties aside | 1.6708e+05 | ee35a14, `signoff --only size` | met |
 | Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation | equiv and gatesim pass | ccbe234, full `signoff` run on run `v3` | met on run `v3` |
 | Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | run `v5` on global-route RC: +7.69 ps. Run `v4`, routed: -72.7 ps (aligner), tone_valid -33.9 ps | 34af82b, run `v5` (flow); 8bfcd6e, run `v4`, `signoff --only` (slack) | open until run `v5` is routed and checked |
-| Hold at FF, 8 ps uncertainty | no violation | run `v5` on global-route RC: +7.14 ps. Run `v4`, routed: -42.2 ps at FF, -46.4 at SS | 34af82b, run `v5` (flow); 8bfcd6e, run `v4`, `signoff --only` (slack) | open |
+| Hold at FF, 8 ps uncertainty | no violation | run `v5`, routed: -4.9 ps at TT; SS and FF not reported. On global-route RC: +7.14 ps. Run `v4`, routed: -42.2 ps at FF, -46.4 at SS | 34af82b, run `v5` (flow); 8bfcd6e, run `v4`, `signoff --only` (slack) | open |
 | Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | run `v5` after the tree: -16.3 to +19.0 ps at SS (placement RC). Run `v4`, routed: 68.0 ps at SS, 56.2 at TT, 50.0 at FF; slew passes | 34af82b, run `v5` (`flow/cts.tcl`); 8bfcd6e, run `v4`, `signoff --only` (clocks) | open |
-| Slew, capacitance, port buffers | 320 ps | run `v5` on global-route RC: 1 pin over (362 ps). Run `v4`, routed: 172 pins over at SS, one 2.8 fF over its capacitance limit | 34af82b, run `v5` (flow); 8bfcd6e, run `v4`, `signoff --only` (electrical) | open |
+| Slew, capacitance, port buffers | 320 ps | run `v5`, routed: 1 pin over at TT (332.2 ps), SS not reported. On global-route RC: 1 pin over (362 ps). Run `v4`, routed: 172 pins over at SS, one 2.8 fF over its capacitance limit | 34af82b, run `v5` (flow); 8bfcd6e, run `v4`, `signoff --only` (electrical) | open |
 | Routing | M2 to M7 signals, detailed route clean | run `v5`: no router violation after nine passes, 1,100,157 um of wire; the routing check is running. Run `v4`: none after eight passes, DRC and LVS clean; the routing check did not report | 34af82b, run `v5`; 8bfcd6e, run `v4` | open |
-| Register-by-register RTL match | every register | at ee35a14, on the synthesized netlist, every item passes; run `v3`: 266 registers differ | ee35a14, `signoff --only rtl`; ccbe234, full `signoff` run | open until checked on a layout |
+| Register-by-register RTL match | every register | run `v5`, routed netlist: every item passes (1,064 of 87,959 compare points by random simulation); run `v3`: 266 registers differ | 34af82b, run `v5`, `signoff --only rtl` | met on run `v5` |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
 | Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | ccbe234, full `signoff` run | met on run `v3` |
@@ -60,7 +62,7 @@ passes DRC and LVS (`runs/signoff_v4.rst`). The full `signoff` run on run
 | Static IR drop per rail | 3% at SS with 3 mW per macro | passes | ccbe234, full `signoff` run (ir) | met on run `v3` |
 | Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,128 shift cycles | ccbe234, run `v3` (`make scan-sim`) | met on run `v3` |
 | Four-state check | no control output unknown after reset | 0 unknowns | 73a7511 (`make xcheck`) | met |
-| DRC, LVS | clean | run `v4`: both pass | 8bfcd6e, run `v4`, `signoff --only` (drc, lvs) | met on run `v4` |
+| DRC, LVS | clean | run `v5`: both pass; run `v4`: both pass | 34af82b, run `v5`, `signoff --only` (drc, lvs) | met on run `v5` |
 | Power, workload activity at TT | reported | 120.97 mW; the macros' share rests on their typical-only Liberty and is an estimate | ccbe234, full `signoff` run on run `v3` (power) | reported |
 | Hand-off views | Liberty within 2 ps of flat timing | run `v4`: worst -1.13 ps over 1,008 arcs | c2472b9, run `v4` (`make view-timing`) | met on run `v4` |
 
