@@ -82,6 +82,10 @@ read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 
 repair_clock_nets
+# Registers that the tree builder left far out on a branch net move to a
+# leaf net (flow/stray_sinks.tcl).
+source flow/stray_sinks.tcl
+puts "cts: [hang_stray_sinks $block] registers move to a leaf net"
 detailed_placement
 estimate_parasitics -placement
 
@@ -216,6 +220,62 @@ foreach round {1 2 3} {
     estimate_parasitics -placement
     set offsets [port_offsets $port_cells]
     report_offsets "after round $round" $offsets
+}
+
+# scalar table's write register
+# The register drives the 128 table entries directly, and each entry is
+# clocked through its own gate and leaf buffer, so the entries came later
+# than the register. On run v5 their hold took about 5,000 hold buffers
+# into the 50 um patch below the table, the densest on the die and the
+# detailed router's worst. The register's clock now comes through delay
+# buffers placed beside it, until it is within 15 ps of the entries' mean.
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    return [expr {$total / [llength $pins] * 1e12}]
+}
+set writer_pins [get_pins -hierarchical u_tone_engine/scalar/table_data*/CLK]
+set entry_pins [get_pins -hierarchical u_tone_engine/scalar/table_entry*/CLK]
+if {![llength $writer_pins] || ![llength $entry_pins]} { error "no scalar table registers found" }
+set writer_x 0
+set writer_y 0
+foreach pin $writer_pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    incr writer_x $x
+    incr writer_y $y
+}
+set writer_x [expr {$writer_x / [llength $writer_pins]}]
+set writer_y [expr {$writer_y / [llength $writer_pins]}]
+set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach step {1 2 3 4 5 6} {
+    set gap [expr {[mean_arrival $entry_pins] - [mean_arrival $writer_pins]}]
+    puts [format "cts: scalar table entries %.1f ps after the write register" $gap]
+    if {$gap < 15.0} break
+    set feed [[sta::sta_to_db_pin [lindex $writer_pins 0]] getNet]
+    set name table_write_delay_$step
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set old_nets {}
+    foreach pin $writer_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set old_nets [[$iterm getNet] getName] [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    dict for {old_name old_net} $old_nets {
+        if {$old_net eq $feed || [llength [$old_net getITerms]] > 1} continue
+        set old_driver [$old_net getFirstOutput]
+        if {$old_driver eq "NULL" || ![string match BUF* [[[$old_driver getInst] getMaster] getName]]} continue
+        odb::dbInst_destroy [$old_driver getInst]
+        odb::dbNet_destroy $old_net
+    }
+    $buffer setLocation $writer_x $writer_y
+    $buffer setPlacementStatus PLACED
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 # the budgets' reference register after the moves

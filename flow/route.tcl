@@ -30,8 +30,11 @@ report_tns
 # router's incremental mode, since with it open every buffer made the router
 # update its neighbourhood and repair_design had not ended after 25 minutes.
 # Only the nets that repair and legalization touched are routed again.
+# The setup margin is the gap that run v5 showed between this stage and
+# extraction on the aligner's select paths (+7.7 ps here, -21.8 ps at SS
+# in sign-off).
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-repair_timing -setup -setup_margin 10 -max_utilization 78
+repair_timing -setup -setup_margin 30 -max_utilization 78
 repair_timing -hold -hold_margin 10 -max_utilization 78
 global_route -start_incremental
 detailed_placement
