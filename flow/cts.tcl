@@ -223,57 +223,27 @@ foreach round {1 2 3} {
 }
 
 # scalar table's write register
-# The register drives the 128 table entries directly, and each entry is
-# clocked through its own gate and leaf buffer, so the entries came later
-# than the register. On run v5 their hold took about 5,000 hold buffers
-# into the 50 um patch below the table, the densest on the die and the
-# detailed router's worst. The register's clock now comes through delay
-# buffers placed beside it, until it is within 15 ps of the entries' mean.
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-    return [expr {$total / [llength $pins] * 1e12}]
-}
-set writer_pins [get_pins -hierarchical u_tone_engine/scalar/table_data*/CLK]
-set entry_pins [get_pins -hierarchical u_tone_engine/scalar/table_entry*/CLK]
-if {![llength $writer_pins] || ![llength $entry_pins]} { error "no scalar table registers found" }
-set writer_x 0
-set writer_y 0
-foreach pin $writer_pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    incr writer_x $x
-    incr writer_y $y
-}
-set writer_x [expr {$writer_x / [llength $writer_pins]}]
-set writer_y [expr {$writer_y / [llength $writer_pins]}]
-set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach step {1 2 3 4 5 6} {
-    set gap [expr {[mean_arrival $entry_pins] - [mean_arrival $writer_pins]}]
-    puts [format "cts: scalar table entries %.1f ps after the write register" $gap]
-    if {$gap < 15.0} break
-    set feed [[sta::sta_to_db_pin [lindex $writer_pins 0]] getNet]
-    set name table_write_delay_$step
-    set buffer [odb::dbInst_create $block $delay_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    set old_nets {}
-    foreach pin $writer_pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        dict set old_nets [[$iterm getNet] getName] [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $net
+# Its 36 bits fan out to all 128 table entries, each clocked through its own
+# gate, so the clock paths share little and the derates eat the hold margin
+# of every entry. On run v5 hold repair put about 5,000 buffers at the
+# entries, and the patch below the table became the densest on the die and
+# the detailed router's worst. We delay each bit once at its source instead,
+# one delay cell at a time until the entries meet hold with the repair's
+# margin, at most three.
+set table_loads [get_pins -hierarchical u_tone_engine/scalar/table_entry*value*/D]
+set table_bits [get_nets -of_objects [get_pins -hierarchical u_tone_engine/scalar/table_data*/QN]]
+if {![llength $table_loads] || [llength $table_bits] != 36} { error "scalar table registers not found" }
+foreach step {1 2 3} {
+    set worst 1e9
+    foreach pin $table_loads { set worst [expr {min($worst, [get_property $pin slack_min])}] }
+    puts [format "cts: scalar table entries, worst hold slack %.1f ps" $worst]
+    if {$worst > 10.0} break
+    set bit 0
+    foreach net $table_bits {
+        insert_buffer -net [get_full_name $net] -buffer_cell HB4xp67_ASAP7_75t_L \
+            -buffer_name table_hold_${step}_$bit -net_name table_hold_${step}_${bit}_net
+        incr bit
     }
-    dict for {old_name old_net} $old_nets {
-        if {$old_net eq $feed || [llength [$old_net getITerms]] > 1} continue
-        set old_driver [$old_net getFirstOutput]
-        if {$old_driver eq "NULL" || ![string match BUF* [[[$old_driver getInst] getMaster] getName]]} continue
-        odb::dbInst_destroy [$old_driver getInst]
-        odb::dbNet_destroy $old_net
-    }
-    $buffer setLocation $writer_x $writer_y
-    $buffer setPlacementStatus PLACED
     detailed_placement
     estimate_parasitics -placement
 }
