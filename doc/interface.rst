@@ -180,7 +180,8 @@ Reset           Minimum low time  Outcome
                                   until up to three cycles after the core
                                   leaves reset. A pending start is dropped,
                                   so the host must write START again once
-                                  busy reads 0.
+                                  busy reads 0. The configuration
+                                  registers keep their values.
 ``reg_rst_n``   60 ns             The registers return to their reset
                                   values and pending clears. A report in
                                   progress runs to its end with the
@@ -241,12 +242,13 @@ Configuration write while STATUS reads pending   ``test=regs`` (ignored)
 Configuration write while STATUS reads busy      ``test=regs`` (taken, used by the next
                                                  report)
 START while busy or pending                      ``test=regs`` (ignored, dropped set)
-Register access in the first cycle after         STATUS read in ``test=resets_reg`` and
-``reg_rst_n`` or both resets                     ``test=resets_both``, a write and a START
-                                                 in ``test=resets_cross``. The other
-                                                 registers are not read in that cycle
-Register access in the first cycle after         STATUS read and START in
-``rst_n``                                        ``test=resets_cross``
+Register access in the first cycle after         Each register read in ``test=resets_reg``
+``reg_rst_n`` or both resets                     and ``test=resets_both`` (reset values),
+                                                 a write and a START in
+                                                 ``test=resets_cross``
+Register access in the first cycle after         Each register read in
+``rst_n``                                        ``test=resets_core`` (values held), a
+                                                 START in ``test=resets_cross``
 ``grp_valid`` before a START                     ``test=resets_cross``
 ``tone_ready`` low at a report's last tone       ``test=backpressure`` (random ready with
                                                  the hold check on every beat; how often

@@ -66,10 +66,11 @@ Run                            Purpose
 ``test=ready_low``             ready low from reset, grouped port stops, then the report
 ``test=regs``                  register map, ignored writes and starts, clamping
 ``test=resets_core``,          each reset alone and both, mid-traffic, at every cycle of a
-``_reg``, ``_both``            start and status transfer, then an access right after reset.
-                               Each reset is held for its minimum (42 ns, 60 ns), the port
-                               flags must be low from the third edge, and transfers in the
-                               window are judged as the interface gives them
+``_reg``, ``_both``            start and status transfer, then each register read in the
+                               first cycle after the reset. Each reset is held for its
+                               minimum (42 ns, 60 ns), the port flags must be low from the
+                               third edge, and transfers in the window are judged as the
+                               interface gives them
 ``test=resets_cross``          each reset at every cycle of the start and busy crossings, the
                                register reset moved across the core reset, and the first
                                access after each reset
@@ -111,20 +112,31 @@ Case                               Runs
 ``reg_rst_n`` alone in             ``test=resets_reg`` during grouped input and during output, and
 mid-traffic                        ``test=random_start``
 Access in the first cycle after    ``test=resets_core`` holds ``grp_valid`` and ``tone_ready`` high
-``rst_n``                          through the reset, and nothing may be taken.
+``rst_n``                          through the reset, and nothing may be taken. At its end it
+                                   applies seven more core resets and reads one register as each
+                                   rises, which the block must sample on the next ``reg_clk``
+                                   edge. The configuration registers must hold the random values
+                                   written before, CAPABILITY reads 4, CONTROL 0, and STATUS busy
+                                   and core_reset with dropped unchanged (``0x9`` in the run).
                                    ``test=resets_cross`` raises START as ``rst_n`` rises. The block
                                    may take or drop it, and STATUS must agree with what ran. Then
                                    START follows in the cycle after STATUS first reads busy 0, with
                                    the first grouped beat already offered
 Access in the first cycle after    ``test=resets_reg`` and ``test=resets_both`` raise a STATUS read
-``reg_rst_n``                      as the reset rises, which the block must sample on the third
-                                   edge. ``test=resets_cross`` raises a write there, which must
-                                   land, and then a START, which must be ignored and set dropped
-                                   (register reset alone and both resets)
+``reg_rst_n`` or both resets       as the reset rises, which the block must sample on the third
+                                   edge. Each run ends with seven more resets, each with one
+                                   register read in that cycle after random values were written,
+                                   and every register must read its reset value (STATUS ``0x9``).
+                                   For these resets ``test=resets_both`` lowers ``rst_n`` 18 ns
+                                   after ``reg_rst_n``, so both rise together at their minimum
+                                   lengths. ``test=resets_cross`` raises a write in the first
+                                   cycle, which must land, and then a START, which must be
+                                   ignored and set dropped (register reset alone and both resets)
 Each reset alone at its minimum    ``test=resets_core``, ``test=resets_reg``
-Both resets at their minimum       ``test=resets_both`` (falling together), ``test=resets_cross``
-                                   (register reset from 90 ns before to 90 ns after the core reset
-                                   in 5 ns steps) and ``test=random_start`` (power-up)
+Both resets at their minimum       ``test=resets_both`` (falling together, and rising together
+                                   for the first reads), ``test=resets_cross`` (register reset
+                                   from 90 ns before to 90 ns after the core reset in 5 ns steps)
+                                   and ``test=random_start`` (power-up)
 From a random start state          ``test=random_start``. The simulator starts every flop and
                                    memory from random values (``+verilator+rand+reset+2``, seed
                                    3), and both resets fall together and rise after exactly 42 ns
@@ -163,6 +175,23 @@ with ``grp_ready high with no beat due``. The check that the block is idle
 with STATUS 0 after the moved resets, and the check that a START raised as
 ``rst_n`` rises is either run or marked dropped, have not been seen to fail
 on their own.
+
+The reads in the first cycle after each reset were seen to fail on a scratch
+copy of the RTL, outside the repository, in which the synchronizer of
+STATUS.core_reset (``u_core_reset_sync``) resets to 0 instead of 1. Then
+``test=resets_reg`` and ``test=resets_both`` fail on the STATUS read alone,
+with ``register 0x18 read 00000001, expected 00000009``, and ``test=regs``
+fails with the same line at power-up. ``test=resets_core`` still passes,
+because a core reset does not reset that synchronizer. The reads of the held
+values after ``rst_n`` have not been seen to fail on their own.
+
+With these reads added, the twelve runs, coverage and mutants were run again
+on the RTL of commit 73a7511 (``signoff run --only
+design,bench,coverage,mutants``). Every run passes, and the coverage and
+mutant figures below are unchanged, with the same five survivors. The unit
+benches and the four-state check were not rerun, since neither they nor the
+RTL changed, and the lockstep runs of ``tests/mutants/run.sh`` were not rerun
+with the new reads.
 
 Mutants
 ~~~~~~~

@@ -260,11 +260,39 @@ module alassio_smi_tb;
     endcase
   endtask
 
+  function [31:0] reset_value(input [7:0] address);
+    begin
+      case (address)
+        ADDR_CAPABILITY: reset_value = 32'h0000_0004;
+        ADDR_DIMS: reset_value = 32'h0000_0208;
+        ADDR_GROUPS: reset_value = 32'h0000_0001;
+        ADDR_TONES: reset_value = 32'h0000_0001;
+        ADDR_STATUS: reset_value = 32'h0000_0009;
+        default: reset_value = 32'h0;
+      endcase
+    end
+  endfunction
+
+  function string register_name(input [7:0] address);
+    begin
+      case (address)
+        ADDR_CAPABILITY: register_name = "CAPABILITY";
+        ADDR_DIMS: register_name = "DIMS";
+        ADDR_MODE: register_name = "MODE";
+        ADDR_GROUPS: register_name = "GROUPS";
+        ADDR_TONES: register_name = "TONES";
+        ADDR_CONTROL: register_name = "CONTROL";
+        ADDR_STATUS: register_name = "STATUS";
+        default: register_name = $sformatf("0x%02h", address);
+      endcase
+    end
+  endfunction
+
   task automatic shadow_reset;
-    shadow_dims = 32'h208;
-    shadow_mode = 32'h0;
-    shadow_groups = 32'h1;
-    shadow_tones = 32'h1;
+    shadow_dims = reset_value(ADDR_DIMS);
+    shadow_mode = reset_value(ADDR_MODE);
+    shadow_groups = reset_value(ADDR_GROUPS);
+    shadow_tones = reset_value(ADDR_TONES);
   endtask
 
   // ------------------------------------------------------------------
@@ -1389,6 +1417,79 @@ module alassio_smi_tb;
     end
   endtask
 
+  // Writes every configuration register with a random value that differs from its reset value.
+  task automatic scramble_config;
+    integer index;
+    reg [7:0] address;
+    reg [31:0] data;
+    for (index = 0; index < 4; index = index + 1) begin
+      address = ADDR_DIMS + 4 * index;
+      data = next_random();
+      if ((data & field_mask(address)) == reset_value(address))
+        data = ~data;
+      reg_write_word(address, data, index != 3);
+    end
+  endtask
+
+  // One reset for each register of the map, at its minimum length, with the register read as
+  // the reset ends. The register block must sample that read on the third reg_clk edge after a
+  // register reset rises, and on the first edge after a core reset rises. For both resets
+  // rst_n falls 18 ns after reg_rst_n, so that both end together.
+  task automatic first_reads_after_reset(input integer kind);
+    integer index;
+    reg [7:0] address;
+    reg [31:0] dropped;
+    reg [31:0] expected;
+    real released;
+    string inputs;
+    inputs = (kind == RESET_CORE) ? "rst_n" : (kind == RESET_REG) ? "reg_rst_n" : "rst_n and reg_rst_n";
+    for (index = 0; index < 7; index = index + 1) begin
+      address = 4 * index;
+      wait_idle(12, {"before a first read after ", inputs});
+      dropped = read_data & 32'h4;
+      scramble_config();
+
+      // Each reset starts 1.3 ns later against reg_clk than the one before, so that the release
+      // meets the register clock at seven phases.
+      start_clean = 1'b0;
+      @(posedge reg_clk);
+      #(1.0 + 1.3 * index);
+      fork
+        if (kind & RESET_REG) begin
+          reg_rst_n = 1'b0;
+          #(REG_RESET_NS);
+        end
+        if (kind & RESET_CORE) begin
+          if (kind & RESET_REG)
+            #(REG_RESET_NS - CORE_RESET_NS);
+          rst_n = 1'b0;
+          #(CORE_RESET_NS);
+        end
+      join
+      if (kind & RESET_CORE)
+        rst_n = 1'b1;
+      if (kind & RESET_REG)
+        release_reg_reset();
+      released = $realtime;
+
+      // A core reset alone leaves the registers as written. STATUS still reads busy and
+      // core_reset, because the release takes two register cycles to cross, and dropped stays
+      // as it was, since no START was pending.
+      if (address == ADDR_STATUS && kind == RESET_CORE)
+        expected = 32'h9 | dropped;
+      else if (kind & RESET_REG)
+        expected = reset_value(address);
+      else
+        expected = shadow_value(address);
+      expect_read(address, expected, 1'b0);
+      if (access_done)
+        $display("resets: %s read %h, expected %h, sampled %0.2f ns after %s rose", register_name(address),
+                 read_data, expected, access_time - REG_PERIOD_NS - released, inputs);
+    end
+    run_case("single");
+    $display("resets: every register read in the first cycle after %s rose", inputs);
+  endtask
+
   task automatic test_resets(input integer kind);
     integer cycle;
     integer phase;
@@ -1441,6 +1542,9 @@ module alassio_smi_tb;
       run_case(round == 2 ? "small_3x2" : "single");
     end
     $display("resets: %s reset from random states checked", name);
+
+    // every register read in the first cycle after the reset
+    first_reads_after_reset(kind);
   endtask
 
   // ------------------------------------------------------------------
