@@ -1,6 +1,8 @@
 # Global route and antennas
 
 read_db $::env(BUILD)/4_cts.odb
+# Sign-off checks hold at TT as well, where run v5 missed it after routing.
+set ::flow_corners {ss ff tt}
 source flow/setup.tcl
 source flow/linked.tcl
 set ::clock_tree_built 1
@@ -30,12 +32,13 @@ report_tns
 # router's incremental mode, since with it open every buffer made the router
 # update its neighbourhood and repair_design had not ended after 25 minutes.
 # Only the nets that repair and legalization touched are routed again.
-# The setup margin is the gap that run v5 showed between this stage and
-# extraction on the aligner's select paths (+7.7 ps here, -21.8 ps at SS
-# in sign-off).
+# The margins are the gaps that run v5 showed between this stage and
+# sign-off's extraction: setup +7.7 ps here and -21.8 at SS (the aligner's
+# select paths), hold +7.1 here and -10.3 at FF (a lane's write data into
+# the expanded store).
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -setup -setup_margin 30 -max_utilization 78
-repair_timing -hold -hold_margin 10 -max_utilization 78
+repair_timing -hold -hold_margin 20 -max_utilization 78
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

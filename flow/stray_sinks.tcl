@@ -1,20 +1,10 @@
-# Registers that the tree builder left far out on a branch net
-#
-# The tree builder can hang a lone register on a net of an upper level,
-# whose other loads are tree buffers, far from that net's driver. On run v5
-# two did: u_core_reset's first reset stage, 110 um from its branch net's
-# driver, and a register of u_aligner/rsqrt, 70 um from its net's driver.
-# Their clock pins read 103.5 and 63.7 ps of slew at TT on the routed
-# layout, over the 60 ps that sign-off allows. Each register more than
-# STRAY_DISTANCE um from its net's driver moves to the leaf net of the
-# nearest leaf buffer under the same root (the clock port or the same clock
-# gate), so that its clock comes through one leaf buffer like its
-# neighbours', provided that leaf buffer stands at less than half the
-# distance of the present driver.
-#
-# stray_sinks returns a list of {register_iterm leaf_buffer} pairs;
-# hang_stray_sinks moves them and returns how many it moved.
+# Registers left far out on a branch net of the clock tree
 
+# The tree builder can hang a lone register on an upper-level net, far from
+# its driver. On run v5 two such clock pins read 103.5 and 63.7 ps of slew
+# at TT (limit 60). A register more than STRAY_DISTANCE um from its net's
+# driver moves to the nearest leaf net under the same root (the clock port
+# or the same gate), if that leaf buffer is less than half as far away.
 set STRAY_DISTANCE 30.0
 
 proc clock_root {net} {
