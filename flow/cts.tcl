@@ -222,32 +222,6 @@ foreach round {1 2 3} {
     report_offsets "after round $round" $offsets
 }
 
-# scalar table's write register
-# Its 36 bits fan out to all 128 table entries, each clocked through its own
-# gate, so the clock paths share little and the derates eat the hold margin
-# of every entry. On run v5 hold repair put about 5,000 buffers at the
-# entries, and the patch below the table became the densest on the die and
-# the detailed router's worst. We delay each bit once at its source instead,
-# one delay cell at a time until the entries meet hold with the repair's
-# margin, at most three.
-set table_loads [get_pins -hierarchical u_tone_engine/scalar/table_entry*value*/D]
-set table_bits [get_nets -of_objects [get_pins -hierarchical u_tone_engine/scalar/table_data*/QN]]
-if {![llength $table_loads] || [llength $table_bits] != 36} { error "scalar table registers not found" }
-foreach step {1 2 3} {
-    set worst 1e9
-    foreach pin $table_loads { set worst [expr {min($worst, [get_property $pin slack_min])}] }
-    puts [format "cts: scalar table entries, worst hold slack %.1f ps" $worst]
-    if {$worst > 10.0} break
-    set bit 0
-    foreach net $table_bits {
-        insert_buffer -net [get_full_name $net] -buffer_cell HB4xp67_ASAP7_75t_L \
-            -buffer_name table_hold_${step}_$bit -net_name table_hold_${step}_${bit}_net
-        incr bit
-    }
-    detailed_placement
-    estimate_parasitics -placement
-}
-
 # the budgets' reference register after the moves
 read_sdc constraints/flow.sdc
 estimate_parasitics -placement

@@ -57,10 +57,16 @@ set register_flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    set source [clock_source [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set source [clock_source $clock_net]
+    set group [$inst getName]
+    set driver [$clock_net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set group [$clock_net getName]
+    }
     switch $source {
-        clk { lappend core_flops [list $inst $x $y] }
-        reg_clk { lappend register_flops [list $inst $x $y] }
+        clk { lappend core_flops [list $inst $x $y $group] }
+        reg_clk { lappend register_flops [list $inst $x $y $group] }
         default { error "scan: [$inst getName] is clocked from '$source'" }
     }
 }
@@ -68,11 +74,32 @@ foreach inst [$block getInsts] {
 # Columns of equal count from west to east, one per core chain. Each chain
 # runs north along the west half of its column and back south along the
 # east half, so both ends sit near the south edge.
+#
+# The flops behind one clock gate follow each other, the gates' groups in
+# the order of their mean height. Stitched by height alone, neighbouring
+# flops of the scalar table sat behind different entry gates, and on run
+# v5 the shift paths between them took about 5,000 hold buffers, which
+# made the patch below the table the densest on the die.
+proc by_gate {flops order} {
+    set groups {}
+    foreach flop $flops { dict lappend groups [lindex $flop 3] $flop }
+    set heights {}
+    dict for {group members} $groups {
+        set total 0.0
+        foreach member $members { set total [expr {$total + [lindex $member 2]}] }
+        lappend heights [list $group [expr {$total / [llength $members]}]]
+    }
+    set chain {}
+    foreach entry [lsort -real $order -index 1 $heights] {
+        lappend chain {*}[lsort -real $order -index 2 [dict get $groups [lindex $entry 0]]]
+    }
+    return $chain
+}
 proc snake {flops} {
     set flops [lsort -real -index 1 $flops]
     set half [expr {[llength $flops] / 2}]
-    set up [lsort -real -index 2 [lrange $flops 0 [expr {$half - 1}]]]
-    set down [lsort -real -decreasing -index 2 [lrange $flops $half end]]
+    set up [by_gate [lrange $flops 0 [expr {$half - 1}]] -increasing]
+    set down [by_gate [lrange $flops $half end] -decreasing]
     return [concat $up $down]
 }
 set core_flops [lsort -real -index 1 $core_flops]
