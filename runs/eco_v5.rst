@@ -1,0 +1,94 @@
+ECO round on run v5
+===================
+
+The ECO stage (``flow/eco.tcl`` and ``flow/eco_route.tcl`` of commit
+f59c0a1, the retry of the route as in this record's commit) ran on the routed database of run ``v5``,
+in a build folder of its own, on a copy whose seven clock nets named like
+their buffers were renamed (``runs/signoff_v5.rst``). It aimed at what
+sign-off found on the routed layout without it: setup -21.8 ps at SS in
+the aligner, hold misses of 4 to 10 ps at every corner, two clock pins
+over the 60 ps slew limit and 19 pins over the 320 ps slew limit at SS.
+
+Repair
+------
+
+The round reads the extracted SPEF for SS, FF and TT, moves the two
+registers that the tree builder had hung far out on branch nets to the
+nearest leaf net (``flow/stray_sinks.tcl``), and then repairs slew and
+capacitance, setup by resizing only, and hold with a 5 ps margin. The first
+attempt stopped with ``EST-0104`` (inconsistent parasitics state) at the
+first edit, because the script had estimated placement parasitics before
+reading the SPEF. Without that estimate the edits went through. Nets that
+the repair makes or changes are timed with wire-load models (``EST-0027``),
+so the figures after repair are optimistic for those nets::
+
+    worst slack max -21.78
+    worst slack min -10.29
+    stray_sinks: u_aligner/rsqrt/partial_low_2\[1\]$_DFF_P_ moves from clknet_6_61__leaf_u_aligner\/gated_clk to clknet_leaf_370_u_aligner\/gated_clk
+    stray_sinks: u_core_reset/meta_n$_DFF_P_ moves from net2761 to clknet_leaf_54_clk_regs
+    [INFO RSZ-0034] Found 22 slew violations.
+    [INFO RSZ-0038] Inserted 23 buffers in 22 nets.
+    [INFO RSZ-0051] Resized 22 instances: 16 up, 0 up match, 0 down, 6 VT
+    [INFO RSZ-0046] Found 157 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 153 hold buffers.
+    eco: 216 nets lose their wires
+    worst slack max 0.10
+    worst slack min 5.02
+
+The repair took 15 min at 8 threads and 8.4 GB.
+
+Detailed route
+--------------
+
+The router took up 402 nets without wires. Although only they needed
+routing, its first two passes built workers over the whole die, as a full
+route does, each pass taking about 38 minutes and up to 46 GB::
+
+    [INFO DRT-0199]   Number of violations = 2461.
+    [INFO DRT-0199]   Number of violations = 1443.
+    [ERROR DRT-1231] Pin u_tone_engine/lane\[0\].unit/tag_s3\[10\]$_DFF_P_/SI does not have access point
+    Error: eco_route.tcl, 31 DRT-1231
+
+The first attempt stopped four minutes into the third pass, after 1 h 37 min,
+on a scan-in pin of a net that the repair had not touched. Its retry did not
+start, because the Tcl error carries only the message code and the script
+looked for the pin's name in it. ``eco_route.tcl`` now reads the router's
+messages through ``utl::teeStringBegin``, and ``ECO_REROUTE`` names pins
+whose nets lose their wires before the first attempt. The second attempt
+ran with that pin's net routed afresh.
+
+The second attempt repeated the first two passes exactly (2,461 and then
+1,443 violations), passed the point where the first one stopped, and left
+1,438 after its third pass, which ran only around the markers (about 20
+minutes, 6 to 10 GB). It was still running when this record was written,
+and its later passes, the final stage, the GDS and sign-off's figures on
+them are not here yet.
+
+Run time
+--------
+
+A routed ECO cannot stay within 30 minutes on this block with this router,
+because any call of the detailed router on a routed database of this size
+builds workers over the whole die in its first two passes. The way out is
+a flow whose repair before routing leaves the ECO round nothing to do, so
+that ``eco_route.tcl`` finds no net without wires and skips the router.
+That is why the global route's repair now runs at TT as well, with the
+margins that run ``v5`` measured (``runs/place_v6.rst``).
+
+==========================================  ===========================
+Figure                                      ECO round on run v5
+==========================================  ===========================
+Setup WNS, worst corner, before and after   -21.78 ps, then +0.10 ps
+repair (extracted RC, touched nets on
+wire-load models)
+Hold WNS, worst corner, before and after    -10.29 ps, then +5.02 ps
+Registers moved to a leaf net               2
+Cells resized (up, Vt)                      16, 6
+Slew buffers, hold buffers                  23, 153
+Nets given up for routing                   216 (402 nets without wires)
+Repair time and memory                      15 min, 8.4 GB
+First route attempt                         stopped after 1 h 37 min
+                                            (DRT-1231), 47.1 GB peak
+Second route attempt                        2,461, 1,443, 1,438
+                                            violations after passes 0 to 2
+==========================================  ===========================

@@ -25,21 +25,25 @@ mutant checks pass (`signoff --only design,bench,coverage,mutants`, twelve
 bench runs, 29 of 30 mutants caught).
 
 Run `v5` takes commit 73a7511 through the flow of commit 34af82b
-(`runs/route_v5.rst`). After the clock tree its setup slack is +9.78 ps
-and hold +0.83 ps, and the port registers lie within -16.3 to +19.0 ps
-of the mean clock arrival. On global-route parasitics, after repair,
-setup is +7.69 ps and hold +7.14 ps with no overflow. Its detailed route
-had 43,361 violations after the first pass (48,276 on run `v4`) and
-none after the ninth, in 3 h 53 min. Its final stage and GDS were made
-without the ECO round. On that GDS, DRC and LVS pass, the register-by-register
-rtl check passes, and the TT corner reads setup +473.5 ps and hold -4.9 ps
-(`runs/signoff_v5.rst`). SS, FF, clocks and routing had not reported at
-this commit, so the other routed and sign-off figures below still come from
-run
-`v4` (RTL f85b24e, flow 8bfcd6e) and run `v3` (RTL 732516f), and each
-names its run. Run `v4` routed with no violation in 3 h 15 min and its GDS
-passes DRC and LVS (`runs/signoff_v4.rst`). The full `signoff` run on run
-`v3`'s GDS ended `SIGNOFF OPEN` (`runs/signoff_v3.rst`, `runs/signoff.csv`).
+(`runs/route_v5.rst`). Its detailed route had 43,361 violations after the
+first pass (48,276 on run `v4`) and none after the ninth, in 3 h 53 min.
+On its GDS, made without the ECO round, DRC, LVS and the
+register-by-register rtl check pass. Sign-off's timing of that layout
+(`runs/signoff_v5.rst`) leaves few misses. Setup misses by 21.8 ps at SS on
+15 aligner endpoints, hold by 4.2, 4.9 and 10.3 ps at SS, TT and FF, 19
+pins break the slew limit at SS, and two clock pins break the 60 ps clock
+slew limit at TT. The port registers now lie within 36.3 ps of the mean
+clock arrival at every corner. The ECO round on that layout
+(`runs/eco_v5.rst`) repaired setup, hold and slew on extracted parasitics
+and moved the two stray clock sinks, but its detailed route had not ended
+at this commit. Runs `v6` and `v6b` (`runs/place_v6.rst`) stitch the scan
+chains clock gate by clock gate, which cut the hold endpoints after the
+tree from 9,637 to 3,055 and the hold buffers on scan-in pins from 8,035
+to 1,673. They have not been routed. The routing check, power and IR
+figures, equivalence and gate-level simulation below still come from runs
+`v3` and `v4`, and each names its run. The full `signoff` run on run `v3`'s
+GDS ended `SIGNOFF OPEN` (`runs/signoff_v3.rst`, `runs/signoff.csv`), and
+no `make signoff` from a clean checkout has been run.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -49,11 +53,11 @@ passes DRC and LVS (`runs/signoff_v4.rst`). The full `signoff` run on run
 | Mutants | the locked bars | 29 of 30, 16 of 20 in control; each survivor shown harmless by a lockstep run | 643b3bd, `signoff --only mutants`, `make lockstep` | met |
 | Cells | 258,000 synthesized (1.5 times the planned 172,000), buffers and ties aside | 1.6708e+05 | ee35a14, `signoff --only size` | met |
 | Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation | equiv and gatesim pass | ccbe234, full `signoff` run on run `v3` | met on run `v3` |
-| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | run `v5` on global-route RC: +7.69 ps. Run `v4`, routed: -72.7 ps (aligner), tone_valid -33.9 ps | 34af82b, run `v5` (flow); 8bfcd6e, run `v4`, `signoff --only` (slack) | open until run `v5` is routed and checked |
-| Hold at FF, 8 ps uncertainty | no violation | run `v5`, routed: -4.9 ps at TT; SS and FF not reported. On global-route RC: +7.14 ps. Run `v4`, routed: -42.2 ps at FF, -46.4 at SS | 34af82b, run `v5` (flow); 8bfcd6e, run `v4`, `signoff --only` (slack) | open |
-| Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | run `v5` after the tree: -16.3 to +19.0 ps at SS (placement RC). Run `v4`, routed: 68.0 ps at SS, 56.2 at TT, 50.0 at FF; slew passes | 34af82b, run `v5` (`flow/cts.tcl`); 8bfcd6e, run `v4`, `signoff --only` (clocks) | open |
-| Slew, capacitance, port buffers | 320 ps | run `v5`, routed: 1 pin over at TT (332.2 ps), SS not reported. On global-route RC: 1 pin over (362 ps). Run `v4`, routed: 172 pins over at SS, one 2.8 fF over its capacitance limit | 34af82b, run `v5` (flow); 8bfcd6e, run `v4`, `signoff --only` (electrical) | open |
-| Routing | M2 to M7 signals, detailed route clean | run `v5`: no router violation after nine passes, 1,100,157 um of wire; the routing check is running. Run `v4`: none after eight passes, DRC and LVS clean; the routing check did not report | 34af82b, run `v5`; 8bfcd6e, run `v4` | open |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | run `v5`, routed: -21.8 ps, 15 endpoints in the aligner's select ladder (the ECO round's repair reached +0.10 ps on extracted parasitics, not yet routed) | 34af82b, run `v5`, `signoff --only` (slack) | open |
+| Hold at FF, 8 ps uncertainty | no violation at any corner | run `v5`, routed: -10.3 ps at FF (90 endpoints, a lane's write data into the expanded store), -4.9 at TT, -4.2 at SS (`tone_ready` into the output stage) | 34af82b, run `v5`, `signoff --only` (slack) | open |
+| Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | run `v5`, routed: port registers within 36.3 ps at SS, 32.2 at TT, 31.3 at FF; two clock pins over 60 ps at TT (103.5 ps, `u_core_reset/meta_n`) | 34af82b, run `v5`, `signoff --only` (clocks) and `make clocks` | port registers met, clock slew open |
+| Slew, capacitance, port buffers | 320 ps | run `v5`, routed: 19 pins over at SS (worst 392.3 ps, `u_aligner/_28445_/B`), 1 at TT; no capacitance miss | 34af82b, run `v5`, `signoff --only` (electrical) | open |
+| Routing | M2 to M7 signals, detailed route clean | run `v5`: no router violation after nine passes, 1,100,157 um of wire; the routing check has not reported on any run | 34af82b, run `v5` | open |
 | Register-by-register RTL match | every register | run `v5`, routed netlist: every item passes (1,064 of 87,959 compare points by random simulation); run `v3`: 266 registers differ | 34af82b, run `v5`, `signoff --only rtl` | met on run `v5` |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
@@ -73,7 +77,9 @@ cost the aligner 1.1 ns after placement (`runs/place_buffer_chains.rst`),
 the macro clock pins and hold (`runs/clock_tree.rst`), the routing of
 runs `v3`, `v4` and `v5` (`runs/route_v3.rst`, `runs/route_v4.rst`,
 `runs/route_v5.rst`), the sign-off runs (`runs/signoff_v3.rst`,
-`runs/signoff_v4.rst`) and the hand-off views (`runs/views_v4.rst`).
+`runs/signoff_v4.rst`, `runs/signoff_v5.rst`), the ECO round on run `v5`
+(`runs/eco_v5.rst`), the scan chains stitched by clock gate
+(`runs/place_v6.rst`) and the hand-off views (`runs/views_v4.rst`).
 
 ## Layout of the repository
 
