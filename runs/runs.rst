@@ -60,6 +60,14 @@ v5g   route_v5.rst               global route      +7.69   0          +7.14  0  
 v5r   route_v5.rst               detailed route,   n/a     n/a        n/a    0         0        n/a      nine passes (43,361 after the first, 48,276 on
                                  final stage, GDS                                                        v4), 3 h 53 min at 14 threads, peak 48.9 GB;
                                                                                                          no ECO round
+v5e   eco_v5.rst                 ECO repair,       +0.10   0          +5.02  n/a       1,438    n/a      extracted RC, worst of SS, FF and TT, touched
+                                 detailed route                                        after             nets on wire-load models; first route stopped
+                                 running                                               pass 2            on DRT-1231 after 1 h 37 min
+v6c   place_v6.rst               clock tree        +9.78   0          +0.83  n/a       n/a      36,464   delay cells on the scalar table's write bits:
+                                                                                                         no fewer hold endpoints (9,630); stopped
+v6bc  place_v6.rst               clock tree        +0.17   0          -9.84  n/a       n/a      35,714   2e7c74d, scan chains by clock gate: 3,055 hold
+                                                                                                         endpoints, 1,673 hold buffers on scan-in pins
+                                                                                                         (8,035 on v5)
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -77,4 +85,8 @@ stages, timed with placement parasitics, and ``v3g`` its global route,
 timed with global-route parasitics. Run ``v4`` is ``make`` under its own
 ``build/flow`` on the RTL of commit f85b24e and the flow of commit 8bfcd6e,
 with the same outline and the same row conventions. Run ``v5`` is the same
-on the RTL of commit 73a7511 and the flow of commit 34af82b.
+on the RTL of commit 73a7511 and the flow of commit 34af82b, and ``v5e``
+its ECO round (flow of commits f59c0a1 and 109bcbf) in a build folder of
+its own. Runs ``v6`` (flow of commit cbe0932) and ``v6b`` (commit
+2e7c74d) take the same RTL to the tree and the global route, sharing the
+machine with the ECO round.
