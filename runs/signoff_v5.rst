@@ -75,3 +75,15 @@ layout. What is left is small and goes to the ECO round
   edge (103.5 ps), and a register of the aligner's reciprocal square root,
   70 um from its driver (63.7 ps).
 * 19 pins over the slew limit at SS, in the aligner and the grouped store.
+
+The routing check ran again on the renamed copy, alone at ``-j 4``
+(``--only routing``), and passed every item of its own. It failed only
+because the pending row still stood, which is now removed::
+
+    FAIL  routing      6 of 7 items passed, 2094 s
+            fail pending/*: nothing fails under the pending row alassio_smi:routing: remove the row
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: wire_length_um=1.1002e+06
+
+It checked the die in strips of two widths (17 and 21 um), each in six
+pieces, and took 35 minutes.

@@ -39,9 +39,9 @@ and moved the two stray clock sinks, but its detailed route had not ended
 at this commit. Runs `v6` and `v6b` (`runs/place_v6.rst`) stitch the scan
 chains clock gate by clock gate, which cut the hold endpoints after the
 tree from 9,637 to 3,055 and the hold buffers on scan-in pins from 8,035
-to 1,673. They have not been routed. The routing check, power and IR
-figures, equivalence and gate-level simulation below still come from runs
-`v3` and `v4`, and each names its run. The full `signoff` run on run `v3`'s
+to 1,673. They have not been routed. Sign-off's routing check passes on run `v5`'s
+final database. The power and IR figures, equivalence and gate-level
+simulation below still come from run `v3`, and each names its run. The full `signoff` run on run `v3`'s
 GDS ended `SIGNOFF OPEN` (`runs/signoff_v3.rst`, `runs/signoff.csv`), and
 no `make signoff` from a clean checkout has been run.
 
@@ -57,7 +57,7 @@ no `make signoff` from a clean checkout has been run.
 | Hold at FF, 8 ps uncertainty | no violation at any corner | run `v5`, routed: -10.3 ps at FF (90 endpoints, a lane's write data into the expanded store), -4.9 at TT, -4.2 at SS (`tone_ready` into the output stage) | 34af82b, run `v5`, `signoff --only` (slack) | open |
 | Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | run `v5`, routed: port registers within 36.3 ps at SS, 32.2 at TT, 31.3 at FF; two clock pins over 60 ps at TT (103.5 ps, `u_core_reset/meta_n`) | 34af82b, run `v5`, `signoff --only` (clocks) and `make clocks` | port registers met, clock slew open |
 | Slew, capacitance, port buffers | 320 ps | run `v5`, routed: 19 pins over at SS (worst 392.3 ps, `u_aligner/_28445_/B`), 1 at TT; no capacitance miss | 34af82b, run `v5`, `signoff --only` (electrical) | open |
-| Routing | M2 to M7 signals, detailed route clean | run `v5`: no router violation after nine passes, 1,100,157 um of wire; the routing check has not reported on any run | 34af82b, run `v5` | open |
+| Routing | M2 to M7 signals, detailed route clean | run `v5`: no router violation after nine passes, 1,100,157 um of wire; sign-off's routing check passes on its final database (no marker, open or short) | 34af82b, run `v5`, `signoff --only routing` | met on run `v5` |
 | Register-by-register RTL match | every register | run `v5`, routed netlist: every item passes (1,064 of 87,959 compare points by random simulation); run `v3`: 266 registers differ | 34af82b, run `v5`, `signoff --only rtl` | met on run `v5` |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
