@@ -60,9 +60,11 @@ ran with that pin's net routed afresh.
 The second attempt repeated the first two passes exactly (2,461 and then
 1,443 violations), passed the point where the first one stopped, and left
 1,438 after its third pass, which ran only around the markers (about 20
-minutes, 6 to 10 GB). It was still running when this record was written,
-and its later passes, the final stage, the GDS and sign-off's figures on
-them are not here yet.
+minutes, 6 to 10 GB). The next passes left 43, 17, 11 and 11 violations,
+each taking 10 to 25 minutes as the router works the last markers one
+worker at a time, as in run ``v5``'s own route. It was still running when
+this record was written, and its later passes, the final stage, the GDS and
+sign-off's figures on them are not here yet.
 
 Run time
 --------
@@ -89,6 +91,7 @@ Nets given up for routing                   216 (402 nets without wires)
 Repair time and memory                      15 min, 8.4 GB
 First route attempt                         stopped after 1 h 37 min
                                             (DRT-1231), 47.1 GB peak
-Second route attempt                        2,461, 1,443, 1,438
-                                            violations after passes 0 to 2
+Second route attempt                        2,461, 1,443, 1,438, 43, 17,
+                                            11, 11 violations after passes
+                                            0 to 6, still running
 ==========================================  ===========================
