@@ -150,7 +150,13 @@ After global placement, ``flow/scan_stitch.tcl`` traces each flop's clock
 to its port. The ``reg_clk`` flops form chain 15. The ``clk`` flops are cut
 into 15 columns of equal count from west to east, and each column's chain
 runs north along its west half and back south along its east half, so both
-ends lie near the south edge. Each ``scan_out`` port, tied low in the RTL,
+ends lie near the south edge. Along each half the flops behind one clock
+gate follow each other, the gates' groups in the order of their mean
+height. Stitched by height alone, most shift paths crossed between gated
+branches, whose clock paths share little, and after the tree 8,035 of run
+v5's 9,291 hold buffers sat on scan-in pins, 4,004 of them in the scalar
+table. Stitched by gate, run v6b needed 1,673 there
+(``runs/place_v6.rst``). Each ``scan_out`` port, tied low in the RTL,
 is driven by a buffer from its chain's last flop, and the tie and buffer
 that synthesis put on the port are removed with their net. SDFH has only QN, so a
 chain of odd length returns the shifted data inverted.
@@ -186,6 +192,12 @@ earlier by the group's mean offset. The nets above take one load more and
 no other register moves. Two rounds took run v5's port registers from
 -31.4..+56.2 ps to -16.3..+19.0 ps of the mean, with placement parasitics.
 
+The tree builder can also leave a lone register on a branch net, far from
+that net's driver. On run v5 two such clock pins read 103.5 and 63.7 ps of
+slew at TT. ``flow/stray_sinks.tcl`` moves every register more than 30 um
+from its net's driver to the nearest leaf net under the same root, when
+that leaf buffer is less than half as far away.
+
 The flow reads ``constraints/flow.sdc``, which is the functional SDC with
 ``scan_en`` released. The scan path between neighbouring flops then gets
 hold repair, while the setup of ``scan_en`` itself is left to the shift
@@ -199,18 +211,27 @@ M9 carry only power. The global router keeps back 65% of M2 and 50% of M3
 for pin access, and 20% of M4 to M7. Setup and hold are then repaired on
 global-route parasitics, which came closer to the extracted wires than the
 placement estimate (run v4: -17.4 ps after the tree, -52.0 at global
-route, -72.7 extracted). The repair runs outside the router's incremental
+route, -72.7 extracted). This repair times TT as well as SS and FF, with
+margins of 30 ps for setup and 20 ps for hold. Those are the gaps that run
+v5 showed between this stage and sign-off (setup +7.7 ps here and -21.8 at
+SS, hold +7.1 here and -10.3 at FF). The repair runs outside the router's incremental
 mode, and only the nets that it and the legalization touched are routed
 again. ASAP7's LEF has no antenna rules, so antenna repair finds nothing to
 do.
 
 The ECO stage reads the routed database with parasitics extracted by
-OpenRCX. It repairs slew and capacitance, then setup by resizing alone,
+OpenRCX, at SS, FF and TT. It moves stray tree sinks as above, and repairs
+slew and capacitance with 10% margins, then setup by resizing alone,
 which tries a cell's other Vt first and so keeps its wires, then hold with
 delay cells. Only added, resized and moved cells may move, and only the
 nets whose pins or cells changed lose their wires and are routed again. A
 pin that the router finds no access to on an untouched net (DRT-1231)
 makes that net lose its wires as well, and the route runs again.
+``ECO_REROUTE`` names such pins ahead of a rerun. The router builds workers
+over the whole die in its first two passes even for a few hundred nets, so
+a routed ECO on this block takes an hour or more (``runs/eco_v5.rst``).
+The repair before routing is meant to leave it nothing to do, and
+``flow/eco_route.tcl`` then skips the router.
 
 The final stage fills every row with filler cells (no decap, which can
 break spacing to wires placed before it) and writes the database, DEF and
