@@ -60,11 +60,17 @@ ran with that pin's net routed afresh.
 The second attempt repeated the first two passes exactly (2,461 and then
 1,443 violations), passed the point where the first one stopped, and left
 1,438 after its third pass, which ran only around the markers (about 20
-minutes, 6 to 10 GB). The next passes left 43, 17, 11 and 11 violations,
-each taking 10 to 25 minutes as the router works the last markers one
-worker at a time, as in run ``v5``'s own route. It was still running when
-this record was written, and its later passes, the final stage, the GDS and
-sign-off's figures on them are not here yet.
+minutes, 6 to 10 GB). The next passes left 43, 17, 11, 11 and 11
+violations, each taking 10 to 25 minutes as the router worked the last
+markers one worker at a time, as in run ``v5``'s own route, and the ninth
+left none::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 27:51:56, elapsed time = 03:17:18, memory = 4247.66 (MB), peak = 47792.92 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+The stage took 3 h 29 min with pin access, at 48.9 GB of peak resident
+memory. The final stage, extraction and GDS then took 5 minutes.
 
 Run time
 --------
@@ -92,6 +98,7 @@ Repair time and memory                      15 min, 8.4 GB
 First route attempt                         stopped after 1 h 37 min
                                             (DRT-1231), 47.1 GB peak
 Second route attempt                        2,461, 1,443, 1,438, 43, 17,
-                                            11, 11 violations after passes
-                                            0 to 6, still running
+                                            11, 11, 11, 0 violations after
+                                            passes 0 to 8; 3 h 29 min,
+                                            48.9 GB
 ==========================================  ===========================
