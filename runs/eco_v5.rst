@@ -72,6 +72,43 @@ left none::
 The stage took 3 h 29 min with pin access, at 48.9 GB of peak resident
 memory. The final stage, extraction and GDS then took 5 minutes.
 
+Sign-off on the result
+----------------------
+
+``signoff run --only slack,clocks,electrical,drc,lvs,rtl,routing -j 15``
+on the final database and GDS of the round, started at once, had reported
+these lines when this record was written::
+
+    PASS  drc          3 of 3 items passed, 1396 s
+    PASS  rtl          7 of 7 items passed, 1615 s
+    PASS  lvs          7 of 7 items passed, 2136 s
+
+Its timing reports (``timing/MODE/CORNER``) for TT and FF were written:
+no setup miss (worst +110.2 ps at TT, +151.2 ps at FF in the reports'
+first paths) and no slew miss, but hold misses on five input-port endpoints
+at each (-5.2 ps at TT from ``tone_ready`` into the output stage's head
+register, -9.8 ps at FF from ``grp_data`` into the input writer). The round
+timed hold at +5.02 ps on the same paths. The flow's sessions time all
+corners together, with one reference register for the port budgets, while
+sign-off sets the reference at each corner. So a margin of 5 ps on port
+paths was too little. SS, the routing check and the clocks check had not
+reported.
+
+The project's own clock report on the result (``make clocks``) shows that
+moving the core reset's first synchronizer stage to the nearest leaf net
+cured its slew (38.6 ps at most on any clock pin at TT) but put it on the
+latest leaf of the die, 73.6 ps after the mean arrival at SS and 59.2 ps at
+TT. It is a port register (``rst_n``), so it now breaks the 47.05 ps
+window::
+
+    clock_report func ss: FAIL (clk port register u_core_reset/meta_n$_DFF_P_/CLK is 73.6 ps from the mean)
+    clock_report func tt: FAIL (clk port register u_core_reset/meta_n$_DFF_P_/CLK is 59.2 ps from the mean)
+
+In the tree stage the port registers are balanced after ``stray_sinks.tcl``
+moves them, so a later run does not meet this. In the ECO round nothing
+balances them again, and the move should pick a leaf whose arrival matches,
+which ``stray_sinks.tcl`` does not yet do.
+
 Run time
 --------
 
