@@ -78,3 +78,27 @@ Hold WNS after the tree (ps)               +0.83             -9.84
 The hold repair after the tree stopped at -9.84 ps on the ``tone_ready``
 paths into the output stage's head register, which the global route's
 repair then takes up.
+
+Global route
+------------
+
+Run ``v6b``'s global route had no overflow, with about the same demand as
+run ``v5`` on M2 and M3 and 2% more wire, since the chains now jump
+between the groups of a gate::
+
+    M2              564380        317200           56.20%             0 /  0 /  0
+    M3             1230398        609659           49.55%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1458753 um
+    worst slack max -137.16
+    worst slack min -19.15
+    [INFO RSZ-0094] Found 953 endpoints with setup violations.
+
+Setup on global-route parasitics was -137.2 ps before repair, against
+-63.3 ps on run ``v5``, and the repair at three corners with margins of
+30 and 20 ps had not ended after more than three hours (255 CPU minutes)
+while it shared the machine with the ECO round and sign-off. Run ``v5``'s
+repair at two corners with 10 ps margins took about 10 minutes. So the new
+margins and the TT corner cost too much time at this stage as they stand,
+and the cause of the worse setup before repair has not been read. Run
+``v6b`` has not reached detailed routing, so the effect of the new chains
+on the router is not measured.
