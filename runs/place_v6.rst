@@ -1,5 +1,5 @@
 Runs v6 and v6b: scan chains by clock gate, stray tree sinks
-===========================================================
+============================================================
 
 Runs ``v6`` and ``v6b`` take the RTL of commit 73a7511 through the flow to
 the tree and the global route, to judge three changes before a full route:
