@@ -82,17 +82,26 @@ these lines when this record was written::
     PASS  drc          3 of 3 items passed, 1396 s
     PASS  rtl          7 of 7 items passed, 1615 s
     PASS  lvs          7 of 7 items passed, 2136 s
+    FAIL  electrical   13 of 14 items passed, 3732 s
+            fail pending/*: nothing fails under the pending row alassio_smi:electrical: remove the row
+    OPEN  slack        29 of 36 items passed, 3736 s
+            fail setup/func/SS: -0.002242 ns (at least 0), u_aligner/column_pick[7]$_DFF_P_/QN to u_aligner/operand_b_sum[66]$_DFF_P_/D; 1 of 59160 endpoints miss
+            fail hold/func/SS: -0.005079 ns (at least 0), tone_ready to u_tone_engine/output_stage/head_data[79]$_DFFE_PP_/D; 6 of 59158 endpoints miss
+            fail hold/func/TT: -0.005199 ns (at least 0), tone_ready to u_tone_engine/output_stage/head_data[79]$_DFFE_PP_/D; 19 of 59158 endpoints miss
+            fail hold/func/FF: -0.00975 ns (at least 0), grp_data[19] to u_input_writer/data1[19]$_DFFE_PP_/D; 62 of 59158 endpoints miss
 
-Its timing reports (``timing/MODE/CORNER``) for TT and FF were written:
-no setup miss (worst +110.2 ps at TT, +151.2 ps at FF in the reports'
-first paths) and no slew miss, but hold misses on five input-port endpoints
-at each (-5.2 ps at TT from ``tone_ready`` into the output stage's head
-register, -9.8 ps at FF from ``grp_data`` into the input writer). The round
-timed hold at +5.02 ps on the same paths. The flow's sessions time all
+The scan-shift mode failed the same slack items with the same figures.
+Every electrical item passes, so the slew misses of run ``v5`` are gone and
+that pending row is removed.
+
+Setup misses by 2.2 ps on one aligner endpoint at SS, where the round's
+resizing saw +0.10 ps. Hold misses only on input-port paths (``tone_ready``
+into the output stage's head register at SS and TT, ``grp_data`` into the
+input writer at FF), which the round timed at +5.02 ps or better. The flow's sessions time all
 corners together, with one reference register for the port budgets, while
 sign-off sets the reference at each corner. So a margin of 5 ps on port
-paths was too little. SS, the routing check and the clocks check had not
-reported.
+paths was too little. The routing check and the clocks check had not reported when this record
+was written.
 
 The project's own clock report on the result (``make clocks``) shows that
 moving the core reset's first synchronizer stage to the nearest leaf net

@@ -36,11 +36,12 @@ slew limit at TT. The port registers now lie within 36.3 ps of the mean
 clock arrival at every corner. The ECO round on that layout
 (`runs/eco_v5.rst`, run `v5e`) repaired setup, hold and slew on extracted
 parasitics and moved the two stray clock sinks. Its detailed route ended
-clean after nine passes in 3 h 29 min. On its GDS, DRC, LVS and the rtl
-check pass, and at TT and FF no setup or slew miss remains, but hold still
-misses by 5.2 ps at TT and 9.8 ps at FF on input ports (`tone_ready`,
-`grp_data`), and the core reset's first stage, moved to the latest leaf
-net, now lies 73.6 ps after the mean clock arrival at SS. Runs `v6` and `v6b` (`runs/place_v6.rst`) stitch the scan
+clean after nine passes in 3 h 29 min. On its GDS, DRC, LVS, the rtl
+check and every electrical item pass. Setup misses by 2.2 ps at SS on one
+aligner endpoint, hold by 5.1, 5.2 and 9.8 ps at SS, TT and FF on input
+ports (`tone_ready`, `grp_data`), and the core reset's first stage, moved
+to the latest leaf net, now lies 73.6 ps after the mean clock arrival at
+SS. Runs `v6` and `v6b` (`runs/place_v6.rst`) stitch the scan
 chains clock gate by clock gate, which cut the hold endpoints after the
 tree from 9,637 to 3,055 and the hold buffers on scan-in pins from 8,035
 to 1,673. They have not been routed. Sign-off's routing check passes on run `v5`'s
@@ -57,10 +58,10 @@ no `make signoff` from a clean checkout has been run.
 | Mutants | the locked bars | 29 of 30, 16 of 20 in control; each survivor shown harmless by a lockstep run | 643b3bd, `signoff --only mutants`, `make lockstep` | met |
 | Cells | 258,000 synthesized (1.5 times the planned 172,000), buffers and ties aside | 1.6708e+05 | ee35a14, `signoff --only size` | met |
 | Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation | equiv and gatesim pass | ccbe234, full `signoff` run on run `v3` | met on run `v3` |
-| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | run `v5`, routed: -21.8 ps, 15 endpoints in the aligner's select ladder (the ECO round's repair reached +0.10 ps on extracted parasitics, not yet routed) | 34af82b, run `v5`, `signoff --only` (slack) | open |
-| Hold at FF, 8 ps uncertainty | no violation at any corner | run `v5e` (after the ECO round): -9.8 ps at FF (5 endpoints, `grp_data` into the input writer), -5.2 at TT (`tone_ready` into the output stage). Run `v5`: -10.3 at FF, -4.9 at TT, -4.2 at SS | 109bcbf, run `v5e`; 34af82b, run `v5`; `signoff --only` (slack) | open |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | run `v5e` (after the ECO round): -2.2 ps, 1 endpoint in the aligner. Run `v5`: -21.8 ps, 15 endpoints | 109bcbf, run `v5e`; 34af82b, run `v5`; `signoff --only` (slack) | open |
+| Hold at FF, 8 ps uncertainty | no violation at any corner | run `v5e`: -9.8 ps at FF (62 endpoints, `grp_data` into the input writer), -5.2 at TT (19) and -5.1 at SS (6, `tone_ready` into the output stage). Run `v5`: -10.3 at FF, -4.9 at TT, -4.2 at SS | 109bcbf, run `v5e`; 34af82b, run `v5`; `signoff --only` (slack) | open |
 | Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | run `v5e`: clock-pin slew at most 38.6 ps at TT, but `u_core_reset/meta_n` 73.6 ps after the mean at SS (59.2 at TT). Run `v5`: port registers within 36.3 ps, two clock pins over 60 ps at TT | 109bcbf, run `v5e` (`make clocks`); 34af82b, run `v5`, `signoff --only` (clocks) | open |
-| Slew, capacitance, port buffers | 320 ps | run `v5`, routed: 19 pins over at SS (worst 392.3 ps, `u_aligner/_28445_/B`), 1 at TT; no capacitance miss | 34af82b, run `v5`, `signoff --only` (electrical) | open |
+| Slew, capacitance, port buffers | 320 ps | run `v5e`: no pin over at any corner, every electrical item passes. Run `v5`: 19 pins over at SS | 109bcbf, run `v5e`, `signoff --only` (electrical) | met on run `v5e` |
 | Routing | M2 to M7 signals, detailed route clean | run `v5`: no router violation after nine passes, 1,100,157 um of wire; sign-off's routing check passes on its final database (no marker, open or short) | 34af82b, run `v5`, `signoff --only routing` | met on run `v5` |
 | Register-by-register RTL match | every register | runs `v5` and `v5e`, routed netlists: every item passes (1,064 of 87,959 compare points by random simulation) | 109bcbf, run `v5e`, `signoff --only rtl` | met on run `v5e` |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
