@@ -108,7 +108,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_global_route.odb $(BUILD)/detail_route.key
 route: $(BUILD)/5_route.odb
 
 # timing repair on the routed database, with extracted parasitics
-$(BUILD)/eco.key: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/stray_sinks.tcl $(SETUP) FORCE
+$(BUILD)/eco.key: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/stray_sinks.tcl flow/hold_cells.tcl $(SETUP) FORCE
 	$(key)
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key

@@ -219,11 +219,38 @@ mode, and only the nets that it and the legalization touched are routed
 again. ASAP7's LEF has no antenna rules, so antenna repair finds nothing to
 do.
 
+The port budgets count from a reference register that the SDC picks from
+the clock arrivals it finds when it is read (the sign-off helper's
+``at_mean_arrival``). A session that reads the SDC before any parasitics
+picks it on unannotated clock wires. The ECO round of run v5e did so, and
+saw +5.02 ps of hold on the input ports where the right reference gives
+-9.5 ps at FF, which sign-off then found (-9.75). The global-route stage
+therefore reads the SDC again once its parasitics are estimated, and the
+ECO stage reads the SPEF, then the SDC, then the SPEF again (a load set
+after a SPEF is timed wrongly until it is read again).
+
 The ECO stage reads the routed database with parasitics extracted by
-OpenRCX, at SS, FF and TT. It moves stray tree sinks as above, and repairs
-slew and capacitance with 10% margins, then setup by resizing alone,
+OpenRCX, at SS, FF and TT. It moves stray tree sinks as above. A register
+on a port path that lies less than 5 ps inside the 47.05 ps window of the
+mean arrival (or outside it) at some corner then moves to the nearest leaf
+net, within 40 um, whose registers lie at least 15 ps inside the window at
+every corner. With no such leaf it gets a copy of its leaf buffer beside
+it, fed from the net up its branch whose arrival, with the new wire's delay
+estimated from the wire that feeds the present leaf buffer, brings it
+nearest the mean. The resets carry no port budget (they are asynchronous,
+bounded by a maximum delay that ignores clock latency, with no hold
+check), so their synchronizers' first stages are no port registers, here,
+in the tree stage, in ``scripts/clock_report.tcl`` and in sign-off's clocks
+check. No register met this rule in run v5e2, so this move has not yet
+been exercised on a routed layout. The stage then repairs
+slew and capacitance with 10% margins, then setup by resizing alone
+with a 5 ps margin,
 which tries a cell's other Vt first and so keeps its wires, then hold with
-delay cells. Only added, resized and moved cells may move, and only the
+delay cells and an 8 ps margin. The hold repair stops with RSZ-0064 on the
+input ports' paths, and ``flow/hold_cells.tcl`` then gives each endpoint
+still under the margin a delay cell of its own at its D pin, sized by the
+shortfall and made smaller while the endpoint's setup slack would fall
+under 5 ps. Only added, resized and moved cells may move, and only the
 nets whose pins or cells changed lose their wires and are routed again. A
 pin that the router finds no access to on an untouched net (DRT-1231)
 makes that net lose its wires as well, and the route runs again.

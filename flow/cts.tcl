@@ -98,7 +98,8 @@ estimate_parasitics -placement
 set port_inputs {}
 foreach port [all_inputs] {
     set name [get_name $port]
-    if {$name in {clk reg_clk scan_en} || [string match scan_in* $name]} continue
+    # the resets carry no port budget (flow/stray_sinks.tcl, PORT_FREE)
+    if {$name in {clk reg_clk scan_en rst_n reg_rst_n} || [string match scan_in* $name]} continue
     lappend port_inputs $port
 }
 set port_outputs {}
@@ -189,14 +190,7 @@ foreach round {1 2 3} {
 
         incr copies
         set name ${parent_name}_port$round
-        set copy [odb::dbInst_create $block [$parent getMaster] $name]
-        set copy_net [odb::dbNet_create $block ${name}_net]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $best
-        [$copy findITerm Y] connect $copy_net
-        lassign [$parent getLocation] x y
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
+        set copy_net [clock_buffer_copy $block $parent $name $best $parent]
         foreach member $members {
             set input [[$block findInst [lindex $member 0]] findITerm A]
             $input disconnect

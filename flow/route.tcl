@@ -22,6 +22,14 @@ set_global_routing_layer_adjustment M4-M7 0.2
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+# The SDC picks the port budgets' reference register from the arrivals
+# that it finds: read before any parasitics, it picked one on unannotated
+# clock wires (the ECO round of run v5e saw +5.02 ps of hold on the input
+# ports that way, where the right reference gave -9.5 ps at FF). It is
+# read again on global-route parasitics, and those are estimated again,
+# since a set_load after them is timed wrongly until then.
+read_sdc constraints/flow.sdc
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns

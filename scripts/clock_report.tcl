@@ -54,11 +54,16 @@ if {$parasitics eq "placement"} {
 }
 
 # port registers
-# Scan ports are data ports only in shift, where scan_en is free.
+# Scan ports are data ports only in shift, where scan_en is free. The
+# reset inputs carry no port budget: they are asynchronous, bounded by
+# set_max_delay -ignore_clock_latency with no hold check, so their
+# synchronizers' first stages are no port registers, as in sign-off's
+# clocks check (which passed on run v5e, where this script, counting
+# them, put u_core_reset/meta_n 73.6 ps from the mean at SS).
 set data_inputs {}
 foreach port [all_inputs] {
     set name [get_name $port]
-    if {$name in {clk reg_clk scan_en}} continue
+    if {$name in {clk reg_clk scan_en rst_n reg_rst_n}} continue
     if {$mode eq "func" && [string match scan_in* $name]} continue
     lappend data_inputs $port
 }

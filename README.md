@@ -38,10 +38,9 @@ clock arrival at every corner. The ECO round on that layout
 parasitics and moved the two stray clock sinks. Its detailed route ended
 clean after nine passes in 3 h 29 min. On its GDS, DRC, LVS, the rtl
 check and every electrical item pass. Setup misses by 2.2 ps at SS on one
-aligner endpoint, hold by 5.1, 5.2 and 9.8 ps at SS, TT and FF on input
-ports (`tone_ready`, `grp_data`), and the core reset's first stage, moved
-to the latest leaf net, now lies 73.6 ps after the mean clock arrival at
-SS. Runs `v6` and `v6b` (`runs/place_v6.rst`) stitch the scan
+aligner endpoint, and hold by 5.1, 5.2 and 9.8 ps at SS, TT and FF on
+input ports (`tone_ready`, `grp_data`). Every clocks item and the routing
+check pass on it. Runs `v6` and `v6b` (`runs/place_v6.rst`) stitch the scan
 chains clock gate by clock gate, which cut the hold endpoints after the
 tree from 9,637 to 3,055 and the hold buffers on scan-in pins from 8,035
 to 1,673. They have not been routed. Sign-off's routing check passes on run `v5`'s
@@ -60,7 +59,7 @@ no `make signoff` from a clean checkout has been run.
 | Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation | equiv and gatesim pass | ccbe234, full `signoff` run on run `v3` | met on run `v3` |
 | Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | run `v5e` (after the ECO round): -2.2 ps, 1 endpoint in the aligner. Run `v5`: -21.8 ps, 15 endpoints | 109bcbf, run `v5e`; 34af82b, run `v5`; `signoff --only` (slack) | open |
 | Hold at FF, 8 ps uncertainty | no violation at any corner | run `v5e`: -9.8 ps at FF (62 endpoints, `grp_data` into the input writer), -5.2 at TT (19) and -5.1 at SS (6, `tone_ready` into the output stage). Run `v5`: -10.3 at FF, -4.9 at TT, -4.2 at SS | 109bcbf, run `v5e`; 34af82b, run `v5`; `signoff --only` (slack) | open |
-| Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | run `v5e`: clock-pin slew at most 38.6 ps at TT, but `u_core_reset/meta_n` 73.6 ps after the mean at SS (59.2 at TT). Run `v5`: port registers within 36.3 ps, two clock pins over 60 ps at TT | 109bcbf, run `v5e` (`make clocks`); 34af82b, run `v5`, `signoff --only` (clocks) | open |
+| Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | run `v5e`: every clocks item passes; port registers within 37.4 ps of the mean at SS, clock-pin slew at most 38.6 ps at TT (`scripts/clock_report.tcl`, which now leaves the asynchronous resets' first stages out, as sign-off does) | 109bcbf, run `v5e`, `signoff --only clocks`; `scripts/clock_report.tcl` of this README's commit | met on run `v5e` |
 | Slew, capacitance, port buffers | 320 ps | run `v5e`: no pin over at any corner, every electrical item passes. Run `v5`: 19 pins over at SS | 109bcbf, run `v5e`, `signoff --only` (electrical) | met on run `v5e` |
 | Routing | M2 to M7 signals, detailed route clean | run `v5`: no router violation after nine passes, 1,100,157 um of wire; sign-off's routing check passes on its final database (no marker, open or short) | 34af82b, run `v5`, `signoff --only routing` | met on run `v5` |
 | Register-by-register RTL match | every register | runs `v5` and `v5e`, routed netlists: every item passes (1,064 of 87,959 compare points by random simulation) | 109bcbf, run `v5e`, `signoff --only rtl` | met on run `v5e` |
