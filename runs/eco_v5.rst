@@ -135,6 +135,30 @@ budget: they are asynchronous, bounded by ``set_max_delay
 counted them and so disagreed with sign-off. It now leaves ``rst_n`` and
 ``reg_rst_n`` out, as do the tree stage and the ECO round.
 
+Views and the project's own checks on the result
+-------------------------------------------------
+
+``make views``, ``make view-timing`` and the own checks ran on run
+``v5e``'s final database (``make -o`` on its database and GDS, 4 threads,
+in a later session). Each target ended with status 0 but ``clocks``, whose
+only failure was the core reset's first stage (above, since fixed in the
+script). The lines::
+
+    1010 arcs compared, 0 over the tolerance or missing, report in .../view_timing_alassio_smi_ss.rpt
+    worst rising_edge             -1.06 ps at scan_out[9] rise (OCV moves the flat figure by 38.56 ps)
+    VIEW TIMING PASS
+    1010 arcs compared, 0 over the tolerance or missing, report in .../view_timing_alassio_smi_ff.rpt
+    worst rising_edge             -0.70 ps at scan_out[9] rise (OCV moves the flat figure by 23.02 ps)
+    VIEW TIMING PASS
+    XCHECK PASS
+    SCAN PASS 16 chains, 2137 shift cycles
+    utilization: PASS die 249.75 x 248.40 um (62038 um2), aspect 1.005, logic 54.2% and with taps 54.6% of the core outside the macros
+    FIGURE slvt_pct 2.7 (5015 of 184126 cells)
+    vt_share: PASS
+
+``make check`` passed as well (every scan flop on the 16 chains, signals and
+clocks on M2 to M7, grid pins on M8 and M9).
+
 Run time
 --------
 

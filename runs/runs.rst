@@ -68,6 +68,12 @@ v6c   place_v6.rst               clock tree        +9.78   0          +0.83  n/a
 v6bc  place_v6.rst               clock tree        +0.17   0          -9.84  n/a       n/a      35,714   2e7c74d, scan chains by clock gate: 3,055 hold
                                                                                                          endpoints, 1,673 hold buffers on scan-in pins
                                                                                                          (8,035 on v5)
+v5e2  eco_v5e2.rst               ECO repair,       +5.18   0          +8.03  n/a       764      n/a      ea4ec20: SPEF before SDC, 5/8 ps margins, 208
+                                 detailed route                                        after             delay cells; 455 nets to route; 1,127 and 771
+                                 running                                               pass 2            violations after passes 0 and 1
+v6g   eco_v5e2.rst               global route      -137.2  -4,816     -19.2  0         n/a      n/a      ea4ec20's route stage on run v6b's tree: same
+                                                                                                         WNS as v6b before repair, worst
+                                                                                                         u_aligner/operand_a_diff[49]
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -90,3 +96,45 @@ its ECO round (flow of commits f59c0a1 and 109bcbf) in a build folder of
 its own. Runs ``v6`` (flow of commit cbe0932) and ``v6b`` (commit
 2e7c74d) take the same RTL to the tree and the global route, sharing the
 machine with the ECO round.
+
+Stage times and peak memory
+---------------------------
+
+Wall time and peak resident memory of each stage, from the stage-time log
+that the Makefile's recipes write (``/usr/bin/time``), and for synthesis
+and the floorplan of run ``v5`` from the files' times.
+
+==================================  =========================  ========  ========
+Stage                               Run                        Time      Peak
+==================================  =========================  ========  ========
+synthesis to floorplan              v5 (files' times)          about 1 h n/a
+global placement                    v6b                        6-7 min   2.5 GB
+placement and its repair            v6b                        30-49 min 2.1 GB
+clock tree and its repair           v6b                        29-32 min 3.9 GB
+global route and its repair         v5                         19.5 min  5.1 GB
+global route and its repair         v6b (30/20 ps margins,     over 3 h  n/a
+                                    three corners)             (stopped)
+detailed route                      v5                         4 h 1 min 48.9 GB
+ECO repair                          v5e                        15 min    8.4 GB
+ECO detailed route                  v5e (second attempt)       3 h 29    48.9 GB
+                                                               min
+final stage, extraction, GDS        v5e                        5 min     1.8 GB
+ECO repair                          v5e2                       19 min    10.9 GB
+sign-off checks drc, lvs, rtl,      v5e, ``--only``, -j 15     about     n/a
+electrical, slack                                              62 min
+sign-off routing check              v5e, ``--only``, -j 4      109 min   n/a
+==================================  =========================  ========  ========
+
+A ``make signoff`` from a clean checkout at run ``v5``'s pace takes about
+5 h 25 min from synthesis to the end of detailed routing, then the ECO
+round (repair and its route, 1 h 30 min to 3 h 30 min) and sign-off (about
+2 to 3 h for every check), against the 6 h 30 min allowed; and detailed
+routing peaks at 48.9 GB, against 44 GB. Three attempts at the router's
+time have been made: wider M2 and M3 global-route adjustments (run ``v5``:
+first-pass violations 48,276 down to 43,361, no shorter route), scan chains
+stitched by clock gate (run ``v6b``: hold buffers on scan-in pins 8,035
+down to 1,673 before routing, route not measured), and a repair before
+routing at all three corners with margins meant to leave the ECO round
+nothing to do (run ``v6b``: the global-route repair had not ended after
+3 h). None brings the run within the limit.
+

@@ -1,0 +1,108 @@
+Second ECO round on run v5e (run v5e2)
+======================================
+
+Run ``v5e`` (run ``v5`` after one ECO round, ``runs/eco_v5.rst``) left
+three timing misses in sign-off: setup -2.2 ps at SS on one aligner
+endpoint, and hold -5.1, -5.2 and -9.75 ps at SS, TT and FF on input-port
+paths (``tone_ready`` into the output stage's head register, ``grp_data``
+into the input writer). Run ``v5e2`` is the ECO stage of commit ea4ec20
+(the working tree of that commit before its last comment edits and the
+shared ``clock_buffer_copy`` procedure) run once more, in a build folder of
+its own, with run ``v5e``'s ECO-routed database (``5_eco.odb``) and its
+extraction (``6_final.spef``) taken as the routed input.
+
+Cause of the hold misses
+------------------------
+
+The flow's own timing of run ``v5e``'s final database, with the three
+corners loaded, the SPEF read first and the functional-mode SDC read after
+it, gives the same misses as sign-off: -9.5 ps at FF (``grp_data[19]`` to
+``u_input_writer/data1[19]``) and -4.9 ps at TT (``tone_ready`` to
+``head_data[79]``), against sign-off's -9.75 and -5.2. The ECO round of run
+``v5e`` had read the SDC before the SPEF. The SDC picks the port budgets'
+reference register (the sign-off helper's ``at_mean_arrival``) from the
+arrivals it finds when it is read, so that round's reference was picked on
+unannotated clock wires, and it timed these paths at +5.02 ps. With the
+SPEF read first, the round's first report reads::
+
+    worst slack max -2.24
+    worst slack min -9.52
+
+The global-route stage had the same order, and now reads the SDC again on
+its parasitics.
+
+Clocks
+------
+
+``make clocks`` had put the core reset's first synchronizer stage 73.6 ps
+after the mean arrival at SS on run ``v5e``. Sign-off's clocks check on the
+same database passes every item (``runs/eco_v5.rst``): it does not count
+the reset inputs' first stages as port registers, since the resets carry
+no port budget (asynchronous, bounded by ``set_max_delay
+-ignore_clock_latency`` with no hold check). ``scripts/clock_report.tcl``
+now leaves ``rst_n`` and ``reg_rst_n`` out as well, and passes on run
+``v5e`` in all six mode and corner runs::
+
+    clk: 29055 clock pins, insertion min 510.4 mean 569.6 max 643.2, skew 132.8, 428 port registers within 37.4 of the mean (0 over 47.05), slew max 52.5 (0 pins at 60 or more)
+    clock_report func ss: PASS
+
+Three earlier attempts of this round moved that register: to a leaf net
+240 um away, and then to a buffer of its own fed from the clock tree's
+second level 172 um away. Both were stopped before routing once sign-off's
+clocks check had passed without them.
+
+Repair
+------
+
+The round (19 min at 8 threads, 10.9 GB) moved no register, resized nine
+cells for setup with a 5 ps margin (six up, three to SLVT), and repaired
+hold with an 8 ps margin. ``repair_timing -hold`` found 242 endpoints under
+the margin, inserted 139 delay cells (HB4xp67) and stopped with
+``RSZ-0064`` at -7.7 ps on the head register's inputs. ``flow/hold_cells.tcl``
+then gave each of the 69 endpoints left a delay cell at its D pin (49
+HB1xp67, 20 HB2xp67), and a second pass found none under the margin::
+
+    [INFO RSZ-0051] Resized 9 instances: 6 up, 0 up match, 0 down, 3 VT
+    [INFO RSZ-0046] Found 242 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    hold_cells: round 1, 69 endpoints under 8 ps, 69 delay cells, 0 swaps to a smaller cell, 0 left or noted
+    hold_cells: round 2, 0 endpoints under 8 ps, 0 delay cells, 0 swaps to a smaller cell, 0 left or noted
+    worst slack max 5.18
+    worst slack min 8.03
+
+The new and resized cells' nets had lost their wires in the resizer's own
+edits (364 nets without wires, every net of a new or resized cell among
+them, checked by listing both databases' instances and nets), so the
+script's own count of further nets to route was 0.
+
+Detailed route
+--------------
+
+``flow/eco_route.tcl`` (14 threads, jemalloc) found 455 nets without
+wires. As in run ``v5e``, its first two passes built workers over the whole
+die, each taking about 36 minutes and up to about 46 GB, and they left
+fewer violations than run ``v5e``'s round (2,461 and 1,443 there)::
+
+    eco_route: 455 nets without wires
+    [INFO DRT-0199]   Number of violations = 1127.
+    [INFO DRT-0199]   Number of violations = 771.
+    [INFO DRT-0199]   Number of violations = 764.
+
+The route was in its fourth pass when this part of the record was written.
+
+Global route of run v6b's tree with this flow (run v6g)
+-------------------------------------------------------
+
+The global-route stage of commit ea4ec20 (the SDC read again on
+global-route parasitics) ran on run ``v6b``'s clock-tree database at 4
+threads, beside the route above. Routing took 12 min 21 s without
+overflow, and the timing before repair equals run ``v6b``'s: setup
+-137.16 ps and hold -19.15 ps, so the reference register's choice does not
+explain that stage's setup. The worst endpoint is
+``u_aligner/operand_a_diff[49]``, the aligner's select path of class 1,
+which read -63.3 ps at the same point of run ``v5``. Between the two runs
+the RTL is the same; the flow changed in the scan chains' stitching (by
+clock gate) and in the tree stage's stray-sink moves. Which of them cost
+the aligner about 74 ps at global route has not been traced: its routed
+path was not read. The repair (949 endpoints under the
+30 ps margin) was running when this part of the record was written.

@@ -40,7 +40,15 @@ clean after nine passes in 3 h 29 min. On its GDS, DRC, LVS, the rtl
 check and every electrical item pass. Setup misses by 2.2 ps at SS on one
 aligner endpoint, and hold by 5.1, 5.2 and 9.8 ps at SS, TT and FF on
 input ports (`tone_ready`, `grp_data`). Every clocks item and the routing
-check pass on it. Runs `v6` and `v6b` (`runs/place_v6.rst`) stitch the scan
+check pass on it. Its remaining hold misses came from the ECO round's own
+timing: it read the SDC before the SPEF, so the port budgets' reference
+register was picked on unannotated clock wires and the round saw +5.02 ps
+where the flow's timing of its result reads -9.5 ps at FF. Run `v5e2`
+(`runs/eco_v5e2.rst`) is the ECO stage of commit ea4ec20, with that order
+fixed and delay cells for the endpoints that the hold repair leaves, run
+once more on run `v5e`'s database: after repair it read +5.18 ps of setup
+and +8.03 ps of hold at the worst corner. Its detailed route is recorded
+there; sign-off's checks of its layout had not run at this commit. Runs `v6` and `v6b` (`runs/place_v6.rst`) stitch the scan
 chains clock gate by clock gate, which cut the hold endpoints after the
 tree from 9,637 to 3,055 and the hold buffers on scan-in pins from 8,035
 to 1,673. They have not been routed. Sign-off's routing check passes on run `v5`'s
@@ -64,15 +72,15 @@ no `make signoff` from a clean checkout has been run.
 | Routing | M2 to M7 signals, detailed route clean | run `v5`: no router violation after nine passes, 1,100,157 um of wire; sign-off's routing check passes on its final database (no marker, open or short) | 34af82b, run `v5`, `signoff --only routing` | met on run `v5` |
 | Register-by-register RTL match | every register | runs `v5` and `v5e`, routed netlists: every item passes (1,064 of 87,959 compare points by random simulation) | 109bcbf, run `v5e`, `signoff --only rtl` | met on run `v5e` |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
-| Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | ccbe234, run `v3` (`make check`) | met |
+| Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | 08093ae, run `v5e` (`make check`) | met |
 | Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | ccbe234, full `signoff` run | met on run `v3` |
-| SLVT share | at most 32% of cells | 2.5% | ccbe234, run `v3` (`make vt-share`) | met on run `v3` |
+| SLVT share | at most 32% of cells | 2.7% (5,015 of 184,126 cells) | 08093ae, run `v5e` (`make vt-share`) | met on run `v5e` |
 | Static IR drop per rail | 3% at SS with 3 mW per macro | passes | ccbe234, full `signoff` run (ir) | met on run `v3` |
-| Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,128 shift cycles | ccbe234, run `v3` (`make scan-sim`) | met on run `v3` |
+| Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,137 shift cycles | 08093ae, run `v5e` (`make scan-sim`) | met on run `v5e` |
 | Four-state check | no control output unknown after reset | 0 unknowns | 73a7511 (`make xcheck`) | met |
 | DRC, LVS | clean | run `v5e`: both pass; run `v5`: both pass | 109bcbf, run `v5e`, `signoff --only` (drc, lvs) | met on run `v5e` |
 | Power, workload activity at TT | reported | 120.97 mW; the macros' share rests on their typical-only Liberty and is an estimate | ccbe234, full `signoff` run on run `v3` (power) | reported |
-| Hand-off views | Liberty within 2 ps of flat timing | run `v4`: worst -1.13 ps over 1,008 arcs | c2472b9, run `v4` (`make view-timing`) | met on run `v4` |
+| Hand-off views | Liberty within 2 ps of flat timing | run `v5e`: worst -1.06 ps at SS and -0.70 at FF over 1,010 arcs each. Run `v4`: -1.13 ps over 1,008 arcs | 08093ae, run `v5e` (`make views view-timing`); c2472b9, run `v4` | met on run `v5e` |
 
 `signoff/pending` lists every open item with its figure. The records under
 `runs/` give the causes and fixes: the synthesis recipe and the cell count
