@@ -212,9 +212,12 @@ for pin access, and 20% of M4 to M7. Setup and hold are then repaired on
 global-route parasitics, which came closer to the extracted wires than the
 placement estimate (run v4: -17.4 ps after the tree, -52.0 at global
 route, -72.7 extracted). This repair times TT as well as SS and FF, with
-margins of 30 ps for setup and 20 ps for hold. Those are the gaps that run
-v5 showed between this stage and sign-off (setup +7.7 ps here and -21.8 at
-SS, hold +7.1 here and -10.3 at FF). The repair runs outside the router's incremental
+margins of 10 ps for setup and 8 ps for hold. Margins of 30 and 20 ps
+(the gaps that run v5 showed between this stage and sign-off) kept the
+repair busy for hours on run v6b's tree (run v6g, ``runs/eco_v5e2.rst``):
+the setup margin cannot be met on the aligner, and 19,178 endpoints lay
+under the hold margin. Run v5's hold gap was on input-port paths and came
+from the reference register's choice, which is fixed. The repair runs outside the router's incremental
 mode, and only the nets that it and the legalization touched are routed
 again. ASAP7's LEF has no antenna rules, so antenna repair finds nothing to
 do.

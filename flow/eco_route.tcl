@@ -31,6 +31,12 @@ puts "eco_route: $open_nets nets without wires"
 # The router can stop on a pin that it finds no access to (DRT-1231), on a
 # net that the repair did not touch. That net loses its wires as well and
 # the route runs again, at most five times.
+# Run v5e2's route reached no violation after 2 h 37 min, and was lost
+# because its build folder had no reports folder for the marker file: the
+# router's error came after the route, and the database was not written.
+# The folder is made here, and a route that ends in any error other than
+# DRT-1231 still writes its database, as 5_eco_failed.odb, before stopping.
+file mkdir $build/reports
 if {$open_nets > 0} {
     for {set attempt 1} {1} {incr attempt} {
         # The error names only its code, so the pin is read from the router's messages.
@@ -39,6 +45,7 @@ if {$open_nets > 0} {
         set output [utl::teeStringEnd]
         if {!$failed} break
         if {$attempt == 5 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
+            write_db $build/5_eco_failed.odb
             error $message
         }
         set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]

@@ -44,9 +44,16 @@ report_tns
 # sign-off's extraction: setup +7.7 ps here and -21.8 at SS (the aligner's
 # select paths), hold +7.1 here and -10.3 at FF (a lane's write data into
 # the expanded store).
+# Those hold misses were on input-port paths, and came from the reference
+# register picked before any parasitics (above), not from the wires. With
+# 30 and 20 ps on run v6b's tree (run v6g), the setup repair worked 65 min
+# and ended at -0.9 ps, short of its margin, and the hold repair then found
+# 19,178 endpoints under 20 ps at the three corners; it had not ended after
+# 3 h on run v6b. The margins are now 10 ps for setup and 8 for hold, as
+# in the ECO round; the ECO round repairs what extraction then shows.
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-repair_timing -setup -setup_margin 30 -max_utilization 78
-repair_timing -hold -hold_margin 20 -max_utilization 78
+repair_timing -setup -setup_margin 10 -max_utilization 78
+repair_timing -hold -hold_margin 8 -max_utilization 78
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

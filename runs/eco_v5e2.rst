@@ -88,7 +88,28 @@ fewer violations than run ``v5e``'s round (2,461 and 1,443 there)::
     [INFO DRT-0199]   Number of violations = 771.
     [INFO DRT-0199]   Number of violations = 764.
 
-The route was in its fourth pass when this part of the record was written.
+The next passes worked only around the markers (4 to 6 GB) and left 28
+violations, then none after the fifth pass::
+
+    [INFO DRT-0199]   Number of violations = 28.
+    [INFO DRT-0267] cpu time = 04:01:07, elapsed time = 00:26:19, memory = 5027.99 (MB), peak = 47822.50 (MB)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 00:24:12, elapsed time = 00:19:54, memory = 3941.00 (MB), peak = 47822.50 (MB)
+    [ERROR ODB-0269] Unable to open /var/cache/alassio_smi/v5e2/flow/reports/5_eco_drc.rpt to write markers
+    Error: eco_route.tcl, 49 ODB-0269
+
+The route had ended clean after 2 h 37 min (peak 48.97 GB), but this
+run's build folder, made by hand, had no ``reports`` folder for the
+router's marker file. The router's error came after the route, and the
+script wrote no database, so the routed result was lost. Nothing of this
+run's layout has been checked. ``eco_route.tcl`` now makes that folder,
+and writes ``5_eco_failed.odb`` before stopping on any error that it
+cannot retry. The repaired database (``5_eco_grt.odb``) is kept, so the
+route can run again from it.
+
+So the round's route of 455 nets took five passes instead of run ``v5e``'s
+nine: pass 0 took about 36 minutes, pass 1 41 minutes, and passes 2 to 4
+24, 26 and 20 minutes.
 
 Global route of run v6b's tree with this flow (run v6g)
 -------------------------------------------------------
@@ -104,5 +125,21 @@ which read -63.3 ps at the same point of run ``v5``. Between the two runs
 the RTL is the same; the flow changed in the scan chains' stitching (by
 clock gate) and in the tree stage's stray-sink moves. Which of them cost
 the aligner about 74 ps at global route has not been traced: its routed
-path was not read. The repair (949 endpoints under the
-30 ps margin) was running when this part of the record was written.
+path was not read.
+
+The setup repair (949 endpoints under the 30 ps margin) worked for about
+65 minutes and ended at -0.91 ps, short of its margin, after resizing 2,241
+cells (1,524 of them to another Vt) and inserting 212 buffers. The hold
+repair then found 19,178 endpoints under its 20 ps margin at the three
+corners::
+
+    [INFO RSZ-0051] Resized 2241 instances: 717 up, 0 up match, 0 down, 1524 VT
+    [INFO RSZ-0046] Found 19178 endpoints with hold violations.
+
+The run was stopped there. So the margins of 30 and 20 ps are why this
+stage ran for hours on run ``v6b``: the setup margin cannot be met on the
+aligner and the repair works until it gives up, and the hold margin puts a
+third of all endpoints under repair. The 20 ps hold margin had been sized
+from run ``v5``'s gap on input-port paths, which was the reference
+register's choice, not the wires. The stage's margins are now 10 ps for
+setup and 8 for hold; run ``v6h`` takes run ``v6b``'s tree through it.

@@ -68,12 +68,14 @@ v6c   place_v6.rst               clock tree        +9.78   0          +0.83  n/a
 v6bc  place_v6.rst               clock tree        +0.17   0          -9.84  n/a       n/a      35,714   2e7c74d, scan chains by clock gate: 3,055 hold
                                                                                                          endpoints, 1,673 hold buffers on scan-in pins
                                                                                                          (8,035 on v5)
-v5e2  eco_v5e2.rst               ECO repair,       +5.18   0          +8.03  n/a       764      n/a      ea4ec20: SPEF before SDC, 5/8 ps margins, 208
-                                 detailed route                                        after             delay cells; 455 nets to route; 1,127 and 771
-                                 running                                               pass 2            violations after passes 0 and 1
+v5e2  eco_v5e2.rst               ECO repair,       +5.18   0          +8.03  n/a       0        n/a      ea4ec20: SPEF before SDC, 5/8 ps margins, 208
+                                 detailed route                                                          delay cells; 455 nets routed clean in five
+                                 (database lost)                                                         passes, 2 h 37 min, 48.97 GB; not written
+                                                                                                         (no reports folder)
 v6g   eco_v5e2.rst               global route      -137.2  -4,816     -19.2  0         n/a      n/a      ea4ec20's route stage on run v6b's tree: same
-                                                                                                         WNS as v6b before repair, worst
-                                                                                                         u_aligner/operand_a_diff[49]
+                                 repair, stopped                                                         WNS as v6b, worst u_aligner/operand_a_diff[49];
+                                                                                                         setup repair 65 min to -0.91 (margin 30),
+                                                                                                         then 19,178 hold endpoints under 20
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -120,6 +122,9 @@ ECO detailed route                  v5e (second attempt)       3 h 29    48.9 GB
                                                                min
 final stage, extraction, GDS        v5e                        5 min     1.8 GB
 ECO repair                          v5e2                       19 min    10.9 GB
+ECO detailed route                  v5e2 (five passes)         2 h 37    48.97 GB
+                                                               min
+global-route setup repair           v6g (30 ps margin)         65 min    n/a
 sign-off checks drc, lvs, rtl,      v5e, ``--only``, -j 15     about     n/a
 electrical, slack                                              62 min
 sign-off routing check              v5e, ``--only``, -j 4      109 min   n/a

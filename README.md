@@ -47,8 +47,11 @@ where the flow's timing of its result reads -9.5 ps at FF. Run `v5e2`
 (`runs/eco_v5e2.rst`) is the ECO stage of commit ea4ec20, with that order
 fixed and delay cells for the endpoints that the hold repair leaves, run
 once more on run `v5e`'s database: after repair it read +5.18 ps of setup
-and +8.03 ps of hold at the worst corner. Its detailed route is recorded
-there; sign-off's checks of its layout had not run at this commit. Runs `v6` and `v6b` (`runs/place_v6.rst`) stitch the scan
+and +8.03 ps of hold at the worst corner. Its detailed route ended with no
+violation after five passes (2 h 37 min), but the route's database was
+lost: the build folder had no folder for the router's marker file, and
+the script stopped before writing it (fixed). No check has run on that
+layout. Runs `v6` and `v6b` (`runs/place_v6.rst`) stitch the scan
 chains clock gate by clock gate, which cut the hold endpoints after the
 tree from 9,637 to 3,055 and the hold buffers on scan-in pins from 8,035
 to 1,673. They have not been routed. Sign-off's routing check passes on run `v5`'s
