@@ -54,6 +54,11 @@ report_tns
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -setup -setup_margin 10 -max_utilization 78
 repair_timing -hold -hold_margin 8 -max_utilization 78
+# The hold repair stops with RSZ-0064 on the input ports' paths (run v6h:
+# -15.3 ps left on tone_ready into the output stage's head register), as
+# in the ECO round; those endpoints get delay cells of their own.
+source flow/hold_cells.tcl
+puts "route: [hold_cells 8 3] delay cells at endpoints that the hold repair left"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

@@ -143,3 +143,25 @@ third of all endpoints under repair. The 20 ps hold margin had been sized
 from run ``v5``'s gap on input-port paths, which was the reference
 register's choice, not the wires. The stage's margins are now 10 ps for
 setup and 8 for hold; run ``v6h`` takes run ``v6b``'s tree through it.
+
+Global route with 10 and 8 ps margins (run v6h)
+-----------------------------------------------
+
+The same stage with a setup margin of 10 ps and a hold margin of 8 ps
+(8 threads) took 33.8 minutes in all, global routing 7 min 39 s of it,
+at 6.3 GB. The setup repair took run ``v6b``'s tree from -137.2 ps to
++8.2 ps. The hold repair found 168 endpoints under its margin and left
+-15.3 ps on ``tone_ready`` into the output stage's head register, the
+paths that the ECO round's hold repair also leaves (RSZ-0064)::
+
+    [INFO RSZ-0094] Found 636 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 972 instances: 341 up, 0 up match, 0 down, 631 VT
+    [INFO RSZ-0046] Found 168 endpoints with hold violations.
+        final |       0 |       0 |            0 |    +0.0% | -15.327 | -117.187 | u_tone_engine/output_stage/head_data[0]$_DFFE_PP_/D
+    worst slack max 8.23
+    worst slack min -15.49
+
+So the stage that had not ended in 3 h on run ``v6b`` ends in 34 minutes,
+with the aligner's setup met at global route. The global-route stage now
+gives the endpoints that its hold repair leaves delay cells of their own
+(``flow/hold_cells.tcl``), as the ECO round does; run ``v6i`` tries that.

@@ -76,6 +76,8 @@ v6g   eco_v5e2.rst               global route      -137.2  -4,816     -19.2  0  
                                  repair, stopped                                                         WNS as v6b, worst u_aligner/operand_a_diff[49];
                                                                                                          setup repair 65 min to -0.91 (margin 30),
                                                                                                          then 19,178 hold endpoints under 20
+v6h   eco_v5e2.rst               global route      +8.23   0          -15.49 0         n/a      n/a      margins 10 and 8 ps: the stage ends in 33.8
+                                 and its repair                                                          min at 6.3 GB; hold left on tone_ready paths
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -125,6 +127,7 @@ ECO repair                          v5e2                       19 min    10.9 GB
 ECO detailed route                  v5e2 (five passes)         2 h 37    48.97 GB
                                                                min
 global-route setup repair           v6g (30 ps margin)         65 min    n/a
+global route and its repair         v6h (10/8 ps margins)      33.8 min  6.3 GB
 sign-off checks drc, lvs, rtl,      v5e, ``--only``, -j 15     about     n/a
 electrical, slack                                              62 min
 sign-off routing check              v5e, ``--only``, -j 4      109 min   n/a
