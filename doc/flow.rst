@@ -217,7 +217,10 @@ margins of 10 ps for setup and 8 ps for hold. Margins of 30 and 20 ps
 repair busy for hours on run v6b's tree (run v6g, ``runs/eco_v5e2.rst``):
 the setup margin cannot be met on the aligner, and 19,178 endpoints lay
 under the hold margin. Run v5's hold gap was on input-port paths and came
-from the reference register's choice, which is fixed. The repair runs outside the router's incremental
+from the reference register's choice, which is fixed. The endpoints that
+the hold repair leaves with RSZ-0064 (``tone_ready`` into the output
+stage's head register on run v6h) get delay cells of their own from
+``flow/hold_cells.tcl``, as in the ECO round. The repair runs outside the router's incremental
 mode, and only the nets that it and the legalization touched are routed
 again. ASAP7's LEF has no antenna rules, so antenna repair finds nothing to
 do.

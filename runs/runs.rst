@@ -144,5 +144,9 @@ stitched by clock gate (run ``v6b``: hold buffers on scan-in pins 8,035
 down to 1,673 before routing, route not measured), and a repair before
 routing at all three corners with margins meant to leave the ECO round
 nothing to do (run ``v6b``: the global-route repair had not ended after
-3 h). None brings the run within the limit.
+3 h). None brings the run within the limit. The last one's cause was its
+margins (run ``v6g``): with 10 and 8 ps the stage ends in 34 minutes (run
+``v6h``), and the ECO round of run ``v5e2`` routed in five passes (2 h 37
+min) where run ``v5e``'s took nine (3 h 29 min). Detailed routing, at 4 h
+and 48.9 GB on run ``v5``, is still the stage that breaks both limits.
 
