@@ -88,7 +88,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(BUILD)/cts.key
 cts: $(BUILD)/4_cts.odb
 
 # routing
-$(BUILD)/route.key: flow/route.tcl flow/hold_cells.tcl $(SETUP) FORCE
+$(BUILD)/route.key: flow/route.tcl $(SETUP) FORCE
 	$(key)
 
 $(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key

@@ -219,8 +219,10 @@ the setup margin cannot be met on the aligner, and 19,178 endpoints lay
 under the hold margin. Run v5's hold gap was on input-port paths and came
 from the reference register's choice, which is fixed. The endpoints that
 the hold repair leaves with RSZ-0064 (``tone_ready`` into the output
-stage's head register on run v6h) get delay cells of their own from
-``flow/hold_cells.tcl``, as in the ECO round. The repair runs outside the router's incremental
+stage's head register on run v6h, -15.3 ps) are left to the ECO round:
+delay cells of their own there (run v6i) met hold but left setup at
+-14.7 ps on the same endpoints, whose window is too narrow at global route
+for both. The repair runs outside the router's incremental
 mode, and only the nets that it and the legalization touched are routed
 again. ASAP7's LEF has no antenna rules, so antenna repair finds nothing to
 do.

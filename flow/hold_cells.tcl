@@ -9,6 +9,11 @@
 # falls under 5 ps, the cell is swapped for the next smaller one, down to
 # the smallest; an endpoint with under 10 ps of setup slack is left alone.
 # Up to ROUNDS rounds; each reports what it did and left.
+# Weakness: where even the smallest cell leaves the setup slack under 5 ps,
+# or under zero, the cell stays and the endpoint is only reported. In the
+# global-route stage of run v6i that left 8 head-register endpoints at up
+# to -7.1 ps of setup, and the stage no longer calls this procedure.
+# In run v5e2's ECO round no endpoint was left so.
 set HOLD_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc hold_cells {margin rounds} {

@@ -55,10 +55,10 @@ unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -setup -setup_margin 10 -max_utilization 78
 repair_timing -hold -hold_margin 8 -max_utilization 78
 # The hold repair stops with RSZ-0064 on the input ports' paths (run v6h:
-# -15.3 ps left on tone_ready into the output stage's head register), as
-# in the ECO round; those endpoints get delay cells of their own.
-source flow/hold_cells.tcl
-puts "route: [hold_cells 8 3] delay cells at endpoints that the hold repair left"
+# -15.3 ps left on tone_ready into the output stage's head register). Delay
+# cells of their own there (flow/hold_cells.tcl, run v6i) met hold but left
+# setup at -14.7 ps on the same endpoints: at global route the window of
+# those paths is too narrow for both, so they are left to the ECO round.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

@@ -165,3 +165,22 @@ So the stage that had not ended in 3 h on run ``v6b`` ends in 34 minutes,
 with the aligner's setup met at global route. The global-route stage now
 gives the endpoints that its hold repair leaves delay cells of their own
 (``flow/hold_cells.tcl``), as the ECO round does; run ``v6i`` tries that.
+
+Run ``v6i`` (the same with ``flow/hold_cells.tcl`` after the hold repair)
+took 42.3 minutes at 6.3 GB. The delay cells met hold, but setup fell on
+the same head-register endpoints::
+
+    hold_cells: round 1, 52 endpoints under 8 ps, 52 delay cells, 15 swaps to a smaller cell, 29 left or noted
+    hold_cells: round 2, 8 endpoints under 8 ps, 7 delay cells, 7 swaps to a smaller cell, 8 left or noted
+    hold_cells: u_tone_engine/output_stage/head_data[2]$_DFFE_PP_/D (setup slack -7.051581 ps with HB1xp67_ASAP7_75t_L)
+    worst slack max -14.70
+    worst slack min 3.17
+
+The paths from ``tone_ready`` (612 ps of the 941 ps period outside the
+block, 0 ps of hold) into the 128 head-register bits leave too narrow a
+window at global route for both checks. ``flow/hold_cells.tcl`` keeps its
+smallest cell there even with the setup slack below zero, which is a
+weakness listed in the script. The global-route stage does not call it,
+and those endpoints are left to the ECO round. The lasting fix would be
+less fanout or logic behind ``tone_ready`` inside the block, which is an
+RTL change and has not been made.

@@ -78,6 +78,9 @@ v6g   eco_v5e2.rst               global route      -137.2  -4,816     -19.2  0  
                                                                                                          then 19,178 hold endpoints under 20
 v6h   eco_v5e2.rst               global route      +8.23   0          -15.49 0         n/a      n/a      margins 10 and 8 ps: the stage ends in 33.8
                                  and its repair                                                          min at 6.3 GB; hold left on tone_ready paths
+v6i   eco_v5e2.rst               global route      -14.70  -233       +3.17  0         n/a      n/a      v6h with delay cells for what the hold repair
+                                 and its repair                                                          left: hold met, setup lost on the same
+                                                                                                         tone_ready endpoints; not kept in the flow
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
