@@ -190,8 +190,11 @@ on the RTL of commit 73a7511 (``signoff run --only
 design,bench,coverage,mutants``). Every run passes, and the coverage and
 mutant figures below are unchanged, with the same five survivors. The unit
 benches and the four-state check were not rerun, since neither they nor the
-RTL changed, and the lockstep runs of ``tests/mutants/run.sh`` were not rerun
-with the new reads.
+RTL changed. The lockstep runs of ``tests/mutants/run.sh`` were rerun with
+the new reads at commit a8be27c (``make lockstep``, 16 min): every survivor
+below changes no output in any of the twelve runs, ``test=resets_cross``
+included (``test=random_start`` starts from zeros here, as every lockstep
+run does).
 
 Mutants
 ~~~~~~~
@@ -209,7 +212,9 @@ carries every survivor behind ``+mutant=N``. It builds the testbench around
 both, so the bench sees the mutated copy, while every output of both copies
 is compared at every cycle of its clock, valid or not. Each of the twelve runs
 then starts from zeros, since the two copies would otherwise start from
-different random values. That is 402,012 compared cycles for each mutant.
+different random values. That is 408,163 compared cycles for each mutant
+in the run at commit a8be27c (402,012 in the earlier run, before the reads
+in the first cycle after each reset were added).
 With ``+mutant=0`` every run passes with no difference. The same script runs
 ``tests/mutants/square_tb.v``, which puts all 65,536 roots through the
 squarer of the scalar unit with and without mutant 27. It fails unless the
