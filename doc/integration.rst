@@ -4,10 +4,11 @@ Integration notes
 These notes are for the chip team that places Alassio-SMI in the baseband.
 The tri-band chip carries three instances, one per radio, and each is the
 same hard block with its own clocks and resets. Every layout figure below
-comes from run ``v4`` (commit 8bfcd6e of the flow), which is routed without
-violations but not signed off: setup misses by 72.7 ps at SS and hold by
-42.2 ps at FF (``runs/signoff_v4.rst``). The views will be written again
-from the database that signs off.
+comes from run ``v5e2`` (``runs/eco_v5e2.rst``): run ``v5`` after two ECO
+rounds, whose final database the views of release 1.0 are written from
+(``make views`` and ``make view-timing`` at commit a8be27c on that
+database). Sign-off's timing of that layout meets setup and hold at every
+corner in both modes (the full ``signoff`` run of ``runs/eco_v5e2.rst``).
 
 The instance
 ------------
@@ -59,7 +60,7 @@ south edge, ``clk`` at its centre. In scan shift both run at 100 MHz. The
 block's clock tree is built inside it, so the parent sees one clock pin
 each, and its latency is part of the block's timing.
 
-The latency from the clock pin to the register clock pins of run ``v4``,
+The latency from the clock pin to the register clock pins of run ``v5e2``,
 rising edges, in ps. Earliest and latest carry the SDC's OCV derates (0.95
 and 1.05), and the mean is the average of the registers' midpoints, which
 the port budgets count from. The Liberty views give the same earliest and
@@ -69,15 +70,16 @@ latest without derates (``min_clock_tree_path`` and
 ===========  ======  ========  ======  =====  ===========  ===========
 Clock        Corner  Earliest  Latest  Mean   Liberty min  Liberty max
 ===========  ======  ========  ======  =====  ===========  ===========
-``clk``      SS      436.6     652.3   532.6  459.6        621.2
-``clk``      FF      265.7     398.3   323.4  279.6        379.4
-``reg_clk``  SS      45.9      55.7    50.8   48.3         53.1
-``reg_clk``  FF      28.2      34.3    31.3   29.7         32.7
+``clk``      SS      444.5     640.6   536.3  467.9        610.1
+``clk``      FF      265.3     408.2   326.4  279.2        388.8
+``reg_clk``  SS      45.5      55.6    50.4   47.9         52.9
+``reg_clk``  FF      27.9      34.3    31.0   29.4         32.7
 ===========  ======  ========  ======  =====  ===========  ===========
 
-The latest ``clk`` register is ``u_group_store/gs_ram2/hold[20]`` at both
-corners. Falling edges arrive later through the tree (``clk`` up to
-749.4 ps at SS), and the Liberty views carry them too. The macros' clock
+The latest ``clk`` register is the core reset's first synchronizer stage
+(``u_core_reset/meta_n``) at SS and ``u_aligner/reference[18]`` at FF.
+Falling edges arrive later through the tree (``clk`` up to 732.9 ps at SS),
+and the Liberty views carry them too. The macros' clock
 pins load the tree with the capacitance of their typical-only model, so
 these figures are estimates where they depend on it.
 
@@ -120,30 +122,30 @@ interface, in ps, without OCV:
 ================================  ======  ======  ========
 Arc                               SS      FF      OCV, SS
 ================================  ======  ======  ========
-``grp_`` inputs, setup            -203.7  -145.6  47.3
-``grp_`` inputs, hold             457.8   299.1   43.6
-``grp_ready``, clock to output    1004.1  600.4   50.2
-``tone_ready``, setup             -342.6  -210.8  37.6
-``tone_ready``, hold              502.2   317.3   33.2
-``tone_`` outputs, clock to out   854.0   528.6   42.7
-``reg_`` inputs, setup            298.5   153.5   18.7
-``reg_`` inputs, hold             9.6     10.9    10.0
-``reg_`` outputs, clock to out    338.6   180.1   17.0
+``grp_`` inputs, setup            -174.5  -130.3  46.0
+``grp_`` inputs, hold             406.6   267.1   41.6
+``grp_ready``, clock to output    877.7   502.7   43.9
+``tone_ready``, setup             -324.7  -214.8  34.8
+``tone_ready``, hold              435.5   270.1   34.1
+``tone_`` outputs, clock to out   729.7   427.2   36.5
+``reg_`` inputs, setup            313.7   160.9   19.2
+``reg_`` inputs, hold             10.5    11.8    10.0
+``reg_`` outputs, clock to out    301.0   160.2   15.1
 ================================  ======  ======  ========
 
 The last column is the most by which the SDC's derates move an arc of that
 interface in flat timing at SS (about 60% of that at FF). A negative setup
 means the data may arrive after the clock edge at the pin, because the
 clock reaches the port flops over 400 ps later. For example, at SS
-``tone_ready`` must reach the pin by 941 - 28 + 342.6 = 1255.6 ps after the
+``tone_ready`` must reach the pin by 941 - 28 + 324.7 = 1237.7 ps after the
 launching edge at the pin. The budget places it at the mean latency plus
-612 ps, 1144.6 ps, which leaves 111 ps before OCV. The hold arcs are large
-for the same reason. At SS an input must stay stable until 458 ps
-(``grp_``) to 502 ps (``tone_ready``) after the edge at the pin, which the
-neighbour's 0 ps minimum delay from the mean arrival (532.6 ps) covers
-before OCV. With OCV, ``tone_ready`` needs 535.4 ps and 8 ps of
-uncertainty, more than the mean arrival, and this is the hold miss at that
-port that the sign-off run reports on run ``v4``.
+612 ps, 1148.3 ps, 89.4 ps earlier before OCV. The hold arcs are large
+for the same reason. At SS an input must stay stable until 406.6 ps
+(``grp_``) to 435.5 ps (``tone_ready``) after the edge at the pin, which
+the neighbour's 0 ps minimum delay from the mean arrival (536.3 ps) covers
+before OCV. Sign-off's flat timing of run ``v5e2``, with OCV, leaves
+7.1 ps of hold at FF on ``tone_ready`` into the output stage's head
+register, the least of any path in the block.
 
 The writer rule
 ---------------
@@ -169,12 +171,12 @@ to M7 only.
 
 The static IR drop is held within 3% of 0.63 V (18.9 mV) at the slow
 corner, counting 3 mW for each of the six macros. The ``ir`` check of the
-full sign-off run on run ``v3`` passed against the whole 3% with the block
-fed at its own pins, but no run has recorded the drop itself, and the
-check was not run on run ``v4``. The part of the 3% that the block uses is
-therefore not measured. Because the chip grid's drop adds to the block's,
-the two must share the 3%, and the block's share has to be measured before
-the chip grid is closed.
+full sign-off run on run ``v5e2`` fed the block at its twelve ``VDD``
+straps on M9 and read a worst drop of 7.10 mV (1.13%) and an average of
+3.16 mV at 0.118 W (its ``ir/VDD.log``). The block therefore uses about
+1.1 of the 3%, and the chip grid's drop to the block's M9 straps has the
+rest, about 11.8 mV. The macros' share of the power rests on the 3 mW
+figure, not on a model, so this is an estimate.
 
 Views
 -----
@@ -193,7 +195,7 @@ File                            Written from                                Know
                                 layer obstructed                            over the whole row area
 ``alassio_smi.v``               ``write_verilog`` without filler and tap    No supply connections
                                 cells
-``alassio_smi_pg.v``            ``write_verilog`` with supplies             Holds the 779,703 filler and 6,847 tap
+``alassio_smi_pg.v``            ``write_verilog`` with supplies             Holds the 770,567 filler and 6,847 tap
                                                                             cells, for LVS
 ``alassio_smi_ss.lib``,         ``write_timing_model``, one corner a        No OCV, one clock-to-output delay, the
 ``alassio_smi_ff.lib``          session, from the functional SDC without    functional mode only, and the macros'
@@ -209,8 +211,9 @@ its own again. Each corner is written in a session of its own, since with
 both loaded every view takes the slow clock-to-output. The comparison
 finds the setup and hold arcs of every input and both clock-tree paths
 equal to flat timing within 0.01 ps, and every clock-to-output within
-1.13 ps at SS and 0.70 ps at FF, at the SDC's 5 fF load
-(``runs/views_v4.rst``).
+1.06 ps at SS and 0.70 ps at FF, at the SDC's 5 fF load, over 1,010 arcs
+at each corner (run ``v5e2``, ``make view-timing``; ``runs/views_v4.rst``
+for the method).
 
 Three limits of the views matter to the chip:
 
@@ -219,11 +222,13 @@ Three limits of the views matter to the chip:
   block's arcs itself. The table above gives how much the block's own
   derates would add.
 * A view has one clock-to-output delay per edge, the latest, which the
-  chip's hold analysis also takes as the earliest. The earliest flat
-  arrival is up to 165.0 ps sooner at SS and 111.9 ps sooner at FF
-  (``tone_valid`` rising, whose latest path starts at the core reset flop).
-  Hold at the writer and the decoder must therefore be timed on the flat
-  netlist with the SPEF, or with that margin.
+  chip's hold analysis also takes as the earliest. On run ``v4`` the
+  earliest flat arrival was up to 165.0 ps sooner at SS and 111.9 ps
+  sooner at FF (``tone_valid`` rising, whose latest path then started at
+  the core reset flop). That spread has not been measured on run
+  ``v5e2``, where ``tone_valid`` comes straight from a flop. Hold at the
+  writer and the decoder must therefore be timed on the flat netlist with
+  the SPEF, or with that margin.
 * Paths through the macros rest on their typical-only model, so any figure
   that depends on it is an estimate. No port arc of the views runs
   through a macro, and the comparison marks any that would.

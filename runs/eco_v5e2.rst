@@ -111,6 +111,30 @@ So the round's route of 455 nets took five passes instead of run ``v5e``'s
 nine: pass 0 took about 36 minutes, pass 1 41 minutes, and passes 2 to 4
 24, 26 and 20 minutes.
 
+Detailed route, second attempt
+------------------------------
+
+``flow/eco_route.tcl`` of commit a8be27c ran again from the kept
+``5_eco_grt.odb``, at the same 14 threads, in the same build folder with a
+``reports`` folder. The router repeated the first attempt exactly, pass by
+pass, and this time wrote the database::
+
+    eco_route: 455 nets without wires
+    [INFO DRT-0199]   Number of violations = 1127.
+    [INFO DRT-0199]   Number of violations = 771.
+    [INFO DRT-0199]   Number of violations = 764.
+    [INFO DRT-0199]   Number of violations = 28.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 27:05:18, elapsed time = 02:42:04, memory = 3658.15 (MB), peak = 47817.41 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+The stage took 2 h 57 min with a peak of 48.97 GB (``stage_times.txt``:
+10,617 s, 48,965,028 kB), 20 minutes more than the first attempt; the
+mutants' lockstep runs (``make lockstep``, three jobs) ran beside its
+last pass.
+The final stage, extraction and GDS then took 71 s, 209 s and 55 s
+(1.8 GB at most). The routed picture is ``runs/v5e2_route.png``.
+
 Global route of run v6b's tree with this flow (run v6g)
 -------------------------------------------------------
 
