@@ -135,6 +135,77 @@ last pass.
 The final stage, extraction and GDS then took 71 s, 209 s and 55 s
 (1.8 GB at most). The routed picture is ``runs/v5e2_route.png``.
 
+Sign-off of run v5e2
+--------------------
+
+The full ``signoff run`` (commit a8be27c, 12 jobs) ran on the final
+database. It passed every check it reached in 1 h 55 min, among them
+equiv, gatesim, rtl, power, grid, crossings, ir, macros, drc,
+electrical and corners. Slack passed every item but one, which asked for
+the pending row's removal::
+
+    PASS  drc          3 of 3 items passed, 6583 s
+    PASS  electrical   13 of 13 items passed, 6834 s
+    PASS  corners      11 of 11 items passed, 6867 s
+    FAIL  slack        36 of 37 items passed, 6924 s
+            fail pending/*: nothing fails under the pending row alassio_smi:slack: remove the row
+
+That run was stopped there, since it read the pending list at its start
+and could not end in a pass, and the row was removed (commit c5eb8b6). A
+second full run at that commit (``so_v5e2_full2``) followed, below. An
+``--only drc,lvs,routing`` run on the same database ran beside the first
+(6 jobs), and its lvs check passed (7 of 7 items).
+
+The first run's timing reports (``timing/MODE/CORNER/sta.tsv``) have no
+negative path in any of the six runs:
+
+==========  ======================================  =========================================
+Run         Worst setup (ps)                        Worst hold (ps)
+==========  ======================================  =========================================
+func SS     +4.5, ``column_pick[0]`` to             +16.3, a scan-in pin of the tone engine
+            ``u_aligner/operand_b_sum[66]``
+func TT     +98.5, ``tone_ready`` to the output     +13.8, a scan-in pin of the scalar unit
+            stage's ``head_data[26]``
+func FF     +142.6, the same                        +7.1, ``tone_ready`` to ``head_data[16]``
+scan SS     +3,183, ``tone_ready``                  +16.3
+scan TT     +3,270                                  +13.8
+scan FF     +3,314                                  +7.1
+==========  ======================================  =========================================
+
+The highest slew is 287.7 ps of 320 at SS (``u_group_store/_1615_/Y``),
+and the highest load 16.1 fF of 23.04 (``u_aligner/multiplier[3].cmul/``
+``_09534_/Y``). ``scripts/clock_report.tcl`` passes in all six runs: the
+428 port registers lie within 37.4 ps of the mean at SS, 33.4 at TT and
+32.5 at FF (limit 47.05), and clock-pin slew is at most 38.6 ps at TT.
+
+==========================================  ========================  ==============================
+Figure                                      Run v5e                   Run v5e2
+==========================================  ========================  ==============================
+Setup, worst at SS                          -2.2 ps (1 endpoint)      +4.5 ps
+Hold, worst at SS / TT / FF                 -5.1 / -5.2 / -9.75 ps    +16.3 / +13.8 / +7.1 ps
+ECO round: cells resized / added            n/a                       9 / 208
+ECO route: passes, time, peak               9, 3 h 29 min, 48.9 GB    5, 2 h 57 min, 48.97 GB
+Sign-off checks failing                     slack                     none reached (pending aside)
+==========================================  ========================  ==============================
+
+The views and the project's own checks ran on the same database at commit
+a8be27c (``make -o`` on its database and GDS, 4 threads)::
+
+    1010 arcs compared, 0 over the tolerance or missing, report in .../view_timing_alassio_smi_ss.rpt
+    VIEW TIMING PASS
+    1010 arcs compared, 0 over the tolerance or missing, report in .../view_timing_alassio_smi_ff.rpt
+    VIEW TIMING PASS
+    XCHECK PASS
+    SCAN PASS 16 chains, 2137 shift cycles
+    utilization: PASS die 249.75 x 248.40 um (62038 um2), aspect 1.005, logic 54.3% and with taps 54.6% of the core outside the macros
+    clock_report func ss: PASS
+    FIGURE slvt_pct 2.7 (5016 of 184334 cells)
+    vt_share: PASS
+
+``clock_report`` passed in the other five mode and corner runs too, and
+the ``make`` run ended with status 0. ``make check`` was not run on this build folder, which holds no placement
+database; run ``v5e2`` shares run ``v5``'s placement, on which it passed.
+
 Global route of run v6b's tree with this flow (run v6g)
 -------------------------------------------------------
 

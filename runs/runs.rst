@@ -72,11 +72,15 @@ v5e2  eco_v5e2.rst               ECO repair,       +5.18   0          +8.03  n/a
                                  detailed route                                                          delay cells; 455 nets routed clean in five
                                  (database lost)                                                         passes, 2 h 37 min, 48.97 GB; not written
                                                                                                          (no reports folder)
+v5e2  eco_v5e2.rst               ECO detailed      +4.5    0          +7.1   n/a       0        n/a      a8be27c: the route again from the kept repair,
+                                 route, final,                                                           five passes, 2 h 57 min, 48.97 GB; signoff's
+                                 sign-off                                                                figures: every check reached passes, slack
+                                                                                                         but for the pending row's removal
 v6g   eco_v5e2.rst               global route      -137.2  -4,816     -19.2  0         n/a      n/a      ea4ec20's route stage on run v6b's tree: same
                                  repair, stopped                                                         WNS as v6b, worst u_aligner/operand_a_diff[49];
                                                                                                          setup repair 65 min to -0.91 (margin 30),
                                                                                                          then 19,178 hold endpoints under 20
-v6h   eco_v5e2.rst               global route      +8.23   0          -15.49 0         n/a      n/a      margins 10 and 8 ps: the stage ends in 33.8
+v6h   eco_v5e2.rst               global route      +8.23   0          -15.5  0         n/a      n/a      margins 10 and 8 ps: the stage ends in 33.8
                                  and its repair                                                          min at 6.3 GB; hold left on tone_ready paths
 v6i   eco_v5e2.rst               global route      -14.70  -233       +3.17  0         n/a      n/a      v6h with delay cells for what the hold repair
                                  and its repair                                                          left: hold met, setup lost on the same
@@ -111,30 +115,34 @@ Wall time and peak resident memory of each stage, from the stage-time log
 that the Makefile's recipes write (``/usr/bin/time``), and for synthesis
 and the floorplan of run ``v5`` from the files' times.
 
-==================================  =========================  ========  ========
-Stage                               Run                        Time      Peak
-==================================  =========================  ========  ========
-synthesis to floorplan              v5 (files' times)          about 1 h n/a
-global placement                    v6b                        6-7 min   2.5 GB
-placement and its repair            v6b                        30-49 min 2.1 GB
-clock tree and its repair           v6b                        29-32 min 3.9 GB
-global route and its repair         v5                         19.5 min  5.1 GB
-global route and its repair         v6b (30/20 ps margins,     over 3 h  n/a
+==================================  =========================  ==========  ========
+Stage                               Run                        Time        Peak
+==================================  =========================  ==========  ========
+synthesis to floorplan              v5 (files' times)          about 1 h   n/a
+global placement                    v6b                        6-7 min     2.5 GB
+placement and its repair            v6b                        30-49 min   2.1 GB
+clock tree and its repair           v6b                        29-32 min   3.9 GB
+global route and its repair         v5                         19.5 min    5.1 GB
+global route and its repair         v6b (30/20 ps margins,     over 3 h    n/a
                                     three corners)             (stopped)
-detailed route                      v5                         4 h 1 min 48.9 GB
-ECO repair                          v5e                        15 min    8.4 GB
-ECO detailed route                  v5e (second attempt)       3 h 29    48.9 GB
+detailed route                      v5                         4 h 1 min   48.9 GB
+ECO repair                          v5e                        15 min      8.4 GB
+ECO detailed route                  v5e (second attempt)       3 h 29      48.9 GB
                                                                min
-final stage, extraction, GDS        v5e                        5 min     1.8 GB
-ECO repair                          v5e2                       19 min    10.9 GB
-ECO detailed route                  v5e2 (five passes)         2 h 37    48.97 GB
+final stage, extraction, GDS        v5e                        5 min       1.8 GB
+ECO repair                          v5e2                       19 min      10.9 GB
+ECO detailed route                  v5e2 (five passes)         2 h 37      48.97 GB
                                                                min
-global-route setup repair           v6g (30 ps margin)         65 min    n/a
-global route and its repair         v6h (10/8 ps margins)      33.8 min  6.3 GB
-sign-off checks drc, lvs, rtl,      v5e, ``--only``, -j 15     about     n/a
+ECO detailed route                  v5e2 (second attempt)      2 h 57      48.97 GB
+                                                               min
+full sign-off run up to slack       v5e2, -j 12                1 h 55      n/a
+                                                               min
+global-route setup repair           v6g (30 ps margin)         65 min      n/a
+global route and its repair         v6h (10/8 ps margins)      33.8 min    6.3 GB
+sign-off checks drc, lvs, rtl,      v5e, ``--only``, -j 15     about       n/a
 electrical, slack                                              62 min
-sign-off routing check              v5e, ``--only``, -j 4      109 min   n/a
-==================================  =========================  ========  ========
+sign-off routing check              v5e, ``--only``, -j 4      109 min     n/a
+==================================  =========================  ==========  ========
 
 A ``make signoff`` from a clean checkout at run ``v5``'s pace takes about
 5 h 25 min from synthesis to the end of detailed routing, then the ECO

@@ -1,0 +1,97 @@
+Alassio-SMI release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit that carries the README's release section. Its
+layout figures come from run ``v5e2``: the RTL of commit 73a7511 through
+the flow of commit 34af82b to detailed routing (run ``v5``), then the ECO
+round of commit 109bcbf (run ``v5e``) and the ECO round of commit a8be27c
+on that result (``runs/eco_v5e2.rst``). The first full ``signoff`` run on
+that layout, at commit a8be27c, passed every check it reached, and failed
+only the request to remove the pending slack row that it had read at its
+start; it was stopped after its slack check. The second full run, at
+commit c5eb8b6 with the row removed, is recorded in the README once it
+ends. No ``make signoff`` from a clean checkout has been run: the flow of
+this commit has not been taken through detailed routing, so a rebuild
+gives a layout of its own, not run ``v5e2``'s. The README's release
+section lists what is signed off and what stays open.
+
+What integration receives
+-------------------------
+
+``make views`` writes these files under ``build/flow/views/`` from the final
+database. ``doc/integration.rst`` describes each file, what it rests on and
+its limits.
+
+==============================  ==============================================
+File                            Contents
+==============================  ==============================================
+``alassio_smi.gds``             Layout, with the cells' layouts merged in; the
+                                six macros are empty cells
+``alassio_smi.lef``             Abstract: signal pins on M4 (west and east) and
+                                M5 (south), supply pins on M8 and M9, every
+                                layer obstructed over the block
+``alassio_smi.v``               Routed netlist without filler, tap and supplies
+``alassio_smi_pg.v``            Routed netlist with supplies and physical cells
+``alassio_smi_ss.lib``,         Timing models, one corner a session, functional
+``alassio_smi_ff.lib``          mode, no OCV
+``alassio_smi.spef``            Parasitics, one RC corner (the kit has one set
+                                of extraction rules)
+``alassio_smi_func.sdc``,       Constraints of both modes, with the reference
+``alassio_smi_scan_shift.sdc``  registers named
+==============================  ==============================================
+
+With them go ``doc/specification.rst`` (the arithmetic), ``doc/interface.rst``
+(ports, handshakes, registers, resets and the outcome where requests meet)
+and the bit-exact reference model ``model/smi_model.py`` (Python, standard
+library only).
+
+How to rebuild
+--------------
+
+On a machine with the tools of the README's Tools section:
+
+1. ``make`` runs synthesis, the layout stages to GDS and ``make views``,
+   each stage into ``build/flow/`` and each rerun only when the content of
+   its inputs changes.
+2. ``make view-timing`` compares each Liberty view with flat timing of the
+   routed block at its corner.
+3. ``make signoff`` runs the sign-off command and the project's own checks.
+
+``build/`` may be a link to a larger disk. At run ``v5``'s pace the layout
+stages take 10 to 12 hours on 15 cores, and detailed routing alone took
+4 h 1 min with a peak of 48.9 GB (``runs/runs.rst``).
+
+Known limits
+------------
+
+* Not a clean rebuild. Run ``v5e2``'s database comes from run ``v5``'s
+  flow and two later ECO rounds. ``make`` at this commit runs the present
+  flow, which stitches the scan chains by clock gate and repairs at global
+  route with 10 and 8 ps margins; that flow has not been routed, and its
+  timing at global route read -137.2 ps before repair on the aligner
+  (run ``v6g``, cause not traced), so its result is unknown.
+* Run time and memory. A ``make signoff`` is expected to take 10 to 12
+  hours on 15 cores, against the 6 h 30 min set for it, and detailed
+  routing peaks at about 49 GB, against 44 GB (``runs/runs.rst``). An ECO
+  round's detailed route takes 2 h 37 min or more, since the router works
+  over the whole die in its first passes, against 30 minutes.
+* Margins. Setup is met by 4.5 ps at SS and hold by 7.1 ps at FF, on one
+  set of extraction rules. Flat timing at the chip may read hold inside a
+  block a few ps worse than the block alone.
+* Macros. Timing through the six fakeram_256x128 macros rests on their
+  typical-only Liberty, and their power on 3 mW each: those figures are
+  estimates. The macros are empty cells in the GDS.
+* Views. The Liberty views have no OCV and one clock-to-output delay per
+  edge, the latest; hold at the neighbours must be timed on the flat
+  netlist with the SPEF, or with the margin given in
+  ``doc/integration.rst``. The SPEF serves both SS and FF.
+* Equivalence and the rtl check compare with ``scan_en`` = 0 only. The rtl
+  check settles 1,060 of 87,959 compare points by 20,000 random cycles,
+  not by proof.
+* Verification. Five mutants survive the bench; each was run beside the
+  RTL over every bench run with no output changed (``doc/verification.rst``).
+* Scan. Shift is simulated through all 16 chains; no ATPG pattern set or
+  fault coverage is delivered.

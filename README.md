@@ -11,96 +11,93 @@ steering-memory writer. It is one flat ASAP7 block at 1.0625 GHz with six
 fakeram_256x128 macros: four for the grouped store and two for the expanded
 store.
 
-![Routed layout of run v5e: run v5 (RTL 73a7511, flow 34af82b) after the ECO round of the flow of commit 109bcbf, routing metals M2 to M7, no router violation](runs/v5e_route.png)
+![Routed layout of run v5e2: run v5 (RTL 73a7511, flow 34af82b) after the ECO rounds of commits 109bcbf and a8be27c, routing metals M2 to M7, no router violation](runs/v5e2_route.png)
+
+## Release 1.0
+
+Version 1.0 is the commit that carries this section. Its figures come
+from run `v5e2` (`runs/eco_v5e2.rst`): the RTL of commit 73a7511 through
+the flow of commit 34af82b to detailed routing (run `v5`), then the ECO
+round of commit 109bcbf (run `v5e`) and the ECO round of commit a8be27c on
+that result. The hand-off views were written from its final database
+(`make views`, `make view-timing`), and `doc/release_notes.rst` says what
+integration receives, how to rebuild it and the known limits.
+
+**Not yet signed off.** Every check of the first full `signoff` run on
+run `v5e2` that ended passed, timing included: setup
++4.5 ps at SS and hold +7.1 ps at FF, with no negative path in any mode
+or corner (`runs/eco_v5e2.rst`). Its only failure was the request to
+remove the pending slack row, which it had read at its start. The row is
+removed, and a second full run at commit c5eb8b6 was under way when this
+was written; until its `SIGNOFF PASS` is recorded here, the block is not
+signed off.
+
+**Open.** No `make signoff` from a clean checkout has been run. Run
+`v5e2` was built stage by stage over several days, with two ECO rounds
+of different commits on run `v5`'s routed database, and this commit's
+flow (scan chains stitched by clock gate, the repair at global route with
+10 and 8 ps margins, one ECO round) has not been taken through detailed
+routing. A `make signoff` at run `v5`'s pace takes 10 to 12 hours against
+the 6 h 30 min allowed, and detailed routing peaks at 48.9 GB against the
+44 GB allowed (`runs/runs.rst`). An ECO round's detailed route takes
+2 h 37 min to 3 h 29 min on this block, against 30 minutes.
 
 ## Targets and results
 
-**The block is not signed off.** The RTL was frozen at commit 732516f and
-has changed since only for reasons that the sign-off runs gave (the
-specification lists each change): the scalar table's read (f85b24e),
-registers stored once for the rtl check (ee35a14), and the port flags
-driven straight from flops with each reset synchronized on both edges
-(73a7511, review finding S2). At 73a7511 the testbench, coverage and
-mutant checks pass (`signoff --only design,bench,coverage,mutants`, twelve
-bench runs, 29 of 30 mutants caught).
-
-Run `v5` takes commit 73a7511 through the flow of commit 34af82b
-(`runs/route_v5.rst`). Its detailed route had 43,361 violations after the
-first pass (48,276 on run `v4`) and none after the ninth, in 3 h 53 min.
-On its GDS, made without the ECO round, DRC, LVS and the
-register-by-register rtl check pass. Sign-off's timing of that layout
-(`runs/signoff_v5.rst`) leaves few misses. Setup misses by 21.8 ps at SS on
-15 aligner endpoints, hold by 4.2, 4.9 and 10.3 ps at SS, TT and FF, 19
-pins break the slew limit at SS, and two clock pins break the 60 ps clock
-slew limit at TT. The port registers now lie within 36.3 ps of the mean
-clock arrival at every corner. The ECO round on that layout
-(`runs/eco_v5.rst`, run `v5e`) repaired setup, hold and slew on extracted
-parasitics and moved the two stray clock sinks. Its detailed route ended
-clean after nine passes in 3 h 29 min. On its GDS, DRC, LVS, the rtl
-check and every electrical item pass. Setup misses by 2.2 ps at SS on one
-aligner endpoint, and hold by 5.1, 5.2 and 9.8 ps at SS, TT and FF on
-input ports (`tone_ready`, `grp_data`). Every clocks item and the routing
-check pass on it. Its remaining hold misses came from the ECO round's own
-timing: it read the SDC before the SPEF, so the port budgets' reference
-register was picked on unannotated clock wires and the round saw +5.02 ps
-where the flow's timing of its result reads -9.5 ps at FF. Run `v5e2`
-(`runs/eco_v5e2.rst`) is the ECO stage of commit ea4ec20, with that order
-fixed and delay cells for the endpoints that the hold repair leaves, run
-once more on run `v5e`'s database: after repair it read +5.18 ps of setup
-and +8.03 ps of hold at the worst corner. Its detailed route ended with no
-violation after five passes (2 h 37 min), but the route's database was
-lost: the build folder had no folder for the router's marker file, and
-the script stopped before writing it (fixed). No check has run on that
-layout. Runs `v6` and `v6b` (`runs/place_v6.rst`) stitch the scan
-chains clock gate by clock gate, which cut the hold endpoints after the
-tree from 9,637 to 3,055 and the hold buffers on scan-in pins from 8,035
-to 1,673. They have not been routed. Sign-off's routing check passes on run `v5`'s
-final database. The power and IR figures, equivalence and gate-level
-simulation below still come from run `v3`, and each names its run. The full `signoff` run on run `v3`'s
-GDS ended `SIGNOFF OPEN` (`runs/signoff_v3.rst`, `runs/signoff.csv`), and
-no `make signoff` from a clean checkout has been run.
+The RTL was frozen at commit 732516f and has changed since only for
+reasons that the sign-off runs gave (the specification lists each
+change): the scalar table's read (f85b24e), registers stored once for the
+rtl check (ee35a14), and the port flags driven straight from flops with
+each reset synchronized on both edges (73a7511, review finding S2). The
+earlier runs and their misses are in `runs/runs.rst` and the records it
+names. Figures below come from run `v5e2` unless the row says otherwise;
+"first full run" is the full `signoff` run on it at commit a8be27c,
+stopped after its slack check (`runs/eco_v5e2.rst`).
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Sustained rate, 8x2 tones | cycles a tone x lanes at most 56 | 13.25 x 4 = 53.0 | 73a7511, `test=workload` | met |
-| Testbench on RTL | every run passes | 16 of 16 items, twelve runs | 643b3bd, `signoff --only design,bench` | met |
-| Line and branch coverage | 90% each | 99.7% lines, 99.6% branches | 643b3bd, `signoff --only coverage` | met |
-| Mutants | the locked bars | 29 of 30, 16 of 20 in control; each survivor shown harmless by a lockstep run | 643b3bd, `signoff --only mutants`, `make lockstep` | met |
-| Cells | 258,000 synthesized (1.5 times the planned 172,000), buffers and ties aside | 1.6708e+05 | ee35a14, `signoff --only size` | met |
-| Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation | equiv and gatesim pass | ccbe234, full `signoff` run on run `v3` | met on run `v3` |
-| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | run `v5e` (after the ECO round): -2.2 ps, 1 endpoint in the aligner. Run `v5`: -21.8 ps, 15 endpoints | 109bcbf, run `v5e`; 34af82b, run `v5`; `signoff --only` (slack) | open |
-| Hold at FF, 8 ps uncertainty | no violation at any corner | run `v5e`: -9.8 ps at FF (62 endpoints, `grp_data` into the input writer), -5.2 at TT (19) and -5.1 at SS (6, `tone_ready` into the output stage). Run `v5`: -10.3 at FF, -4.9 at TT, -4.2 at SS | 109bcbf, run `v5e`; 34af82b, run `v5`; `signoff --only` (slack) | open |
-| Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | run `v5e`: every clocks item passes; port registers within 37.4 ps of the mean at SS, clock-pin slew at most 38.6 ps at TT (`scripts/clock_report.tcl`, which now leaves the asynchronous resets' first stages out, as sign-off does) | 109bcbf, run `v5e`, `signoff --only clocks`; `scripts/clock_report.tcl` of this README's commit | met on run `v5e` |
-| Slew, capacitance, port buffers | 320 ps | run `v5e`: no pin over at any corner, every electrical item passes. Run `v5`: 19 pins over at SS | 109bcbf, run `v5e`, `signoff --only` (electrical) | met on run `v5e` |
-| Routing | M2 to M7 signals, detailed route clean | run `v5`: no router violation after nine passes, 1,100,157 um of wire; sign-off's routing check passes on its final database (no marker, open or short) | 34af82b, run `v5`, `signoff --only routing` | met on run `v5` |
-| Register-by-register RTL match | every register | runs `v5` and `v5e`, routed netlists: every item passes (1,064 of 87,959 compare points by random simulation) | 109bcbf, run `v5e`, `signoff --only rtl` | met on run `v5e` |
+| Testbench on RTL | every run passes | 16 of 16 items, twelve runs | a8be27c, first full run (bench) | met |
+| Line and branch coverage | 90% each | 99.7% lines, 99.6% branches (643b3bd); 3 of 3 items pass | a8be27c, first full run (coverage) | met |
+| Mutants | the locked bars | 29 of 30, 16 of 20 in control (643b3bd); each of the five survivors changes no output in a lockstep run over all twelve bench runs | a8be27c, first full run (mutants), `make lockstep` | met |
+| Cells | 258,000 synthesized (1.5 times the planned 172,000), buffers and ties aside | 1.6708e+05 (ee35a14) | a8be27c, first full run (size) | met |
+| Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation, every register | equiv 6 of 6, gatesim 24 of 24, rtl 7 of 7 (1,060 of 87,959 compare points by random simulation) | a8be27c, first full run | met |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | +4.5 ps (aligner, `column_pick[0]` to `operand_b_sum[66]`); no negative path in either mode at any corner | a8be27c, first full run (slack: every item but the pending row's) | met |
+| Hold, 8 ps uncertainty | no violation at any corner | +7.1 ps at FF (`tone_ready` into the output stage), +13.8 at TT, +16.3 at SS | a8be27c, first full run (slack) | met |
+| Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | 428 port registers within 37.4 ps of the mean at SS, 33.4 at TT, 32.5 at FF; clock-pin slew at most 38.6 ps at TT (`scripts/clock_report.tcl`, six runs pass). Sign-off's clocks check: run `v5e` passes; not yet reported on `v5e2` | a8be27c, `make clocks`; 109bcbf, run `v5e`, `signoff --only clocks` | met by the project's check; sign-off's on `v5e` |
+| Slew, capacitance, port buffers | 320 ps, the pins' capacitance | 287.7 ps at SS (`u_group_store/_1615_/Y`), 16.1 fF of 23.04; 13 of 13 items | a8be27c, first full run (electrical) | met |
+| Routing | M2 to M7 signals, detailed route clean | no router violation after five ECO passes; sign-off's routing check passes on run `v5e` (1.0998e+06 um of wire) and has not yet reported on `v5e2` | a8be27c, run `v5e2`; 109bcbf, run `v5e`, `signoff --only routing` | met on `v5e`; open on `v5e2` |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
-| Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | 08093ae, run `v5e` (`make check`) | met |
-| Constraints | locked budgets, derates, bounded crossings, reasons | lock, sdc, constrained, exceptions pass | ccbe234, full `signoff` run | met on run `v3` |
-| SLVT share | at most 32% of cells | 2.7% (5,015 of 184,126 cells) | 08093ae, run `v5e` (`make vt-share`) | met on run `v5e` |
-| Static IR drop per rail | 3% at SS with 3 mW per macro | passes | ccbe234, full `signoff` run (ir) | met on run `v3` |
-| Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,137 shift cycles | 08093ae, run `v5e` (`make scan-sim`) | met on run `v5e` |
-| Four-state check | no control output unknown after reset | 0 unknowns | 73a7511 (`make xcheck`) | met |
-| DRC, LVS | clean | run `v5e`: both pass; run `v5`: both pass | 109bcbf, run `v5e`, `signoff --only` (drc, lvs) | met on run `v5e` |
-| Power, workload activity at TT | reported | 120.97 mW; the macros' share rests on their typical-only Liberty and is an estimate | ccbe234, full `signoff` run on run `v3` (power) | reported |
-| Hand-off views | Liberty within 2 ps of flat timing | run `v5e`: worst -1.06 ps at SS and -0.70 at FF over 1,010 arcs each. Run `v4`: -1.13 ps over 1,008 arcs | 08093ae, run `v5e` (`make views view-timing`); c2472b9, run `v4` | met on run `v5e` |
+| Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | 08093ae, run `v5` placement (`make check`) | met |
+| Constraints | locked budgets, derates, bounded crossings, reasons | lock, corners (11 of 11) and crossings (7 of 7) pass | a8be27c, first full run | met |
+| SLVT share | at most 32% of cells | 2.7% (5,016 of 184,334 cells) | a8be27c, run `v5e2` (`make vt-share`) | met |
+| Static IR drop | 3% at SS with 3 mW per macro | worst 7.10 mV (1.13%), average 3.16 mV, fed at the twelve M9 `VDD` straps; grid 7 of 7 | a8be27c, first full run (ir, grid) | met (the macros' share is an estimate) |
+| Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,137 shift cycles | a8be27c, run `v5e2` (`make scan-sim`) | met |
+| Four-state check | no control output unknown after reset | 0 unknowns | a8be27c (`make xcheck`) | met |
+| DRC, LVS | clean | drc 3 of 3 (first full run), lvs 7 of 7 (`--only drc,lvs,routing` run) | a8be27c, run `v5e2` | met |
+| Power, workload activity at TT | reported | 120.97 mW on run `v3`; 4 of 4 power items pass on `v5e2`, whose figure the second full run writes to `runs/signoff.csv`. The macros' share rests on their typical-only Liberty and is an estimate | ccbe234, run `v3`; a8be27c, first full run (power) | reported on `v3` |
+| Hand-off views | Liberty within 2 ps of flat timing | worst -1.06 ps at SS and -0.70 at FF over 1,010 arcs each | a8be27c, run `v5e2` (`make views view-timing`) | met |
+| `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run; at run `v5`'s pace 10 to 12 h, detailed routing 4 h 1 min and 48.9 GB | `runs/runs.rst` | open |
 
-`signoff/pending` lists every open item with its figure. The records under
-`runs/` give the causes and fixes: the synthesis recipe and the cell count
+`signoff/pending` is empty: no check of the first full run failed but
+for the slack row's removal. The records under `runs/` give the causes
+and fixes: the synthesis recipe and the cell count
 (`runs/synth_recipe.rst`, `runs/synth_size.rst`), the buffer ladders that
 cost the aligner 1.1 ns after placement (`runs/place_buffer_chains.rst`),
 the macro clock pins and hold (`runs/clock_tree.rst`), the routing of
 runs `v3`, `v4` and `v5` (`runs/route_v3.rst`, `runs/route_v4.rst`,
 `runs/route_v5.rst`), the sign-off runs (`runs/signoff_v3.rst`,
-`runs/signoff_v4.rst`, `runs/signoff_v5.rst`), the ECO round on run `v5`
-(`runs/eco_v5.rst`), the scan chains stitched by clock gate
-(`runs/place_v6.rst`) and the hand-off views (`runs/views_v4.rst`).
+`runs/signoff_v4.rst`, `runs/signoff_v5.rst`), the ECO rounds on run `v5`
+(`runs/eco_v5.rst`, `runs/eco_v5e2.rst`), the scan chains stitched by
+clock gate (`runs/place_v6.rst`) and the hand-off views
+(`runs/views_v4.rst`). `runs/signoff.csv` holds the figures that the last
+full `signoff` run wrote.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, microarchitecture, flow and floorplan, integration notes, design review |
+| `doc/` | Specification, interface, microarchitecture, flow and floorplan, integration notes, release notes, design review, verification |
 | `model/` | Bit-exact reference model (Python, standard library), vector and table generators |
 | `rtl/` | Verilog, one module per file; `rtl/smi_rsqrt_table.v` is generated by `model/gen_rsqrt_table.py` |
 | `tb/` | Top-level testbench and our simulation models of the macro and the clock gate |
