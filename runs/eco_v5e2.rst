@@ -154,7 +154,12 @@ That run was stopped there, since it read the pending list at its start
 and could not end in a pass, and the row was removed (commit c5eb8b6). A
 second full run at that commit (``so_v5e2_full2``) followed, below. An
 ``--only drc,lvs,routing`` run on the same database ran beside the first
-(6 jobs), and its lvs check passed (7 of 7 items).
+(6 jobs). It passed all three checks in 1 h 9 min (peak 14.3 GB)::
+
+    PASS  lvs          7 of 7 items passed, 1026 s
+    PASS  routing      6 of 6 items passed, 3829 s
+    PASS  drc          3 of 3 items passed, 4116 s
+    figures: wire_length_um=1.1001e+06
 
 The first run's timing reports (``timing/MODE/CORNER/sta.tsv``) have no
 negative path in any of the six runs:

@@ -66,7 +66,7 @@ stopped after its slack check (`runs/eco_v5e2.rst`).
 | Hold, 8 ps uncertainty | no violation at any corner | +7.1 ps at FF (`tone_ready` into the output stage), +13.8 at TT, +16.3 at SS | a8be27c, first full run (slack) | met |
 | Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | 428 port registers within 37.4 ps of the mean at SS, 33.4 at TT, 32.5 at FF; clock-pin slew at most 38.6 ps at TT (`scripts/clock_report.tcl`, six runs pass). Sign-off's clocks check: run `v5e` passes; not yet reported on `v5e2` | a8be27c, `make clocks`; 109bcbf, run `v5e`, `signoff --only clocks` | met by the project's check; sign-off's on `v5e` |
 | Slew, capacitance, port buffers | 320 ps, the pins' capacitance | 287.7 ps at SS (`u_group_store/_1615_/Y`), 16.1 fF of 23.04; 13 of 13 items | a8be27c, first full run (electrical) | met |
-| Routing | M2 to M7 signals, detailed route clean | no router violation after five ECO passes; sign-off's routing check passes on run `v5e` (1.0998e+06 um of wire) and has not yet reported on `v5e2` | a8be27c, run `v5e2`; 109bcbf, run `v5e`, `signoff --only routing` | met on `v5e`; open on `v5e2` |
+| Routing | M2 to M7 signals, detailed route clean | no router violation after five ECO passes; sign-off's routing check passes, 6 of 6 items, 1.1001e+06 um of wire (no marker, open or short) | a8be27c, run `v5e2`, `signoff --only drc,lvs,routing` | met |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | 08093ae, run `v5` placement (`make check`) | met |
 | Constraints | locked budgets, derates, bounded crossings, reasons | lock, corners (11 of 11) and crossings (7 of 7) pass | a8be27c, first full run | met |
@@ -74,7 +74,7 @@ stopped after its slack check (`runs/eco_v5e2.rst`).
 | Static IR drop | 3% at SS with 3 mW per macro | worst 7.10 mV (1.13%), average 3.16 mV, fed at the twelve M9 `VDD` straps; grid 7 of 7 | a8be27c, first full run (ir, grid) | met (the macros' share is an estimate) |
 | Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,137 shift cycles | a8be27c, run `v5e2` (`make scan-sim`) | met |
 | Four-state check | no control output unknown after reset | 0 unknowns | a8be27c (`make xcheck`) | met |
-| DRC, LVS | clean | drc 3 of 3 (first full run), lvs 7 of 7 (`--only drc,lvs,routing` run) | a8be27c, run `v5e2` | met |
+| DRC, LVS | clean | drc 3 of 3 (first full run and the `--only drc,lvs,routing` run), lvs 7 of 7 (`--only` run) | a8be27c, run `v5e2` | met |
 | Power, workload activity at TT | reported | 120.97 mW on run `v3`; 4 of 4 power items pass on `v5e2`, whose figure the second full run writes to `runs/signoff.csv`. The macros' share rests on their typical-only Liberty and is an estimate | ccbe234, run `v3`; a8be27c, first full run (power) | reported on `v3` |
 | Hand-off views | Liberty within 2 ps of flat timing | worst -1.06 ps at SS and -0.70 at FF over 1,010 arcs each | a8be27c, run `v5e2` (`make views view-timing`) | met |
 | `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run; at run `v5`'s pace 10 to 12 h, detailed routing 4 h 1 min and 48.9 GB | `runs/runs.rst` | open |
