@@ -69,7 +69,7 @@ stopped after its slack check (`runs/eco_v5e2.rst`).
 | Routing | M2 to M7 signals, detailed route clean | no router violation after five ECO passes; sign-off's routing check passes, 6 of 6 items, 1.1001e+06 um of wire (no marker, open or short) | a8be27c, run `v5e2`, `signoff --only drc,lvs,routing` | met |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | 08093ae, run `v5` placement (`make check`) | met |
-| Constraints | locked budgets, derates, bounded crossings, reasons | lock, corners (11 of 11) and crossings (7 of 7) pass | a8be27c, first full run | met |
+| Constraints | locked budgets, derates, bounded crossings, reasons | lock, corners (11 of 11) and crossings (7 of 7) pass on `v5e2`; sdc, constrained and exceptions passed on run `v3` and have not yet reported on `v5e2` | a8be27c, first full run; ccbe234, full `signoff` run on run `v3` | met on `v3`; in part on `v5e2` |
 | SLVT share | at most 32% of cells | 2.7% (5,016 of 184,334 cells) | a8be27c, run `v5e2` (`make vt-share`) | met |
 | Static IR drop | 3% at SS with 3 mW per macro | worst 7.10 mV (1.13%), average 3.16 mV, fed at the twelve M9 `VDD` straps; grid 7 of 7 | a8be27c, first full run (ir, grid) | met (the macros' share is an estimate) |
 | Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,137 shift cycles | a8be27c, run `v5e2` (`make scan-sim`) | met |
@@ -91,7 +91,7 @@ runs `v3`, `v4` and `v5` (`runs/route_v3.rst`, `runs/route_v4.rst`,
 (`runs/eco_v5.rst`, `runs/eco_v5e2.rst`), the scan chains stitched by
 clock gate (`runs/place_v6.rst`) and the hand-off views
 (`runs/views_v4.rst`). `runs/signoff.csv` holds the figures that the last
-full `signoff` run wrote.
+full `signoff` run to end wrote, at present that on run `v3`.
 
 ## Layout of the repository
 
