@@ -28,9 +28,11 @@ run `v5e2` that ended passed, timing included: setup
 +4.5 ps at SS and hold +7.1 ps at FF, with no negative path in any mode
 or corner (`runs/eco_v5e2.rst`). Its only failure was the request to
 remove the pending slack row, which it had read at its start. The row is
-removed, and a second full run at commit c5eb8b6 was under way when this
-was written; until its `SIGNOFF PASS` is recorded here, the block is not
-signed off.
+removed. The second full run, at commit c5eb8b6, had passed every check
+up to and including slack (36 of 36 items), drc, electrical, parasitics
+and corners when this was written, with lvs, routing, ir, clocks, sdc,
+constrained and exceptions still running; until its `SIGNOFF PASS` is
+recorded here, the block is not signed off.
 
 **Open.** No `make signoff` from a clean checkout has been run. Run
 `v5e2` was built stage by stage over several days, with two ECO rounds
