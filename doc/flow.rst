@@ -311,7 +311,8 @@ Command                  Holds
 ``make view-timing``     Each Liberty view's port arcs and clock-tree
                          paths within 2 ps of flat timing of the routed
                          block at its corner, without derates
-``make signoff``         The sign-off command and the checks above
+``make signoff``         The sign-off command and, beside it, the
+                         checks above
 =======================  ================================================
 
 ``.ci/run`` runs the bench through ``signoff``, then ``make ci-place``,

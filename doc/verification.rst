@@ -286,10 +286,14 @@ run.
 Own sign-off scripts
 --------------------
 
-``make signoff`` runs the sign-off command and then the checks below, each
-from its own make target. Every check runs even when the command or an
-earlier check has failed, and the target fails if any of them did. Each
-check prints its figures and says what failed. The reports of ``xcheck``,
+``make signoff`` runs the sign-off command and, beside it, the checks
+below, each from its own make target (their log,
+``build/flow/logs/own_checks.log``, is printed after the command ends).
+Every check runs even when the command or an earlier check has failed,
+and the target fails if any of them did. Each check prints its figures
+and says what failed. ``BUILD`` names the layout under sign-off, and
+``KEEP`` the files of a database kept from an earlier run that make is
+to take as they are (``Makefile``). The reports of ``xcheck``,
 ``utilization``, ``clocks`` and ``view-timing`` are written to
 ``build/flow/reports/``.
 

@@ -85,6 +85,12 @@ v6h   eco_v5e2.rst               global route      +8.23   0          -15.5  0  
 v6i   eco_v5e2.rst               global route      -14.70  -233       +3.17  0         n/a      n/a      v6h with delay cells for what the hold repair
                                  and its repair                                                          left: hold met, setup lost on the same
                                                                                                          tone_ready endpoints; not kept in the flow
+v5e2  route_steps.rst            ECO detailed      n/a     n/a        n/a    n/a       n/a      n/a      first pass in ripup mode 3, single-step
+-m3                              route, first                                                            route, 6 threads: killed at its 20 GiB cap
+                                 pass, killed                                                            after 464 s, before 10% of the die
+v5e2  route_steps.rst            ECO detailed      n/a     n/a        n/a    n/a       n/a      n/a      first pass with workers of 3 cells a side,
+-s3                              route, first                                                            8 threads: killed at its 24 GiB cap after
+                                 pass, killed                                                            261 s, before 10% of the die
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -160,4 +166,15 @@ margins (run ``v6g``): with 10 and 8 ps the stage ends in 34 minutes (run
 ``v6h``), and the ECO round of run ``v5e2`` routed in five passes (2 h 37
 min) where run ``v5e``'s took nine (3 h 29 min). Detailed routing, at 4 h
 and 48.9 GB on run ``v5``, is still the stage that breaks both limits.
+
+The memory comes from the router's first passes over the whole die: in
+the ECO round's route of run ``v5e2`` each of them rose four times from
+about 4 GB to 44-47 GB. Three attempts at it have been made: jemalloc
+in place of the C library's allocator (run ``v3``'s route, killed at 44 GB
+at 40% of its first pass, ended on jemalloc in runs ``v4`` and ``v5``, at
+up to 48.9 GB), a first pass in ripup mode 3 (run ``v5e2-m3``), and a first
+pass with workers of 3 global-route cells a side instead of 7 (run
+``v5e2-s3``). The last two reached 20 and 24 GiB before a tenth of the
+die had been routed (``runs/route_steps.rst``), so neither brings a pass
+under 44 GB.
 
