@@ -8,15 +8,16 @@ Release 1.0 is the commit that carries the README's release section. Its
 layout figures come from run ``v5e2``: the RTL of commit 73a7511 through
 the flow of commit 34af82b to detailed routing (run ``v5``), then the ECO
 round of commit 109bcbf (run ``v5e``) and the ECO round of commit a8be27c
-on that result (``runs/eco_v5e2.rst``). The first full ``signoff`` run on
-that layout, at commit a8be27c, passed every check it reached, and failed
-only the request to remove the pending slack row that it had read at its
-start; it was stopped after its slack check. The second full run, at
-commit c5eb8b6 with the row removed, is recorded in the README once it
-ends. No ``make signoff`` from a clean checkout has been run: the flow of
-this commit has not been taken through detailed routing, so a rebuild
-gives a layout of its own, not run ``v5e2``'s. The README's release
-section lists what is signed off and what stays open.
+on that result (``runs/eco_v5e2.rst``). ``make signoff`` at commit
+c9bbb5d on that layout's kept database (``runs/signoff_v5e2.rst``) passed
+every check of the sign-off command but ``record``, which compared its
+figures with a ``runs/signoff.csv`` that still held run ``v3``'s, and
+every check of the project's own. The file is being renewed from the same database by a ``signoff run --only ... --record``, and ``record`` stands in ``signoff/pending`` until then. The block is not signed
+off until a full run ends ``SIGNOFF PASS``. No ``make signoff`` from a
+clean checkout has ended: the flow of this commit has been taken to
+global routing (run ``c9``, 1 h 55 min) but not through detailed routing,
+so a rebuild gives a layout of its own, not run ``v5e2``'s. The README's
+release section lists what is signed off and what stays open.
 
 What integration receives
 -------------------------
@@ -60,9 +61,13 @@ On a machine with the tools of the README's Tools section:
    routed block at its corner.
 3. ``make signoff`` runs the sign-off command and the project's own checks.
 
-``build/`` may be a link to a larger disk. At run ``v5``'s pace the layout
-stages take 10 to 12 hours on 15 cores, and detailed routing alone took
-4 h 1 min with a peak of 48.9 GB (``runs/runs.rst``).
+``build/`` may be a link to a larger disk. The stages to global routing
+took 1 h 55 min on 15 cores (run ``c9``); detailed routing alone took
+4 h 1 min with a peak of 48.9 GB on run ``v5``, and ``make signoff`` 3 h
+21 min, so a rebuild with sign-off takes 11 to 13 hours
+(``runs/runs.rst``). For a database kept from an earlier run, ``make
+signoff BUILD=DIR KEEP="..."`` with the same files named by ``-o`` signs
+off that database without rebuilding it (``Makefile``).
 
 Known limits
 ------------
@@ -73,11 +78,13 @@ Known limits
   route with 10 and 8 ps margins; that flow has not been routed, and its
   timing at global route read -137.2 ps before repair on the aligner
   (run ``v6g``, cause not traced), so its result is unknown.
-* Run time and memory. A ``make signoff`` is expected to take 10 to 12
+* Run time and memory. A ``make signoff`` is expected to take 11 to 13
   hours on 15 cores, against the 6 h 30 min set for it, and detailed
   routing peaks at about 49 GB, against 44 GB (``runs/runs.rst``). An ECO
   round's detailed route takes 2 h 37 min or more, since the router works
-  over the whole die in its first passes, against 30 minutes.
+  over the whole die in its first passes, against 30 minutes. The three
+  stand in ``signoff/pending`` with the attempts made
+  (``runs/route_steps.rst``).
 * Margins. Setup is met by 4.5 ps at SS and hold by 7.1 ps at FF, on one
   set of extraction rules. Flat timing at the chip may read hold inside a
   block a few ps worse than the block alone.

@@ -152,7 +152,11 @@ the pending row's removal::
 
 That run was stopped there, since it read the pending list at its start
 and could not end in a pass, and the row was removed (commit c5eb8b6). A
-second full run at that commit (``so_v5e2_full2``) followed, below. An
+second full run at that commit (``so_v5e2_full2``, 9 jobs) passed every
+check that it reported, slack 36 of 36 items among them, and was ended by
+the stop of its session before lvs, routing, ir, clocks and the
+constraint checks had reported. ``make signoff`` at commit c9bbb5d then
+ran every check on this database (``runs/signoff_v5e2.rst``). An
 ``--only drc,lvs,routing`` run on the same database ran beside the first
 (6 jobs). It passed all three checks in 1 h 9 min (peak 14.3 GB)::
 

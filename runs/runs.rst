@@ -91,6 +91,10 @@ v5e2  route_steps.rst            ECO detailed      n/a     n/a        n/a    n/a
 v5e2  route_steps.rst            ECO detailed      n/a     n/a        n/a    n/a       n/a      n/a      first pass with workers of 3 cells a side,
 -s3                              route, first                                                            8 threads: killed at its 24 GiB cap after
                                  pass, killed                                                            261 s, before 10% of the die
+c9    signoff_v5e2.rst           global route;     +1.53   n/a        -9.33  0         n/a      n/a      clean make of commit c9bbb5d: 1 h 55 min to
+                                 detailed route                                                          global route (167,089 cells); detailed
+                                 stopped                                                                 route at 8 threads stopped in its first
+                                                                                                         pass to free memory for sign-off
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -145,15 +149,24 @@ full sign-off run up to slack       v5e2, -j 12                1 h 55      n/a
                                                                min
 global-route setup repair           v6g (30 ps margin)         65 min      n/a
 global route and its repair         v6h (10/8 ps margins)      33.8 min    6.3 GB
+synthesis                           c9 (clean make)            3 min       0.5 GB
+floorplan                           c9                         1 min       1.1 GB
+global placement                    c9                         9.4 min     2.5 GB
+placement and its repair            c9                         45.9 min    2.1 GB
+clock tree and its repair           c9                         25.0 min    3.9 GB
+global route and its repair         c9                         30.3 min    6.3 GB
+``make signoff`` on a kept          v5e2, commit c9bbb5d,      3 h 21 min  18.0 GB
+database                            -j 14
 sign-off checks drc, lvs, rtl,      v5e, ``--only``, -j 15     about       n/a
 electrical, slack                                              62 min
 sign-off routing check              v5e, ``--only``, -j 4      109 min     n/a
 ==================================  =========================  ==========  ========
 
-A ``make signoff`` from a clean checkout at run ``v5``'s pace takes about
-5 h 25 min from synthesis to the end of detailed routing, then the ECO
-round (repair and its route, 1 h 30 min to 3 h 30 min) and sign-off (about
-2 to 3 h for every check), against the 6 h 30 min allowed; and detailed
+A ``make signoff`` from a clean checkout takes 1 h 55 min from synthesis
+to the end of the global route (run ``c9``), then detailed routing (4 h 1
+min on run ``v5``), the ECO round (repair and its route, 1 h 30 min to 3 h
+30 min) and sign-off (3 h 21 min for ``make signoff`` on run ``v5e2``):
+about 11 to 13 hours, against the 6 h 30 min allowed; and detailed
 routing peaks at 48.9 GB, against 44 GB. Three attempts at the router's
 time have been made: wider M2 and M3 global-route adjustments (run ``v5``:
 first-pass violations 48,276 down to 43,361, no shorter route), scan chains
@@ -176,5 +189,7 @@ up to 48.9 GB), a first pass in ripup mode 3 (run ``v5e2-m3``), and a first
 pass with workers of 3 global-route cells a side instead of 7 (run
 ``v5e2-s3``). The last two reached 20 and 24 GiB before a tenth of the
 die had been routed (``runs/route_steps.rst``), so neither brings a pass
-under 44 GB.
+under 44 GB. A fourth, the detailed route of run ``c9`` at 8 threads
+instead of 14, had reached 41.8 GB about half an hour into its first
+pass when it was stopped (``runs/signoff_v5e2.rst``).
 

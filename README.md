@@ -20,29 +20,37 @@ from run `v5e2` (`runs/eco_v5e2.rst`): the RTL of commit 73a7511 through
 the flow of commit 34af82b to detailed routing (run `v5`), then the ECO
 round of commit 109bcbf (run `v5e`) and the ECO round of commit a8be27c on
 that result. The hand-off views were written from its final database
-(`make views`, `make view-timing`), and `doc/release_notes.rst` says what
-integration receives, how to rebuild it and the known limits.
+(`make views`), and `doc/release_notes.rst` says what integration
+receives, how to rebuild it and the known limits.
 
-**Not yet signed off.** Every check of the first full `signoff` run on
-run `v5e2` that ended passed, timing included: setup
-+4.5 ps at SS and hold +7.1 ps at FF, with no negative path in any mode
-or corner (`runs/eco_v5e2.rst`). Its only failure was the request to
-remove the pending slack row, which it had read at its start. The row is
-removed. The second full run, at commit c5eb8b6, had passed every check
-up to and including slack (36 of 36 items), drc, electrical, parasitics
-and corners when this was written, with lvs, routing, ir, clocks, sdc,
-constrained and exceptions still running; until its `SIGNOFF PASS` is
-recorded here, the block is not signed off.
+**Not yet signed off.** `make signoff` at commit c9bbb5d, run on run
+`v5e2`'s kept database (`make signoff BUILD=... KEEP=...`, 14 jobs,
+3 h 21 min, `runs/signoff_v5e2.rst`), ended `SIGNOFF FAIL` on one check,
+`record`. The other 28 checks of the `signoff` command passed, slack 36
+of 36 items (setup +4.5 ps at SS, hold +7.1 ps at FF, no negative path in
+either mode at any corner), drc, lvs, routing, clocks, sdc, ir and power
+among them, and so did the project's own checks beside it: floorplan and
+scan targets (on run `v5`'s placement, which run `v5e2` keeps),
+four-state, scan shift, utilization, clocks in all six mode and corner
+runs, SLVT share and the views against flat timing. `record` compares
+the run's main figures with `runs/signoff.csv`, which still held those of
+run `v3` (setup -360 ps, 1.2449e+06 um of wire), since no full run since
+had been made with `--record`. The file is being renewed from this database by `signoff run --only ... --record`; until that has ended and been committed, `record` stands in `signoff/pending`. Until a full run ends
+`SIGNOFF PASS`, the block is not signed off.
 
-**Open.** No `make signoff` from a clean checkout has been run. Run
-`v5e2` was built stage by stage over several days, with two ECO rounds
-of different commits on run `v5`'s routed database, and this commit's
-flow (scan chains stitched by clock gate, the repair at global route with
-10 and 8 ps margins, one ECO round) has not been taken through detailed
-routing. A `make signoff` at run `v5`'s pace takes 10 to 12 hours against
-the 6 h 30 min allowed, and detailed routing peaks at 48.9 GB against the
-44 GB allowed (`runs/runs.rst`). An ECO round's detailed route takes
-2 h 37 min to 3 h 29 min on this block, against 30 minutes.
+**Open.** No `make signoff` from a clean checkout has ended. Run `v5e2`
+was built stage by stage over several days, with two ECO rounds of
+different commits on run `v5`'s routed database, and this commit's flow
+(scan chains stitched by clock gate, the repair at global route with 10
+and 8 ps margins, one ECO round) has been taken to global routing (run
+`c9`, 1 h 55 min, setup +1.5 ps and hold -9.3 ps left for the ECO round)
+but not through detailed routing, so `make` from a clean checkout gives a layout of its own, not
+run `v5e2`'s. Three targets of the flow are not met, and stand in
+`signoff/pending` with their figures, causes and the attempts made: a
+`make signoff` takes 11 to 13 hours against the 6 h 30 min allowed,
+detailed routing peaks at 48.9 GB against the 44 GB allowed, and an ECO
+round's detailed route takes 2 h 37 min or more against 30 minutes
+(`runs/runs.rst`, `runs/route_steps.rst`).
 
 ## Targets and results
 
@@ -53,47 +61,48 @@ rtl check (ee35a14), and the port flags driven straight from flops with
 each reset synchronized on both edges (73a7511, review finding S2). The
 earlier runs and their misses are in `runs/runs.rst` and the records it
 names. Figures below come from run `v5e2` unless the row says otherwise;
-"first full run" is the full `signoff` run on it at commit a8be27c,
-stopped after its slack check (`runs/eco_v5e2.rst`).
+"make signoff" is `make signoff` at commit c9bbb5d on its database
+(`runs/signoff_v5e2.rst`), in which every check but `record` passed.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Sustained rate, 8x2 tones | cycles a tone x lanes at most 56 | 13.25 x 4 = 53.0 | 73a7511, `test=workload` | met |
-| Testbench on RTL | every run passes | 16 of 16 items, twelve runs | a8be27c, first full run (bench) | met |
-| Line and branch coverage | 90% each | 99.7% lines, 99.6% branches (643b3bd); 3 of 3 items pass | a8be27c, first full run (coverage) | met |
-| Mutants | the locked bars | 29 of 30, 16 of 20 in control (643b3bd); each of the five survivors changes no output in a lockstep run over all twelve bench runs | a8be27c, first full run (mutants), `make lockstep` | met |
-| Cells | 258,000 synthesized (1.5 times the planned 172,000), buffers and ties aside | 1.6708e+05 (ee35a14) | a8be27c, first full run (size) | met |
-| Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation, every register | equiv 6 of 6, gatesim 24 of 24, rtl 7 of 7 (1,060 of 87,959 compare points by random simulation) | a8be27c, first full run | met |
-| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | +4.5 ps (aligner, `column_pick[0]` to `operand_b_sum[66]`); no negative path in either mode at any corner | a8be27c, first full run (slack: every item but the pending row's) | met |
-| Hold, 8 ps uncertainty | no violation at any corner | +7.1 ps at FF (`tone_ready` into the output stage), +13.8 at TT, +16.3 at SS | a8be27c, first full run (slack) | met |
-| Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | 428 port registers within 37.4 ps of the mean at SS, 33.4 at TT, 32.5 at FF; clock-pin slew at most 38.6 ps at TT (`scripts/clock_report.tcl`, six runs pass). Sign-off's clocks check: run `v5e` passes; not yet reported on `v5e2` | a8be27c, `make clocks`; 109bcbf, run `v5e`, `signoff --only clocks` | met by the project's check; sign-off's on `v5e` |
-| Slew, capacitance, port buffers | 320 ps, the pins' capacitance | 287.7 ps at SS (`u_group_store/_1615_/Y`), 16.1 fF of 23.04; 13 of 13 items | a8be27c, first full run (electrical) | met |
-| Routing | M2 to M7 signals, detailed route clean | no router violation after five ECO passes; sign-off's routing check passes, 6 of 6 items, 1.1001e+06 um of wire (no marker, open or short) | a8be27c, run `v5e2`, `signoff --only drc,lvs,routing` | met |
+| Testbench on RTL | every run passes | 16 of 16 items, twelve runs | c9bbb5d, make signoff (bench) | met |
+| Line and branch coverage | 90% each | 99.7% lines, 99.6% branches (643b3bd); 3 of 3 items pass | c9bbb5d, make signoff (coverage) | met |
+| Mutants | the locked bars | 29 of 30, 16 of 20 in control (643b3bd); each of the five survivors changes no output in a lockstep run over all twelve bench runs | c9bbb5d, make signoff (mutants); a8be27c, `make lockstep` | met |
+| Cells | 258,000 synthesized (1.5 times the planned 172,000), buffers and ties aside | 1.6708e+05 (ee35a14) | c9bbb5d, make signoff (size) | met |
+| Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation, every register | equiv 6 of 6, gatesim 24 of 24, rtl 7 of 7 (1,060 of 87,959 compare points by random simulation) | c9bbb5d, make signoff | met |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | +4.5 ps (aligner, `column_pick[0]` to `operand_b_sum[66]`); no negative path in either mode at any corner; slack 36 of 36 items | c9bbb5d, make signoff (slack) | met |
+| Hold, 8 ps uncertainty | no violation at any corner | +7.1 ps at FF (`tone_ready` into the output stage), +13.8 at TT, +16.3 at SS | c9bbb5d, make signoff (slack) | met |
+| Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | 428 port registers within 37.4 ps of the mean at SS, 33.4 at TT, 32.5 at FF; clock-pin slew at most 38.6 ps at TT (`scripts/clock_report.tcl`, six runs pass); sign-off's clocks check 16 of 16 items, its port-skew figure 45.0 ps | c9bbb5d, make signoff (clocks, `make clocks`) | met |
+| Slew, capacitance, port buffers | 320 ps, the pins' capacitance | 287.7 ps at SS (`u_group_store/_1615_/Y`), 16.1 fF of 23.04; 13 of 13 items | c9bbb5d, make signoff (electrical) | met |
+| Routing | M2 to M7 signals, detailed route clean | no router violation after five ECO passes; sign-off's routing check passes, 6 of 6 items, 1.1001e+06 um of wire (no marker, open or short) | c9bbb5d, make signoff (routing) | met |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
-| Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | 08093ae, run `v5` placement (`make check`) | met |
-| Constraints | locked budgets, derates, bounded crossings, reasons | lock, corners (11 of 11) and crossings (7 of 7) pass on `v5e2`; sdc, constrained and exceptions passed on run `v3` and have not yet reported on `v5e2` | a8be27c, first full run; ccbe234, full `signoff` run on run `v3` | met on `v3`; in part on `v5e2` |
-| SLVT share | at most 32% of cells | 2.7% (5,016 of 184,334 cells) | a8be27c, run `v5e2` (`make vt-share`) | met |
-| Static IR drop | 3% at SS with 3 mW per macro | worst 7.10 mV (1.13%), average 3.16 mV, fed at the twelve M9 `VDD` straps; grid 7 of 7 | a8be27c, first full run (ir, grid) | met (the macros' share is an estimate) |
-| Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,137 shift cycles | a8be27c, run `v5e2` (`make scan-sim`) | met |
-| Four-state check | no control output unknown after reset | 0 unknowns | a8be27c (`make xcheck`) | met |
-| DRC, LVS | clean | drc 3 of 3 (first full run and the `--only drc,lvs,routing` run), lvs 7 of 7 (`--only` run) | a8be27c, run `v5e2` | met |
-| Power, workload activity at TT | reported | 120.97 mW on run `v3`; 4 of 4 power items pass on `v5e2`, whose figure the second full run writes to `runs/signoff.csv`. The macros' share rests on their typical-only Liberty and is an estimate | ccbe234, run `v3`; a8be27c, first full run (power) | reported on `v3` |
-| Hand-off views | Liberty within 2 ps of flat timing | worst -1.06 ps at SS and -0.70 at FF over 1,010 arcs each | a8be27c, run `v5e2` (`make views view-timing`) | met |
-| `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run; at run `v5`'s pace 10 to 12 h, detailed routing 4 h 1 min and 48.9 GB | `runs/runs.rst` | open |
+| Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | c9bbb5d, make signoff (`make check` on run `v5`'s placement, which `v5e2` keeps) | met |
+| Constraints | locked budgets, derates, bounded crossings, reasons | lock 2 of 2, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 (14 exceptions, 144 endpoints), crossings 7 of 7, corners 11 of 11 | c9bbb5d, make signoff | met |
+| SLVT share | at most 32% of cells | 2.7% (5,016 of 184,334 cells) | c9bbb5d, make signoff (`make vt-share`) | met |
+| Static IR drop | 3% at SS with 3 mW per macro | worst 7.10 mV (1.13%), average 3.16 mV, fed at the twelve M9 `VDD` straps; ir 2 of 2, grid 7 of 7 | c9bbb5d, make signoff (ir, grid) | met (the macros' share is an estimate) |
+| Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,137 shift cycles | c9bbb5d, make signoff (`make scan-sim`) | met |
+| Four-state check | no control output unknown after reset | 0 unknowns | c9bbb5d, make signoff (`make xcheck`) | met |
+| DRC, LVS | clean | drc 3 of 3, lvs 7 of 7 | c9bbb5d, make signoff (drc, lvs) | met |
+| Power, workload activity at TT | reported | 118.2 mW (clock 21.2, macros 36.1); 4 of 4 power items. The macros' share rests on their typical-only Liberty and 3 mW each, and is an estimate | c9bbb5d, make signoff (power) | reported |
+| Hand-off views | Liberty within 2 ps of flat timing | worst -1.06 ps at SS and -0.70 at FF over 1,010 arcs each | a8be27c (`make views`); c9bbb5d, make signoff (`make view-timing`) | met |
+| `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run end to end: 1 h 55 min to global route (run `c9`), detailed routing 4 h 1 min and 48.9 GB (run `v5`), ECO round 1 h 30 min to 3 h 30 min, `make signoff` 3 h 21 min; 11 to 13 h in all | c9bbb5d, run `c9`; `runs/runs.rst` | open (`signoff/pending`) |
 
-`signoff/pending` is empty: no check of the first full run failed but
-for the slack row's removal. The records under `runs/` give the causes
+`signoff/pending` holds the three targets of the flow that are not met
+(run time, peak memory and the ECO route's time), each with its figure,
+cause and attempts; it holds no row of a sign-off check. The records under `runs/` give the causes
 and fixes: the synthesis recipe and the cell count
 (`runs/synth_recipe.rst`, `runs/synth_size.rst`), the buffer ladders that
 cost the aligner 1.1 ns after placement (`runs/place_buffer_chains.rst`),
 the macro clock pins and hold (`runs/clock_tree.rst`), the routing of
 runs `v3`, `v4` and `v5` (`runs/route_v3.rst`, `runs/route_v4.rst`,
 `runs/route_v5.rst`), the sign-off runs (`runs/signoff_v3.rst`,
-`runs/signoff_v4.rst`, `runs/signoff_v5.rst`), the ECO rounds on run `v5`
+`runs/signoff_v4.rst`, `runs/signoff_v5.rst`, `runs/signoff_v5e2.rst`),
+the router's single-step experiments (`runs/route_steps.rst`), the ECO rounds on run `v5`
 (`runs/eco_v5.rst`, `runs/eco_v5e2.rst`), the scan chains stitched by
 clock gate (`runs/place_v6.rst`) and the hand-off views
-(`runs/views_v4.rst`). `runs/signoff.csv` holds the figures that the last
-full `signoff` run to end wrote, at present that on run `v3`.
+(`runs/views_v4.rst`). `runs/signoff.csv` holds the figures of the full run on run `v3` (commit ccbe234) until its renewal from run `v5e2` is committed.
 
 ## Layout of the repository
 
