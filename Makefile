@@ -203,13 +203,16 @@ clocks: $(BUILD)/6_final.odb
 
 # Every check runs whatever the others gave, and any failure fails the target.
 # Sign-off judges the layout under $(BUILD); SIGNOFF_OUT, if set, is the
-# folder for its logs (default: build/signoff/alassio_smi).
+# folder for its logs (default: build/signoff/alassio_smi), and
+# SIGNOFF_ARGS=--record writes runs/signoff.csv anew after a change that
+# moves the main figures (commit the file then).
 # KEEP lists files to take as they are, as make's -o does, in this make and
 # in the own checks' sub-make (which does not inherit -o), for sign-off of a
 # database kept from an earlier run. Name the same files with -o too, for
 # this make: make signoff BUILD=DIR KEEP="DIR/6_final.odb ..." -o DIR/6_final.odb ...
 OWN_CHECKS = check xcheck scan-sim utilization clocks vt-share view-timing
 SIGNOFF_OUT ?=
+SIGNOFF_ARGS ?=
 KEEP ?=
 OWN_CORES ?= 4
 # The own checks run beside sign-off (their log is printed after it), since
@@ -217,7 +220,7 @@ OWN_CORES ?= 4
 signoff: final views
 	status=0; \
 	$(MAKE) -k $(addprefix -o ,$(KEEP)) NUM_CORES=$(OWN_CORES) $(OWN_CHECKS) > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || status=1; \
 	echo "== own checks ($(BUILD)/logs/own_checks.log)"; cat $(BUILD)/logs/own_checks.log; \
 	exit $$status
