@@ -171,5 +171,4 @@ Renewing the record
 
 A ``signoff run --only size,placement,exceptions,slack,power,routing,goals,record
 --record`` on the same database (14 jobs) renews the figures of the checks
-that it runs. It had not ended when this was written; ``record`` stands
-in ``signoff/pending`` until it has.
+that it runs. It had not ended when this was written.
