@@ -171,4 +171,7 @@ Renewing the record
 
 A ``signoff run --only size,placement,exceptions,slack,power,routing,goals,record
 --record`` on the same database (14 jobs) renews the figures of the checks
-that it runs. It had not ended when this was written.
+that it runs. It had not ended when this was written; slack (36 of 36 items) and power
+(4 of 4) had passed in it. A second ``make signoff`` on the same database,
+with ``SIGNOFF_ARGS=--record``, was started at commit 77be17d and had not
+ended either.

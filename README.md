@@ -35,7 +35,7 @@ four-state, scan shift, utilization, clocks in all six mode and corner
 runs, SLVT share and the views against flat timing. `record` compares
 the run's main figures with `runs/signoff.csv`, which still held those of
 run `v3` (setup -360 ps, 1.2449e+06 um of wire), since no full run since
-had been made with `--record`. The file is being renewed from this database by `signoff run --only ... --record`, and a second `make signoff` with `SIGNOFF_ARGS=--record` runs on the same database at the commit after this one. Until a full run ends
+had been made with `--record`. The file is being renewed from this database by `signoff run --only ... --record`, and a second `make signoff` with `SIGNOFF_ARGS=--record` was started on the same database at commit 77be17d; neither had ended when this was written. Until a full run ends
 `SIGNOFF PASS`, the block is not signed off.
 
 **Open.** No `make signoff` from a clean checkout has ended. Run `v5e2`
