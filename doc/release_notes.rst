@@ -12,7 +12,7 @@ on that result (``runs/eco_v5e2.rst``). ``make signoff`` at commit
 c9bbb5d on that layout's kept database (``runs/signoff_v5e2.rst``) passed
 every check of the sign-off command but ``record``, which compared its
 figures with a ``runs/signoff.csv`` that still held run ``v3``'s, and
-every check of the project's own. The file is being renewed from the same database by a ``signoff run --only ... --record``. The block is not signed
+every check of the project's own. The file has since been renewed from the same database by a ``signoff run --only ... --record``. The block is not signed
 off until a full run ends ``SIGNOFF PASS``. No ``make signoff`` from a
 clean checkout has ended: the flow of this commit has been taken to
 global routing (run ``c9``, 1 h 55 min) but not through detailed routing,

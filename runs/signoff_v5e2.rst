@@ -171,7 +171,24 @@ Renewing the record
 
 A ``signoff run --only size,placement,exceptions,slack,power,routing,goals,record
 --record`` on the same database (14 jobs) renews the figures of the checks
-that it runs. It had not ended when this was written; slack (36 of 36 items) and power
-(4 of 4) had passed in it. A second ``make signoff`` on the same database,
-with ``SIGNOFF_ARGS=--record``, was started at commit 77be17d and had not
-ended either.
+that it runs. It ran at commit 6396677 (1 h 58 min, 14.3 GB) and wrote
+the figures of run ``v5e2`` to ``runs/signoff.csv``::
+
+    PASS  size         2 of 2 items passed, 59 s
+    PASS  placement    4 of 4 items passed, 201 s
+    PASS  power        4 of 4 items passed, 3248 s
+    PASS  slack        36 of 36 items passed, 4038 s
+    PASS  exceptions   3 of 3 items passed, 6171 s
+    PASS  routing      6 of 6 items passed, 7048 s
+    ERROR goals        3 of 4 items passed, 0 s
+            error tone_lane_cycles: this run measured no figure bench_cycles_per_tone; ...
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=1.6708e+05 die_area_um2=62038 core_area_um2=59905 cell_area_um2=27928 wire_length_um=1.1001e+06 power_mw=118.2 period_ns=0.941 setup_slack_ns=0.004526 hold_slack_ns=0.007147 exceptions=14 excepted_endpoints=144 max_delays_ns=10.941 die_aspect=1.0054
+
+The goals error is this run's choice of checks: the goal
+``tone_lane_cycles`` is computed from the bench's figures, and the bench
+was not among the checks run (it passed 4 of 4 in the ``make signoff``
+run above). With ``--record`` the record check writes instead of
+comparing. A second ``make signoff`` on the same database, with
+``SIGNOFF_ARGS=--record``, was started at commit 77be17d and had not
+ended when this was written.

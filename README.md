@@ -35,7 +35,7 @@ four-state, scan shift, utilization, clocks in all six mode and corner
 runs, SLVT share and the views against flat timing. `record` compares
 the run's main figures with `runs/signoff.csv`, which still held those of
 run `v3` (setup -360 ps, 1.2449e+06 um of wire), since no full run since
-had been made with `--record`. The file is being renewed from this database by `signoff run --only ... --record`, and a second `make signoff` with `SIGNOFF_ARGS=--record` was started on the same database at commit 77be17d; neither had ended when this was written. Until a full run ends
+had been made with `--record`. The file now holds run `v5e2`'s figures, written by `signoff run --only ... --record` at commit 6396677 (`runs/signoff_v5e2.rst`), and a second `make signoff` with `SIGNOFF_ARGS=--record` was started on the same database at commit 77be17d; it had not ended when this was written. Until a full run ends
 `SIGNOFF PASS`, the block is not signed off.
 
 **Open.** No `make signoff` from a clean checkout has ended. Run `v5e2`
@@ -102,7 +102,7 @@ runs `v3`, `v4` and `v5` (`runs/route_v3.rst`, `runs/route_v4.rst`,
 the router's single-step experiments (`runs/route_steps.rst`), the ECO rounds on run `v5`
 (`runs/eco_v5.rst`, `runs/eco_v5e2.rst`), the scan chains stitched by
 clock gate (`runs/place_v6.rst`) and the hand-off views
-(`runs/views_v4.rst`). `runs/signoff.csv` holds the figures of the full run on run `v3` (commit ccbe234) until its renewal from run `v5e2` is committed.
+(`runs/views_v4.rst`). `runs/signoff.csv` holds run `v5e2`'s main figures (`runs/signoff_v5e2.rst`).
 
 ## Layout of the repository
 
