@@ -12,8 +12,10 @@ on that result (``runs/eco_v5e2.rst``). ``make signoff`` at commit
 c9bbb5d on that layout's kept database (``runs/signoff_v5e2.rst``) passed
 every check of the sign-off command but ``record``, which compared its
 figures with a ``runs/signoff.csv`` that still held run ``v3``'s, and
-every check of the project's own. The file has since been renewed from the same database by a ``signoff run --only ... --record``. The block is not signed
-off until a full run ends ``SIGNOFF PASS``. No ``make signoff`` from a
+every check of the project's own. The file was renewed from the same database by ``--record``, and
+``make signoff`` at commit 77be17d then ended ``SIGNOFF PASS`` on it
+(28 checks passed, the rest not applicable; ``runs/signoff_v5e2.rst``).
+That is the sign-off of release 1.0. No ``make signoff`` from a
 clean checkout has ended: the flow of this commit has been taken to
 global routing (run ``c9``, 1 h 55 min) but not through detailed routing,
 so a rebuild gives a layout of its own, not run ``v5e2``'s. The README's
@@ -64,7 +66,7 @@ On a machine with the tools of the README's Tools section:
 ``build/`` may be a link to a larger disk. The stages to global routing
 took 1 h 55 min on 15 cores (run ``c9``); detailed routing alone took
 4 h 1 min with a peak of 48.9 GB on run ``v5``, and ``make signoff`` 3 h
-21 min, so a rebuild with sign-off takes 11 to 13 hours
+21 min, so a rebuild with sign-off takes 10 to 13 hours
 (``runs/runs.rst``). For a database kept from an earlier run, ``make
 signoff BUILD=DIR KEEP="..."`` with the same files named by ``-o`` signs
 off that database without rebuilding it (``Makefile``).
@@ -78,7 +80,7 @@ Known limits
   route with 10 and 8 ps margins; that flow has not been routed, and its
   timing at global route read -137.2 ps before repair on the aligner
   (run ``v6g``, cause not traced), so its result is unknown.
-* Run time and memory. A ``make signoff`` is expected to take 11 to 13
+* Run time and memory. A ``make signoff`` is expected to take 10 to 13
   hours on 15 cores, against the 6 h 30 min set for it, and detailed
   routing peaks at about 49 GB, against 44 GB (``runs/runs.rst``). An ECO
   round's detailed route takes 2 h 37 min or more, since the router works

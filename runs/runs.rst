@@ -157,6 +157,8 @@ clock tree and its repair           c9                         25.0 min    3.9 G
 global route and its repair         c9                         30.3 min    6.3 GB
 ``make signoff`` on a kept          v5e2, commit c9bbb5d,      3 h 21 min  18.0 GB
 database                            -j 14
+``make signoff`` on a kept          v5e2, commit 77be17d,      2 h 16 min  17.0 GB
+database, SIGNOFF PASS              -j 14
 sign-off checks drc, lvs, rtl,      v5e, ``--only``, -j 15     about       n/a
 electrical, slack                                              62 min
 sign-off routing check              v5e, ``--only``, -j 4      109 min     n/a
@@ -165,8 +167,8 @@ sign-off routing check              v5e, ``--only``, -j 4      109 min     n/a
 A ``make signoff`` from a clean checkout takes 1 h 55 min from synthesis
 to the end of the global route (run ``c9``), then detailed routing (4 h 1
 min on run ``v5``), the ECO round (repair and its route, 1 h 30 min to 3 h
-30 min) and sign-off (3 h 21 min for ``make signoff`` on run ``v5e2``):
-about 11 to 13 hours, against the 6 h 30 min allowed; and detailed
+30 min) and sign-off (2 h 16 min to 3 h 21 min for ``make signoff`` on run
+``v5e2``): about 10 to 13 hours, against the 6 h 30 min allowed; and detailed
 routing peaks at 48.9 GB, against 44 GB. Three attempts at the router's
 time have been made: wider M2 and M3 global-route adjustments (run ``v5``:
 first-pass violations 48,276 down to 43,361, no shorter route), scan chains

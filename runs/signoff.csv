@@ -13,6 +13,6 @@ alassio_smi,period_ns,0.941
 alassio_smi,power_mw,118.203
 alassio_smi,setup_slack_ns,0.004526
 alassio_smi,synth_cells,167083
-alassio_smi,timed_endpoints,118124
+alassio_smi,timed_endpoints,118636
 alassio_smi,tone_lane_cycles,53
 alassio_smi,wire_length_um,1.10006e+06

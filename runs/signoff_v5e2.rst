@@ -1,6 +1,10 @@
 Sign-off of run v5e2 by make signoff
 ====================================
 
+Outcome: ``make signoff`` at commit 77be17d on run ``v5e2``'s database
+ended ``SIGNOFF PASS`` (second run below). The first, at commit c9bbb5d,
+failed only ``record``.
+
 What ran
 --------
 
@@ -190,5 +194,56 @@ The goals error is this run's choice of checks: the goal
 was not among the checks run (it passed 4 of 4 in the ``make signoff``
 run above). With ``--record`` the record check writes instead of
 comparing. A second ``make signoff`` on the same database, with
-``SIGNOFF_ARGS=--record``, was started at commit 77be17d and had not
-ended when this was written.
+``SIGNOFF_ARGS=--record``, was started at commit 77be17d; it follows.
+
+Second make signoff: SIGNOFF PASS
+---------------------------------
+
+``make signoff`` at commit 77be17d, on the same database with the same
+files kept, and ``SIGNOFF_ARGS=--record``. It read ``signoff/pending``
+with the three project rows of the flow's targets and no row of a
+sign-off check. It took 8,177 s (2 h 16 min, 17.0 GB at most by
+``/usr/bin/time``), with the record run above beside it for its first
+two hours, and make ended with status 0::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 91 s
+    PASS  design       14 of 14 items passed, 107 s
+    PASS  structure    7 of 7 items passed, 160 s
+    PASS  bench        16 of 16 items passed, 215 s
+    PASS  coverage     3 of 3 items passed, 336 s
+    PASS  equiv        6 of 6 items passed, 555 s
+    PASS  mutants      2 of 2 items passed, 598 s
+    PASS  gatesim      24 of 24 items passed, 1428 s
+    PASS  drc          3 of 3 items passed, 1814 s
+    PASS  rtl          7 of 7 items passed, 1869 s
+    PASS  crossings    7 of 7 items passed, 2479 s
+    PASS  lvs          7 of 7 items passed, 2852 s
+    PASS  power        4 of 4 items passed, 4154 s
+    PASS  electrical   13 of 13 items passed, 4515 s
+    PASS  parasitics   3 of 3 items passed, 4522 s
+    PASS  slack        36 of 36 items passed, 4528 s
+    PASS  corners      11 of 11 items passed, 4528 s
+    PASS  grid         7 of 7 items passed, 4624 s
+    PASS  exceptions   3 of 3 items passed, 6500 s
+    PASS  constrained  19 of 19 items passed, 6501 s
+    PASS  clocks       16 of 16 items passed, 6502 s
+    PASS  sdc          21 of 21 items passed, 6502 s
+    PASS  placement    4 of 4 items passed, 6720 s
+    PASS  macros       7 of 7 items passed, 6852 s
+    PASS  ir           2 of 2 items passed, 7222 s
+    PASS  routing      6 of 6 items passed, 8167 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS alassio_smi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the first run's (setup +4.5 ps at SS, hold +7.1 ps at
+FF, 118.2 mW, 1.1001e+06 um of wire); of the file's figures only
+``timed_endpoints`` changed, from run ``v3``'s 118,124 to 118,636. The
+project's own checks beside it passed as in the first run (``XCHECK
+PASS``, ``SCAN PASS 16 chains, 2137 shift cycles``, utilization,
+``clock_report`` in all six runs, ``vt_share: PASS``, ``VIEW TIMING
+PASS`` at SS and FF, and every floorplan and scan item of ``make
+check``).

@@ -23,20 +23,21 @@ that result. The hand-off views were written from its final database
 (`make views`), and `doc/release_notes.rst` says what integration
 receives, how to rebuild it and the known limits.
 
-**Not yet signed off.** `make signoff` at commit c9bbb5d, run on run
-`v5e2`'s kept database (`make signoff BUILD=... KEEP=...`, 14 jobs,
-3 h 21 min, `runs/signoff_v5e2.rst`), ended `SIGNOFF FAIL` on one check,
-`record`. The other 28 checks of the `signoff` command passed, slack 36
-of 36 items (setup +4.5 ps at SS, hold +7.1 ps at FF, no negative path in
-either mode at any corner), drc, lvs, routing, clocks, sdc, ir and power
-among them, and so did the project's own checks beside it: floorplan and
-scan targets (on run `v5`'s placement, which run `v5e2` keeps),
-four-state, scan shift, utilization, clocks in all six mode and corner
-runs, SLVT share and the views against flat timing. `record` compares
-the run's main figures with `runs/signoff.csv`, which still held those of
-run `v3` (setup -360 ps, 1.2449e+06 um of wire), since no full run since
-had been made with `--record`. The file now holds run `v5e2`'s figures, written by `signoff run --only ... --record` at commit 6396677 (`runs/signoff_v5e2.rst`), and a second `make signoff` with `SIGNOFF_ARGS=--record` was started on the same database at commit 77be17d; it had not ended when this was written. Until a full run ends
-`SIGNOFF PASS`, the block is not signed off.
+**Signed off.** `make signoff` at commit 77be17d on run `v5e2`'s kept
+database (`make signoff BUILD=... KEEP=... SIGNOFF_ARGS=--record`, 14
+jobs, 2 h 16 min, `runs/signoff_v5e2.rst`) ended
+`SIGNOFF PASS alassio_smi: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, with exit status 0. Slack passed 36 of
+36 items (setup +4.5 ps at SS, hold +7.1 ps at FF, no negative path in
+either mode at any corner), and drc, lvs, routing, clocks, sdc, ir and
+power passed among the rest. `record` wrote the run's figures to
+`runs/signoff.csv` instead of comparing them. The project's own checks
+passed beside it: floorplan and scan targets (on run `v5`'s placement,
+which run `v5e2` keeps), four-state, scan shift, utilization, clocks in
+all six mode and corner runs, SLVT share and the views against flat
+timing. The first `make signoff` on the same database (commit c9bbb5d)
+had failed only `record`, against a `runs/signoff.csv` that still held
+run `v3`'s figures.
 
 **Open.** No `make signoff` from a clean checkout has ended. Run `v5e2`
 was built stage by stage over several days, with two ECO rounds of
@@ -47,7 +48,7 @@ and 8 ps margins, one ECO round) has been taken to global routing (run
 but not through detailed routing, so `make` from a clean checkout gives a layout of its own, not
 run `v5e2`'s. Three targets of the flow are not met, and stand in
 `signoff/pending` with their figures, causes and the attempts made: a
-`make signoff` takes 11 to 13 hours against the 6 h 30 min allowed,
+`make signoff` takes 10 to 13 hours against the 6 h 30 min allowed,
 detailed routing peaks at 48.9 GB against the 44 GB allowed, and an ECO
 round's detailed route takes 2 h 37 min or more against 30 minutes
 (`runs/runs.rst`, `runs/route_steps.rst`).
@@ -61,33 +62,34 @@ rtl check (ee35a14), and the port flags driven straight from flops with
 each reset synchronized on both edges (73a7511, review finding S2). The
 earlier runs and their misses are in `runs/runs.rst` and the records it
 names. Figures below come from run `v5e2` unless the row says otherwise;
-"make signoff" is `make signoff` at commit c9bbb5d on its database
-(`runs/signoff_v5e2.rst`), in which every check but `record` passed.
+"make signoff" is `make signoff` at commit 77be17d on its database
+(`runs/signoff_v5e2.rst`), which ended `SIGNOFF PASS`; the first one, at
+commit c9bbb5d, gave the same figures.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Sustained rate, 8x2 tones | cycles a tone x lanes at most 56 | 13.25 x 4 = 53.0 | 73a7511, `test=workload` | met |
-| Testbench on RTL | every run passes | 16 of 16 items, twelve runs | c9bbb5d, make signoff (bench) | met |
-| Line and branch coverage | 90% each | 99.7% lines, 99.6% branches (643b3bd); 3 of 3 items pass | c9bbb5d, make signoff (coverage) | met |
-| Mutants | the locked bars | 29 of 30, 16 of 20 in control (643b3bd); each of the five survivors changes no output in a lockstep run over all twelve bench runs | c9bbb5d, make signoff (mutants); a8be27c, `make lockstep` | met |
-| Cells | 258,000 synthesized (1.5 times the planned 172,000), buffers and ties aside | 1.6708e+05 (ee35a14) | c9bbb5d, make signoff (size) | met |
-| Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation, every register | equiv 6 of 6, gatesim 24 of 24, rtl 7 of 7 (1,060 of 87,959 compare points by random simulation) | c9bbb5d, make signoff | met |
-| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | +4.5 ps (aligner, `column_pick[0]` to `operand_b_sum[66]`); no negative path in either mode at any corner; slack 36 of 36 items | c9bbb5d, make signoff (slack) | met |
-| Hold, 8 ps uncertainty | no violation at any corner | +7.1 ps at FF (`tone_ready` into the output stage), +13.8 at TT, +16.3 at SS | c9bbb5d, make signoff (slack) | met |
-| Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | 428 port registers within 37.4 ps of the mean at SS, 33.4 at TT, 32.5 at FF; clock-pin slew at most 38.6 ps at TT (`scripts/clock_report.tcl`, six runs pass); sign-off's clocks check 16 of 16 items, its port-skew figure 45.0 ps | c9bbb5d, make signoff (clocks, `make clocks`) | met |
-| Slew, capacitance, port buffers | 320 ps, the pins' capacitance | 287.7 ps at SS (`u_group_store/_1615_/Y`), 16.1 fF of 23.04; 13 of 13 items | c9bbb5d, make signoff (electrical) | met |
-| Routing | M2 to M7 signals, detailed route clean | no router violation after five ECO passes; sign-off's routing check passes, 6 of 6 items, 1.1001e+06 um of wire (no marker, open or short) | c9bbb5d, make signoff (routing) | met |
+| Testbench on RTL | every run passes | 16 of 16 items, twelve runs | 77be17d, make signoff (bench) | met |
+| Line and branch coverage | 90% each | 99.7% lines, 99.6% branches (643b3bd); 3 of 3 items pass | 77be17d, make signoff (coverage) | met |
+| Mutants | the locked bars | 29 of 30, 16 of 20 in control (643b3bd); each of the five survivors changes no output in a lockstep run over all twelve bench runs | 77be17d, make signoff (mutants); a8be27c, `make lockstep` | met |
+| Cells | 258,000 synthesized (1.5 times the planned 172,000), buffers and ties aside | 1.6708e+05 (ee35a14) | 77be17d, make signoff (size) | met |
+| Routed netlist against RTL | equivalence (scan_en = 0), gate-level simulation, every register | equiv 6 of 6, gatesim 24 of 24, rtl 7 of 7 (1,060 of 87,959 compare points by random simulation) | 77be17d, make signoff | met |
+| Core clock at SS, 0.63 V, 100 C | 941 ps, 28 ps uncertainty | +4.5 ps (aligner, `column_pick[0]` to `operand_b_sum[66]`); no negative path in either mode at any corner; slack 36 of 36 items | 77be17d, make signoff (slack) | met |
+| Hold, 8 ps uncertainty | no violation at any corner | +7.1 ps at FF (`tone_ready` into the output stage), +13.8 at TT, +16.3 at SS | 77be17d, make signoff (slack) | met |
+| Port registers, clock-pin slew | within 5% of the period (47.05 ps) of the mean arrival, slew under 60 ps at TT | 428 port registers within 37.4 ps of the mean at SS, 33.4 at TT, 32.5 at FF; clock-pin slew at most 38.6 ps at TT (`scripts/clock_report.tcl`, six runs pass); sign-off's clocks check 16 of 16 items, its port-skew figure 45.0 ps | 77be17d, make signoff (clocks, `make clocks`) | met |
+| Slew, capacitance, port buffers | 320 ps, the pins' capacitance | 287.7 ps at SS (`u_group_store/_1615_/Y`), 16.1 fF of 23.04; 13 of 13 items | 77be17d, make signoff (electrical) | met |
+| Routing | M2 to M7 signals, detailed route clean | no router violation after five ECO passes; sign-off's routing check passes, 6 of 6 items, 1.1001e+06 um of wire (no marker, open or short) | 77be17d, make signoff (routing) | met |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
-| Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | c9bbb5d, make signoff (`make check` on run `v5`'s placement, which `v5e2` keeps) | met |
-| Constraints | locked budgets, derates, bounded crossings, reasons | lock 2 of 2, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 (14 exceptions, 144 endpoints), crossings 7 of 7, corners 11 of 11 | c9bbb5d, make signoff | met |
-| SLVT share | at most 32% of cells | 2.7% (5,016 of 184,334 cells) | c9bbb5d, make signoff (`make vt-share`) | met |
-| Static IR drop | 3% at SS with 3 mW per macro | worst 7.10 mV (1.13%), average 3.16 mV, fed at the twelve M9 `VDD` straps; ir 2 of 2, grid 7 of 7 | c9bbb5d, make signoff (ir, grid) | met (the macros' share is an estimate) |
-| Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,137 shift cycles | c9bbb5d, make signoff (`make scan-sim`) | met |
-| Four-state check | no control output unknown after reset | 0 unknowns | c9bbb5d, make signoff (`make xcheck`) | met |
-| DRC, LVS | clean | drc 3 of 3, lvs 7 of 7 | c9bbb5d, make signoff (drc, lvs) | met |
-| Power, workload activity at TT | reported | 118.2 mW (clock 21.2, macros 36.1); 4 of 4 power items. The macros' share rests on their typical-only Liberty and 3 mW each, and is an estimate | c9bbb5d, make signoff (power) | reported |
-| Hand-off views | Liberty within 2 ps of flat timing | worst -1.06 ps at SS and -0.70 at FF over 1,010 arcs each | a8be27c (`make views`); c9bbb5d, make signoff (`make view-timing`) | met |
-| `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run end to end: 1 h 55 min to global route (run `c9`), detailed routing 4 h 1 min and 48.9 GB (run `v5`), ECO round 1 h 30 min to 3 h 30 min, `make signoff` 3 h 21 min; 11 to 13 h in all | c9bbb5d, run `c9`; `runs/runs.rst` | open (`signoff/pending`) |
+| Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | 77be17d, make signoff (`make check` on run `v5`'s placement, which `v5e2` keeps) | met |
+| Constraints | locked budgets, derates, bounded crossings, reasons | lock 2 of 2, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 (14 exceptions, 144 endpoints), crossings 7 of 7, corners 11 of 11 | 77be17d, make signoff | met |
+| SLVT share | at most 32% of cells | 2.7% (5,016 of 184,334 cells) | 77be17d, make signoff (`make vt-share`) | met |
+| Static IR drop | 3% at SS with 3 mW per macro | worst 7.10 mV (1.13%), average 3.16 mV, fed at the twelve M9 `VDD` straps; ir 2 of 2, grid 7 of 7 | 77be17d, make signoff (ir, grid) | met (the macros' share is an estimate) |
+| Scan shift | 16 chains flushed through `scan_out` | 16 chains, 2,137 shift cycles | 77be17d, make signoff (`make scan-sim`) | met |
+| Four-state check | no control output unknown after reset | 0 unknowns | 77be17d, make signoff (`make xcheck`) | met |
+| DRC, LVS | clean | drc 3 of 3, lvs 7 of 7 | 77be17d, make signoff (drc, lvs) | met |
+| Power, workload activity at TT | reported | 118.2 mW (clock 21.2, macros 36.1); 4 of 4 power items. The macros' share rests on their typical-only Liberty and 3 mW each, and is an estimate | 77be17d, make signoff (power) | reported |
+| Hand-off views | Liberty within 2 ps of flat timing | worst -1.06 ps at SS and -0.70 at FF over 1,010 arcs each | a8be27c (`make views`); 77be17d, make signoff (`make view-timing`) | met |
+| `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run end to end: 1 h 55 min to global route (run `c9`), detailed routing 4 h 1 min and 48.9 GB (run `v5`), ECO round 1 h 30 min to 3 h 30 min, `make signoff` 2 h 16 min to 3 h 21 min; 10 to 13 h in all | c9bbb5d, run `c9`; `runs/runs.rst` | open (`signoff/pending`) |
 
 `signoff/pending` holds the three targets of the flow that are not met
 (run time, peak memory and the ECO route's time), each with its figure,
