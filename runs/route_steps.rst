@@ -1,5 +1,5 @@
-Detailed route in single steps on run v5e2's ECO round (runs v5e2-m3, v5e2-s3)
-================================================================================
+Detailed route in single steps on run v5e2's ECO round (runs v5e2-m3, v5e2-s3, v5e2-s14)
+==========================================================================================
 
 Why
 ---
@@ -62,6 +62,10 @@ v5e2-s3   8        ``3 0 3 8 0 8 0.95 1 1``     24 GiB      pin access and track
                    (size 3, ripup mode 1)                   1,056 s; the first step reached the
                                                             cap after 261 s, before its 10%
                                                             mark, and was killed
+v5e2-s14  6        ``14 0 3 8 0 8 0.95 1 1``    32 GiB      pin access and track assignment
+                   (size 14, ripup mode 1)                  730 s; the step ended after 4,798 s
+                                                            with 40,542 violations, peak
+                                                            25,958 MB (router), 26.6 GB resident
 ========  =======  ===========================  ==========  ===================================
 
 The tool's lines::
@@ -88,7 +92,55 @@ the router's source, which was not read, is that a pass's memory follows
 how much of the die one batch of workers covers, which neither setting
 changes, and that ripup mode 3 does not spare this router the first pass
 over the whole die. Neither run reached a figure of time or violations;
-both were stopped by their cap as set.
+both were stopped by their cap as set. Run ``v5e2-s14`` below revised
+the first part of that reading.
+
+Workers of 14 cells a side
+--------------------------
+
+Run ``v5e2-s14`` took the same first step with workers of 14 global-route
+cells a side, twice the stock size, at 6 threads beside the clean
+``make`` of commit 8090514 (run ``c9``), whose detailed route was then in
+its last passes and used about 3 GB. Its cap was 24 GiB at the start and
+was raised to 32 GiB at the 20% mark, when the memory stood at 21.9 GB.
+The step ran to its end::
+
+    Completing 10% with 0 violations.
+    elapsed time = 00:08:27, memory = 13267.46 (MB).
+    Completing 20% with 0 violations.
+    elapsed time = 00:17:44, memory = 21879.86 (MB).
+    Completing 30% with 31105 violations.
+    elapsed time = 00:20:58, memory = 9626.90 (MB).
+    ...
+    [INFO DRT-0199]   Number of violations = 40542.
+    [INFO DRT-0267] cpu time = 07:39:15, elapsed time = 01:19:57, memory = 4370.98 (MB), peak = 25958.03 (MB)
+    EXP step {14 0 3 8 0 8 0.95 1 1} 4798 s drvs 40542
+    exp 5550.41 s 26581020 kB
+
+Against the first pass of run ``c9``'s detailed route, a stock pass over
+the whole die from the global route's guides at 14 threads:
+
+=====================  ================  =====================
+Figure                 ``c9`` pass 0     ``v5e2-s14`` step
+=====================  ================  =====================
+Worker size (cells)    7                 14
+Threads                14                6
+Elapsed                31:52             1:19:57
+CPU time               6:59:22           7:39:15
+Peak (router)          47,796 MB         25,958 MB
+Violations after       43,854            40,542
+=====================  ================  =====================
+
+The memory still rose and fell four times in the pass, but each rise was
+about half as high, and the CPU time was within a tenth of the stock
+pass. So the memory does depend on the worker size: it falls as the
+workers grow, which the size-3 run had shown from the other side. The two
+starts differ (run ``c9`` routes from guides; run ``v5e2-s14`` rips up a
+routed die), so the violation counts are only a rough comparison. What
+this does not yet show is a whole route: a schedule whose whole-die
+passes use 14-cell workers and whose later passes are the stock ones has
+not been run, so its time, its last violations and the flow's peak are
+not known. That route is the next attempt at the memory limit.
 
 What was not tried
 ------------------

@@ -91,10 +91,16 @@ v5e2  route_steps.rst            ECO detailed      n/a     n/a        n/a    n/a
 v5e2  route_steps.rst            ECO detailed      n/a     n/a        n/a    n/a       n/a      n/a      first pass with workers of 3 cells a side,
 -s3                              route, first                                                            8 threads: killed at its 24 GiB cap after
                                  pass, killed                                                            261 s, before 10% of the die
-c9    signoff_v5e2.rst           global route;     +1.53   n/a        -9.33  0         n/a      n/a      clean make of commit c9bbb5d: 1 h 55 min to
-                                 detailed route                                                          global route (167,089 cells); detailed
-                                 stopped                                                                 route at 8 threads stopped in its first
-                                                                                                         pass to free memory for sign-off
+v5e2  route_steps.rst            ECO detailed      n/a     n/a        n/a    n/a       40,542   n/a      first pass with workers of 14 cells a side,
+-s14                             route, first                                                            6 threads: 1 h 20 min, peak 25,958 MB
+                                 pass                                                                    against 47,796 MB for a stock pass
+c9    signoff_v5e2.rst,          global route;     +1.53   n/a        -9.33  0         3        n/a      clean make of commit c9bbb5d: 1 h 55 min to
+      route_steps.rst            detailed route                                                          global route (167,089 cells); detailed
+                                 in its 14th                                                             route at 8 threads stopped in its first
+                                 pass                                                                    pass to free memory for sign-off; resumed
+                                                                                                         by make at commit 8090514 (same flow) at
+                                                                                                         14 threads: 3 violations after 5 h 24 min,
+                                                                                                         peak 47,828 MB
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -155,6 +161,8 @@ global placement                    c9                         9.4 min     2.5 G
 placement and its repair            c9                         45.9 min    2.1 GB
 clock tree and its repair           c9                         25.0 min    3.9 GB
 global route and its repair         c9                         30.3 min    6.3 GB
+detailed route, 13 passes           c9, commit 8090514         4 h 58 min  47.8 GB
+                                    (not ended)                            (router)
 ``make signoff`` on a kept          v5e2, commit c9bbb5d,      3 h 21 min  18.0 GB
 database                            -j 14
 ``make signoff`` on a kept          v5e2, commit 77be17d,      2 h 16 min  17.0 GB
@@ -194,4 +202,18 @@ die had been routed (``runs/route_steps.rst``), so neither brings a pass
 under 44 GB. A fourth, the detailed route of run ``c9`` at 8 threads
 instead of 14, had reached 41.8 GB about half an hour into its first
 pass when it was stopped (``runs/signoff_v5e2.rst``).
+
+A fifth, a first pass with workers of 14 global-route cells a side
+instead of 7 (run ``v5e2-s14``), peaked at 25,958 MB where a stock pass
+peaks at 47,796 MB, for about the same CPU time (``runs/route_steps.rst``).
+It is the first setting found that lowers the memory, but a whole route
+with it has not been run, so the flow still uses the stock passes.
+
+The clean ``make`` of run ``c9`` resumed at commit 8090514, whose flow is
+that of commit c9bbb5d, and ran its detailed route at 14 threads. Its
+first pass took 31:52 and peaked at 47,796 MB, and passes 0 to 4 brought
+43,854 violations down to 53 in 2 h 30 min. Passes 5 to 12 then ran one
+worker at a time on one cluster near (77.6, 28.2) um, on M2 to M6, and
+took 2 h 22 min to go from 36 violations to 5. The route had not ended
+when this was written, so its stage time is not known.
 
