@@ -17,10 +17,10 @@ every check of the project's own. The file was renewed from the same database by
 (28 checks passed, the rest not applicable; ``runs/signoff_v5e2.rst``).
 That is the sign-off of release 1.0. No ``make signoff`` from a
 clean checkout has ended: the flow of this commit has been taken to
-global routing (run ``c9``, 1 h 55 min) and into the last passes of
-detailed routing (3 violations after 13 passes and 5 h 24 min, not
-ended), so a rebuild gives a layout of its own, not run ``v5e2``'s, and
-that layout has not reached the ECO round, the views or sign-off. The README's
+global routing (run ``c9``, 1 h 55 min) and through detailed routing
+(no violation after 5 h 41 min), so a rebuild gives a layout of its own,
+not run ``v5e2``'s, and that layout has not been through the ECO round,
+the views or sign-off. The README's
 release section lists what is signed off and what stays open.
 
 What integration receives
@@ -67,8 +67,8 @@ On a machine with the tools of the README's Tools section:
 
 ``build/`` may be a link to a larger disk. The stages to global routing
 took 1 h 55 min on 15 cores (run ``c9``); detailed routing alone took
-4 h 1 min with a peak of 48.9 GB on run ``v5`` (run ``c9``'s had not
-ended after 4 h 58 min), and ``make signoff`` 3 h
+4 h 1 min with a peak of 48.9 GB on run ``v5`` (5 h 41 min and 49.0 GB on
+run ``c9``), and ``make signoff`` 3 h
 21 min, so a rebuild with sign-off takes 10 to 13 hours
 (``runs/runs.rst``). For a database kept from an earlier run, ``make
 signoff BUILD=DIR KEEP="..."`` with the same files named by ``-o`` signs

@@ -94,13 +94,13 @@ v5e2  route_steps.rst            ECO detailed      n/a     n/a        n/a    n/a
 v5e2  route_steps.rst            ECO detailed      n/a     n/a        n/a    n/a       40,542   n/a      first pass with workers of 14 cells a side,
 -s14                             route, first                                                            6 threads: 1 h 20 min, peak 25,958 MB
                                  pass                                                                    against 47,796 MB for a stock pass
-c9    signoff_v5e2.rst,          global route;     +1.53   n/a        -9.33  0         3        n/a      clean make of commit c9bbb5d: 1 h 55 min to
-      route_steps.rst            detailed route                                                          global route (167,089 cells); detailed
-                                 in its 14th                                                             route at 8 threads stopped in its first
-                                 pass                                                                    pass to free memory for sign-off; resumed
+c9    signoff_v5e2.rst,          detailed route    +1.53   n/a        -9.33  0         0        n/a      clean make of commit c9bbb5d: 1 h 55 min to
+      route_steps.rst                                                                                    global route (167,089 cells); detailed
+                                                                                                         route at 8 threads stopped in its first
+                                                                                                         pass to free memory for sign-off; resumed
                                                                                                          by make at commit 8090514 (same flow) at
-                                                                                                         14 threads: 3 violations after 5 h 24 min,
-                                                                                                         peak 47,828 MB
+                                                                                                         14 threads: clean after 14 passes, 5 h 41
+                                                                                                         min, 48.98 GB; ECO round not ended
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -161,8 +161,7 @@ global placement                    c9                         9.4 min     2.5 G
 placement and its repair            c9                         45.9 min    2.1 GB
 clock tree and its repair           c9                         25.0 min    3.9 GB
 global route and its repair         c9                         30.3 min    6.3 GB
-detailed route, 13 passes           c9, commit 8090514         4 h 58 min  47.8 GB
-                                    (not ended)                            (router)
+detailed route, 14 passes           c9, commit 8090514         5 h 41 min  49.0 GB
 ``make signoff`` on a kept          v5e2, commit c9bbb5d,      3 h 21 min  18.0 GB
 database                            -j 14
 ``make signoff`` on a kept          v5e2, commit 77be17d,      2 h 16 min  17.0 GB
@@ -214,6 +213,10 @@ that of commit c9bbb5d, and ran its detailed route at 14 threads. Its
 first pass took 31:52 and peaked at 47,796 MB, and passes 0 to 4 brought
 43,854 violations down to 53 in 2 h 30 min. Passes 5 to 12 then ran one
 worker at a time on one cluster near (77.6, 28.2) um, on M2 to M6, and
-took 2 h 22 min to go from 36 violations to 5. The route had not ended
-when this was written, so its stage time is not known.
+took 2 h 22 min to go from 36 violations to 5, and pass 13 (42:29)
+cleared the last five. The route ended with no violation after 5:34:58
+of routing, 1,131,745 um of wire and 1,821,613 vias, and the stage took
+5 h 41 min at 48.98 GB peak resident memory (``logs/stage_times.txt``).
+The ECO round started on it, but the session's stop came before its
+route could end.
 
