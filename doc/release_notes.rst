@@ -19,8 +19,9 @@ That is the sign-off of release 1.0. No ``make signoff`` from a
 clean checkout has ended: the flow of this commit has been taken to
 global routing (run ``c9``, 1 h 55 min) and through detailed routing
 (no violation after 5 h 41 min), so a rebuild gives a layout of its own,
-not run ``v5e2``'s, and that layout has not been through the ECO round,
-the views or sign-off. The README's
+not run ``v5e2``'s, and that layout has not been through the views or
+sign-off. Its ECO round's route stopped three times on DRT-1231 before a
+fourth attempt (``runs/runs.rst``). The README's
 release section lists what is signed off and what stays open.
 
 What integration receives
@@ -80,9 +81,18 @@ Known limits
 * Not a clean rebuild. Run ``v5e2``'s database comes from run ``v5``'s
   flow and two later ECO rounds. ``make`` at this commit runs the present
   flow, which stitches the scan chains by clock gate and repairs at global
-  route with 10 and 8 ps margins; that flow has not been routed, and its
-  timing at global route read -137.2 ps before repair on the aligner
-  (run ``v6g``, cause not traced), so its result is unknown.
+  route with 10 and 8 ps margins. That flow has been taken through
+  detailed routing with no violation (run ``c9``), but not through its
+  ECO round, the views or sign-off, so its final timing is unknown. Setup
+  at global route read -137.2 ps on the aligner before repair in run
+  ``v6g`` (cause not traced), and -75.6 ps before and +1.53 ps after
+  repair in run ``c9``.
+* ECO route stops. The router can stop on a pin that it finds no access
+  to (DRT-1231) on a net that the repair did not touch; the net is then
+  routed afresh and the route starts again from its first pass. Run
+  ``c9``'s ECO route stopped three times so, for 3 h 5 min
+  (``runs/runs.rst``). The release's script took one named pin per stop;
+  the script after it takes every pin that a stop names.
 * Run time and memory. A ``make signoff`` is expected to take 10 to 13
   hours on 15 cores, against the 6 h 30 min set for it, and detailed
   routing peaks at about 49 GB, against 44 GB (``runs/runs.rst``). An ECO

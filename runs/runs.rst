@@ -100,7 +100,9 @@ c9    signoff_v5e2.rst,          detailed route    +1.53   n/a        -9.33  0  
                                                                                                          pass to free memory for sign-off; resumed
                                                                                                          by make at commit 8090514 (same flow) at
                                                                                                          14 threads: clean after 14 passes, 5 h 41
-                                                                                                         min, 48.98 GB; ECO round not ended
+                                                                                                         min, 48.98 GB; ECO route stopped three
+                                                                                                         times on DRT-1231 (3 h 5 min), fourth
+                                                                                                         attempt running
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -219,4 +221,29 @@ of routing, 1,131,745 um of wire and 1,821,613 vias, and the stage took
 5 h 41 min at 48.98 GB peak resident memory (``logs/stage_times.txt``).
 The ECO round started on it, but the session's stop came before its
 route could end.
+
+Resumed by the same ``make`` at commit 8090514, the ECO round repaired
+and extracted in 20 min and left 762 nets without wires. Its route then
+stopped three times on DRT-1231 (``logs/5_eco_route.log``), each time on
+a scan flop's pin on a net that the repair had not touched, and each
+attempt started again from pin access and the first pass:
+
+=======  ==============================  ====================================  ======
+Attempt  Passes before the stop          Pin named by DRT-1231                 Length
+=======  ==============================  ====================================  ======
+1        none (22 min into pass 0)       ``table_entry[64].value[11]`` SE      31 min
+2        0 and 1: 5,183 and 3,311        ``cfg_tones[2]`` SI and               76 min
+         violations                      ``lane[0].unit/tag_s3[10]`` SI
+3        0 and 1: 6,623 and 4,751        ``lane[0].unit/tag_s3[10]`` SI        78 min
+=======  ==============================  ====================================  ======
+
+``flow/eco_route.tcl`` at commit 8090514 took only the first pin that an
+attempt named, so attempt 3 stopped on the second pin of attempt 2, at
+the same point of its third pass. The same pin, ``tag_s3[10]``'s SI (an
+SDFHx1 whose SI pin has an M2 shape besides its M1 shapes, as read from
+the database), also stopped run ``v5e``'s first attempt on another
+layout (``eco_v5.rst``). The three stops cost 3 h 5 min, and attempt 4
+started with those three nets routed afresh. The script now takes every pin
+that an attempt names; that change has not been routed: only its
+parsing was run, on attempt 2's two message lines.
 
