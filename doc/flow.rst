@@ -262,8 +262,8 @@ under 5 ps. Only added, resized and moved cells may move, and only the
 nets whose pins or cells changed lose their wires and are routed again. A
 pin that the router finds no access to on an untouched net (DRT-1231)
 makes that net lose its wires as well, and the route runs again from its
-first pass, at most five times. Every pin that one attempt names is
-taken, since an attempt can name more than one (run ``c9``'s second
+first pass, at most five times. Only the first pin that an attempt names
+is taken, though an attempt can name more than one (run ``c9``'s second
 named two, and its third stopped on the one left; ``runs/runs.rst``).
 ``ECO_REROUTE`` names such pins ahead of a rerun. The router builds workers
 over the whole die in its first two passes even for a few hundred nets, so

@@ -91,8 +91,9 @@ Known limits
   to (DRT-1231) on a net that the repair did not touch; the net is then
   routed afresh and the route starts again from its first pass. Run
   ``c9``'s ECO route stopped three times so, for 3 h 5 min
-  (``runs/runs.rst``). The release's script took one named pin per stop;
-  the script after it takes every pin that a stop names.
+  (``runs/runs.rst``). The script takes only the first pin that a stop
+  names; one that takes every named pin (commit 8943ddf) is not in the
+  flow and has not been routed.
 * Run time and memory. A ``make signoff`` is expected to take 10 to 13
   hours on 15 cores, against the 6 h 30 min set for it, and detailed
   routing peaks at about 49 GB, against 44 GB (``runs/runs.rst``). An ECO

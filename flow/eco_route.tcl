@@ -39,23 +39,18 @@ puts "eco_route: $open_nets nets without wires"
 file mkdir $build/reports
 if {$open_nets > 0} {
     for {set attempt 1} {1} {incr attempt} {
-        # The error names only its code, so the pins are read from the router's
-        # messages. One attempt can name several pins (run c9's second attempt
-        # named two), and every one of their nets loses its wires before the next.
+        # The error names only its code, so the pin is read from the router's messages.
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1} message]
         set output [utl::teeStringEnd]
         if {!$failed} break
-        set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $output]
-        if {$attempt == 5 || [llength $pins] == 0} {
+        if {$attempt == 5 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
             write_db $build/5_eco_failed.odb
             error $message
         }
-        foreach {all inst_name pin_name} $pins {
-            set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-            puts "eco_route: no access to $inst_name/$pin_name, net [$net getName] is routed again"
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
+        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        puts "eco_route: no access to $inst_name/$pin_name, net [$net getName] is routed again"
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     check_antennas
 }

@@ -243,7 +243,9 @@ the same point of its third pass. The same pin, ``tag_s3[10]``'s SI (an
 SDFHx1 whose SI pin has an M2 shape besides its M1 shapes, as read from
 the database), also stopped run ``v5e``'s first attempt on another
 layout (``eco_v5.rst``). The three stops cost 3 h 5 min, and attempt 4
-started with those three nets routed afresh. The script now takes every pin
-that an attempt names; that change has not been routed: only its
-parsing was run, on attempt 2's two message lines.
+started with those three nets routed afresh. A script that takes every
+pin that an attempt names is in commit 8943ddf. Only its parsing was
+run, on attempt 2's two message lines; it has not been routed, and it is
+kept out of the flow until the rebuild at the release's flow has been
+signed off, since it changes the ECO stage's inputs.
 

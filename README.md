@@ -52,9 +52,11 @@ own, not run `v5e2`'s, and that layout has not yet been through the
 views or sign-off. Its ECO round's route stopped three times on pins
 that the router found no access to (DRT-1231), which cost 3 h 5 min, one
 stop because the script took only the first of two pins that an attempt
-named; a fourth attempt was running when this was written. The script
-now takes every pin that an attempt names, the one change to the flow
-since release 1.0; it has not been routed (`runs/runs.rst`). Three targets of the flow are not met, and stand in
+named; a fourth attempt was running when this was written. A script
+that takes every pin that an attempt names is in commit 8943ddf and has
+not been routed; it is kept out of the flow until the rebuild at the
+release's flow has been signed off, since it changes the ECO stage's
+inputs and would start that stage again (`runs/runs.rst`). Three targets of the flow are not met, and stand in
 `signoff/pending` with their figures, causes and the attempts made: a
 `make signoff` takes 10 to 13 hours against the 6 h 30 min allowed,
 detailed routing peaks at 48.9 GB against the 44 GB allowed (a first
