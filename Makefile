@@ -111,10 +111,20 @@ route: $(BUILD)/5_route.odb
 $(BUILD)/eco.key: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/stray_sinks.tcl flow/hold_cells.tcl $(SETUP) FORCE
 	$(key)
 
+# Each route attempt runs in a process of its own; status 3 means that the
+# router stopped on pins with no access point and that the next attempt
+# takes 5_eco_retry.odb (flow/eco_route.tcl).
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key
 	DB=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef $(OPENROAD) -log $(BUILD)/logs/5_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/logs/5_eco.log flow/eco.tcl
-	$(DRT) -log $(BUILD)/logs/5_eco_route.log flow/eco_route.tcl
+	rm -f $(BUILD)/5_eco_retry.odb
+	for attempt in 1 2 3 4 5; do \
+	    if test $$attempt -gt 1; then export ECO_ROUTE_INPUT=$(BUILD)/5_eco_retry.odb; fi; \
+	    $(DRT) -log $(BUILD)/logs/5_eco_route_$$attempt.log flow/eco_route.tcl && break; \
+	    status=$$?; \
+	    if test $$status -ne 3 || test $$attempt = 5; then exit 1; fi; \
+	    echo "5_eco.odb: route attempt $$attempt stopped on DRT-1231, next attempt"; \
+	done
 
 eco: $(BUILD)/5_eco.odb
 

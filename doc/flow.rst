@@ -261,10 +261,12 @@ shortfall and made smaller while the endpoint's setup slack would fall
 under 5 ps. Only added, resized and moved cells may move, and only the
 nets whose pins or cells changed lose their wires and are routed again. A
 pin that the router finds no access to on an untouched net (DRT-1231)
-makes that net lose its wires as well, and the route runs again from its
-first pass, at most five times. Only the first pin that an attempt names
-is taken, though an attempt can name more than one (run ``c9``'s second
-named two, and its third stopped on the one left; ``runs/runs.rst``).
+makes that net lose its wires as well, with the nets of every other pin
+that the stop names, and the route runs again from its first pass in a
+new process, on the database that the stopped attempt wrote, at most
+five attempts in all. Run ``c9``'s retries within one process stopped
+four times and rose by 1,440 violations after the first pass from one
+attempt to the next (``runs/runs.rst``).
 ``ECO_REROUTE`` names such pins ahead of a rerun. The router builds workers
 over the whole die in its first two passes even for a few hundred nets, so
 a routed ECO on this block takes an hour or more (``runs/eco_v5.rst``).

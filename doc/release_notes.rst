@@ -20,8 +20,9 @@ clean checkout has ended: the flow of this commit has been taken to
 global routing (run ``c9``, 1 h 55 min) and through detailed routing
 (no violation after 5 h 41 min), so a rebuild gives a layout of its own,
 not run ``v5e2``'s, and that layout has not been through the views or
-sign-off. Its ECO round's route stopped three times on DRT-1231 before a
-fourth attempt (``runs/runs.rst``). The README's
+sign-off. Its ECO round's route stopped four times on DRT-1231, and
+``make`` at the release commit has not ended its ECO round
+(``runs/runs.rst``). The README's
 release section lists what is signed off and what stays open.
 
 What integration receives
@@ -90,10 +91,12 @@ Known limits
 * ECO route stops. The router can stop on a pin that it finds no access
   to (DRT-1231) on a net that the repair did not touch; the net is then
   routed afresh and the route starts again from its first pass. Run
-  ``c9``'s ECO route stopped three times so, for 3 h 5 min
-  (``runs/runs.rst``). The script takes only the first pin that a stop
-  names; one that takes every named pin (commit 8943ddf) is not in the
-  flow and has not been routed.
+  ``c9``'s ECO route at the release commit stopped four times so, for 4 h
+  25 min, and did not end (``runs/runs.rst``): the release's script
+  retries within one process and takes only the first pin that a stop
+  names. The flow after the release runs each attempt in a new process
+  and takes every named pin; that change has not been routed in
+  ``make``.
 * Run time and memory. A ``make signoff`` is expected to take 10 to 13
   hours on 15 cores, against the 6 h 30 min set for it, and detailed
   routing peaks at about 49 GB, against 44 GB (``runs/runs.rst``). An ECO

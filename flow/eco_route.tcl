@@ -1,6 +1,20 @@
 # Detailed route of the nets that the repair round touched
+#
+# One attempt per process. An attempt that the router stops with DRT-1231
+# (a pin with no access point) writes 5_eco_retry.odb, in which the nets of
+# every pin that the router named have lost their wires, and exits with
+# status 3; the Makefile then starts the next attempt in a new process on
+# that database (ECO_ROUTE_INPUT), at most five attempts in all. Run c9's
+# retries within one process stopped four times, on a new pin each time,
+# and its violations after the first pass rose from attempt to attempt
+# (5,183, 6,623, 8,063; runs/runs.rst), while run v5e's second attempt, in
+# a new process, ran to the end.
 
-read_db $::env(BUILD)/5_eco_grt.odb
+if {[info exists ::env(ECO_ROUTE_INPUT)]} {
+    read_db $::env(ECO_ROUTE_INPUT)
+} else {
+    read_db $::env(BUILD)/5_eco_grt.odb
+}
 source flow/setup.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -30,7 +44,7 @@ puts "eco_route: $open_nets nets without wires"
 
 # The router can stop on a pin that it finds no access to (DRT-1231), on a
 # net that the repair did not touch. That net loses its wires as well and
-# the route runs again, at most five times.
+# the route runs again in a new process (see the top of this file).
 # Run v5e2's route reached no violation after 2 h 37 min, and was lost
 # because its build folder had no reports folder for the marker file: the
 # router's error came after the route, and the database was not written.
@@ -38,19 +52,25 @@ puts "eco_route: $open_nets nets without wires"
 # DRT-1231 still writes its database, as 5_eco_failed.odb, before stopping.
 file mkdir $build/reports
 if {$open_nets > 0} {
-    for {set attempt 1} {1} {incr attempt} {
-        # The error names only its code, so the pin is read from the router's messages.
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        if {$attempt == 5 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
+    # The error names only its code, so the pins are read from the router's
+    # messages. One attempt can name several pins (run c9's second attempt
+    # named two), and the nets of all of them lose their wires.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/5_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $output]
+        if {[llength $pins] == 0} {
             write_db $build/5_eco_failed.odb
             error $message
         }
-        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-        puts "eco_route: no access to $inst_name/$pin_name, net [$net getName] is routed again"
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        foreach {all inst_name pin_name} $pins {
+            set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+            puts "eco_route: no access to $inst_name/$pin_name, net [$net getName] is routed again"
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        write_db $build/5_eco_retry.odb
+        exit 3
     }
     check_antennas
 }

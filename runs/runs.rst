@@ -100,9 +100,9 @@ c9    signoff_v5e2.rst,          detailed route    +1.53   n/a        -9.33  0  
                                                                                                          pass to free memory for sign-off; resumed
                                                                                                          by make at commit 8090514 (same flow) at
                                                                                                          14 threads: clean after 14 passes, 5 h 41
-                                                                                                         min, 48.98 GB; ECO route stopped three
-                                                                                                         times on DRT-1231 (3 h 5 min), fourth
-                                                                                                         attempt running
+                                                                                                         min, 48.98 GB; ECO route stopped four
+                                                                                                         times on DRT-1231 (4 h 25 min), fifth
+                                                                                                         attempt stopped at its start
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -224,9 +224,10 @@ route could end.
 
 Resumed by the same ``make`` at commit 8090514, the ECO round repaired
 and extracted in 20 min and left 762 nets without wires. Its route then
-stopped three times on DRT-1231 (``logs/5_eco_route.log``), each time on
-a scan flop's pin on a net that the repair had not touched, and each
-attempt started again from pin access and the first pass:
+stopped four times on DRT-1231 (``logs/5_eco_route.log``), each time on
+a scan flop's pin on a net that the repair had not touched. The script
+retried within the same process, and each attempt started again from
+pin access and the first pass:
 
 =======  ==============================  ====================================  ======
 Attempt  Passes before the stop          Pin named by DRT-1231                 Length
@@ -235,17 +236,32 @@ Attempt  Passes before the stop          Pin named by DRT-1231                 L
 2        0 and 1: 5,183 and 3,311        ``cfg_tones[2]`` SI and               76 min
          violations                      ``lane[0].unit/tag_s3[10]`` SI
 3        0 and 1: 6,623 and 4,751        ``lane[0].unit/tag_s3[10]`` SI        78 min
+4        0 and 1: 8,063 and 6,191        ``lane[3].unit/red_p1[37]`` D         about
+                                                                               80 min
 =======  ==============================  ====================================  ======
 
-``flow/eco_route.tcl`` at commit 8090514 took only the first pin that an
+Two faults of the script show in it. It took only the first pin that an
 attempt named, so attempt 3 stopped on the second pin of attempt 2, at
-the same point of its third pass. The same pin, ``tag_s3[10]``'s SI (an
-SDFHx1 whose SI pin has an M2 shape besides its M1 shapes, as read from
-the database), also stopped run ``v5e``'s first attempt on another
-layout (``eco_v5.rst``). The three stops cost 3 h 5 min, and attempt 4
-started with those three nets routed afresh. A script that takes every
-pin that an attempt names is in commit 8943ddf. Only its parsing was
-run, on attempt 2's two message lines; it has not been routed, and it is
-kept out of the flow until the rebuild at the release's flow has been
-signed off, since it changes the ECO stage's inputs.
+the same point of its third pass. And its violations after the first
+pass rose by 1,440 from each attempt to the next, with one more net
+open each time, so the retries within one process do not start from the
+same state; run ``v5e``'s second attempt, in a new process, ran to the
+end (``eco_v5.rst``). The same pin, ``tag_s3[10]``'s SI (an SDFHx1
+whose SI pin has an M2 shape besides its M1 shapes, as read from the
+database), also stopped run ``v5e``'s first attempt on another layout.
+The four stops cost 4 h 25 min. The fifth and last attempt was stopped
+at its start, so ``make`` at commit 8090514 has not ended its ECO round.
+
+The flow now runs each attempt in a process of its own: on DRT-1231
+``flow/eco_route.tcl`` frees the nets of every pin that the router named,
+writes ``5_eco_retry.odb`` and exits with status 3, and the Makefile
+starts the next attempt on that database, at most five in all. The loop
+was run with a stand-in for the router that exits with status 3 twice
+(three attempts, the second and third on the retry database), five
+times (stops with an error after the fifth) and with status 1 (stops
+after the first); the pin parsing was run on attempt 2's two message
+lines. The change has not been routed in ``make``. Run ``c9f`` is one
+new router process on the same ECO database with the nets of the four
+named pins routed afresh (``ECO_REROUTE``), to see whether a fresh
+process gets past the third pass.
 

@@ -49,14 +49,14 @@ and then, resumed by `make` at commit 8090514 with the same flow, through
 detailed routing (no violation after 14 passes, 5 h 41 min, peak 49.0 GB;
 `runs/runs.rst`). So `make` from a clean checkout gives a layout of its
 own, not run `v5e2`'s, and that layout has not yet been through the
-views or sign-off. Its ECO round's route stopped three times on pins
-that the router found no access to (DRT-1231), which cost 3 h 5 min, one
-stop because the script took only the first of two pins that an attempt
-named; a fourth attempt was running when this was written. A script
-that takes every pin that an attempt names is in commit 8943ddf and has
-not been routed; it is kept out of the flow until the rebuild at the
-release's flow has been signed off, since it changes the ECO stage's
-inputs and would start that stage again (`runs/runs.rst`). Three targets of the flow are not met, and stand in
+views or sign-off: its ECO round's route stopped four times on pins that
+the router found no access to (DRT-1231), for 4 h 25 min, and its fifth
+attempt was stopped at its start. The release's script retried within
+one process and took only the first pin that a stop named; its
+violations after the first pass rose from attempt to attempt. The flow
+now runs each attempt in a new process and frees every named pin's net,
+the one change to the flow since release 1.0; it has not been routed in
+`make` (`runs/runs.rst`). Three targets of the flow are not met, and stand in
 `signoff/pending` with their figures, causes and the attempts made: a
 `make signoff` takes 10 to 13 hours against the 6 h 30 min allowed,
 detailed routing peaks at 48.9 GB against the 44 GB allowed (a first
@@ -101,7 +101,7 @@ commit c9bbb5d, gave the same figures.
 | DRC, LVS | clean | drc 3 of 3, lvs 7 of 7 | 77be17d, make signoff (drc, lvs) | met |
 | Power, workload activity at TT | reported | 118.2 mW (clock 21.2, macros 36.1); 4 of 4 power items. The macros' share rests on their typical-only Liberty and 3 mW each, and is an estimate | 77be17d, make signoff (power) | reported |
 | Hand-off views | Liberty within 2 ps of flat timing | worst -1.06 ps at SS and -0.70 at FF over 1,010 arcs each | a8be27c (`make views`); 77be17d, make signoff (`make view-timing`) | met |
-| `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run end to end: 1 h 55 min to global route (run `c9`), detailed routing 4 h 1 min and 48.9 GB (run `v5`; 5 h 41 min and 49.0 GB on run `c9`), ECO round 1 h 30 min to 3 h 30 min (run `c9`: 3 h 25 min before its fourth route attempt), `make signoff` 2 h 16 min to 3 h 21 min; 10 to 13 h in all | c9bbb5d and 8090514, run `c9`; `runs/runs.rst` | open (`signoff/pending`) |
+| `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run end to end: 1 h 55 min to global route (run `c9`), detailed routing 4 h 1 min and 48.9 GB (run `v5`; 5 h 41 min and 49.0 GB on run `c9`), ECO round 1 h 30 min to 3 h 30 min (run `c9`: not ended after 4 h 45 min, four route attempts stopped on DRT-1231), `make signoff` 2 h 16 min to 3 h 21 min; 10 to 13 h in all | c9bbb5d and 8090514, run `c9`; `runs/runs.rst` | open (`signoff/pending`) |
 
 `signoff/pending` holds the three targets of the flow that are not met
 (run time, peak memory and the ECO route's time), each with its figure,
