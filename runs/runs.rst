@@ -103,6 +103,10 @@ c9    signoff_v5e2.rst,          detailed route    +1.53   n/a        -9.33  0  
                                                                                                          min, 48.98 GB; ECO route stopped four
                                                                                                          times on DRT-1231 (4 h 25 min), fifth
                                                                                                          attempt stopped at its start
+c9f   runs.rst                   ECO detailed      n/a     n/a        n/a    n/a       1,431    n/a      one new process on c9's ECO database, four
+                                 route, one                                                              named pins' nets freed: 3,308 and 1,440
+                                 process                                                                 after passes 0 and 1; pass 2 stopped at 90%
+                                                                                                         on DRT-1231 at a fifth pin (1 h 18 min)
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -260,8 +264,23 @@ was run with a stand-in for the router that exits with status 3 twice
 (three attempts, the second and third on the retry database), five
 times (stops with an error after the fifth) and with status 1 (stops
 after the first); the pin parsing was run on attempt 2's two message
-lines. The change has not been routed in ``make``. Run ``c9f`` is one
-new router process on the same ECO database with the nets of the four
-named pins routed afresh (``ECO_REROUTE``), to see whether a fresh
-process gets past the third pass.
+lines. The change has not been routed in ``make``.
+
+Run ``c9f`` was one new router process on the same ECO database (766
+nets without wires, the nets of the four named pins among them through
+``ECO_REROUTE``, at 14 threads). It started from a lower count than any
+retry: 3,308 violations after pass 0 (27:52) and 1,440 after pass 1,
+against 5,183 and 3,311 for attempt 2. Its pass 2 reached 90% with
+1,431 violations and then stopped on DRT-1231 at a fifth pin,
+``lane[3].unit/scale_multiplier/sum_re_s2[31]`` D, 1 h 18 min after the
+start, with a peak of 47,840 MB. It was stopped there. So a new process
+removes the rise from retry to retry, but not the stops: each pass-2
+sweep has so far found a pin that none of the earlier attempts named.
+
+A check run on the same database (``pin_access``, then each pin of a
+routed net read for a preferred access point) gave every standard-cell
+pin one; the 1,601 pins without one are all macro pins. The five pins
+that stopped the route are among those with an access point, so the
+stops cannot be foreseen from pin access's result, and their cause in
+the router's pass 2 has not been traced.
 

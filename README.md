@@ -56,7 +56,9 @@ one process and took only the first pin that a stop named; its
 violations after the first pass rose from attempt to attempt. The flow
 now runs each attempt in a new process and frees every named pin's net,
 the one change to the flow since release 1.0; it has not been routed in
-`make` (`runs/runs.rst`). Three targets of the flow are not met, and stand in
+`make`. One new process on the same database (run `c9f`) no longer
+showed the rise, but its third pass stopped on a fifth pin, so the ECO
+round of this layout has not been shown to end (`runs/runs.rst`). Three targets of the flow are not met, and stand in
 `signoff/pending` with their figures, causes and the attempts made: a
 `make signoff` takes 10 to 13 hours against the 6 h 30 min allowed,
 detailed routing peaks at 48.9 GB against the 44 GB allowed (a first
