@@ -8,10 +8,6 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift is on for the whole mode, so the scan flops take SI and every
-# clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -47,7 +43,10 @@ set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_outside -max 4000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
-# scan ports, chain 15 on reg_clk
+# scan ports, chain 15 on reg_clk. scan_en is left free: its own paths to
+# the scan flops' SE pins, the clock gates' test enables and the macro
+# wrappers' enables are timed from its input delay, and both inputs of each
+# scan mux are timed at the shift period.
 set clk_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
     scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]

@@ -38,13 +38,6 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# With the test enable held at 1, OpenSTA's ICG model passes no rising
-# edge, so every register behind a gate would lose its clock. The tree is
-# the same in both modes, so scan_shift arrivals are read with scan_en free.
-if {$mode eq "scan_shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
-
 # A database without extraction is tried with placement parasitics.
 if {$parasitics eq "placement"} {
     source flow/linked.tcl
