@@ -41,8 +41,8 @@ R11    medium    A one-tone last batch starts its next pass before   A pass star
                                                                                                                          (``last63``, ``dims_4x3``)
 R12    medium    A first-to-last throughput figure hides a slow      The figure counts whole batch periods.              ``test=workload``
                  block.
-R13    medium    A writer whose ready waits for valid deadlocks.     The interface forbids it; ready low stops the       ``test=ready_low``
-                                                                     grouped port after two beats.
+R13    medium    A writer whose ready waits for valid deadlocks.     The interface forbids it, and ready low stops the   ``test=ready_low``
+                                                                     grouped port (``doc/interface.rst``, Streams).
 R14    medium    IR drop was planned at TT.                          Judged at SS.                                       ``signoff`` ir at SS
 R15    low       The aligner's write-back lands on the next read of  Fixed 22-cycle frame with column offsets 0, 2, 4,   Aligner unit bench
                  the same macro pair.                                6, reads at the offset and write-backs 21 later.    (``tests/unit/aligner``)

@@ -71,7 +71,7 @@ The macros stand along the north edge of the core. Their M4 pins sit at
 0.012 + 0.048n um from the die's origin, so a macro must stand on a
 multiple of 0.048 um. The rows (0.27 um) start at 2.16 um. The only
 heights that satisfy both and also put the macro's top on a row boundary
-are y = 0.24 + 2.16k, and we take k = 79 (y = 170.88 um, top 254.88 um).
+are y = 0.24 + 2.16k, and we take k = 75 (y = 162.24 um, top 246.24 um).
 The core ends at the macros' top.
 
 =====================  ===========  ============  ===========================
@@ -81,8 +81,8 @@ Macro                  Orientation  x (um)        Pins face
 ``gs_ram1``            R0           37.456        west, into channel A
 ``gs_ram2``            MY           54.216        east, into channel B
 ``gs_ram3``            R0           89.512        west, into channel B
-``xs_ram0``            MY           203.620       east, into channel C
-``xs_ram1``            R0           238.916       west, into channel C
+``xs_ram0``            MY           195.574       east, into channel C
+``xs_ram1``            R0           230.870       west, into channel C
 =====================  ===========  ============  ===========================
 
 Each pair faces its pins across a channel of 18.576 um. Rows keep
@@ -91,7 +91,8 @@ for the hold buffers that the macro inputs need and above the 14 um below
 which we do not want rows. The two grouped-store pairs stand back to back.
 The aligner is placed by the tools under the grouped store, the lanes and
 scalar unit across the middle, and the sequencer and output stage under the
-expanded store. The 97 um between the two stores hold ordinary rows.
+expanded store. The 89.3 um between the two stores (106.232 um to
+195.574 um) hold ordinary rows.
 
 A soft placement blockage covers each channel mouth, from 6 um below the
 macros to 12 um into the channel, so global placement leaves room for the
@@ -107,7 +108,8 @@ Pins                                        Edge      Span
 ``tone_last``, ``tone_data``                          expanded store
 ``scan_en``, ``scan_in``, ``scan_out``      south     x = 10 um to 30 um short of
                                                       the centre
-``clk``                                     south     centre (128.898 um)
+``clk``                                     south     centre (124.875 um), pin on
+                                                      the M5 track at 124.860 um
 ``rst_n``, ``reg_clk``, ``reg_rst_n``       south     within 8 um of the centre
 ``reg_*``                                   south     12 um east of the centre to
                                                       10 um short of the corner

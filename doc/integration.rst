@@ -89,11 +89,11 @@ Resets
 ``rst_n`` and ``reg_rst_n`` are active low and may change at any time. Inside
 the block each goes through a two-stage synchronizer on its own clock, for
 its fall as well as its rise, so ``clk`` must run during a core reset and
-``reg_clk`` during a register reset. ``rst_n`` must be held low for at least
-42 ns and ``reg_rst_n`` for at least 60 ns. They may be asserted alone or
-together, with the outcomes given in ``doc/interface.rst``. Neither needs the
-other's clock while it is asserted, but ``reg_clk`` must run during a core
-reset for STATUS to show it.
+``reg_clk`` during a register reset. ``reg_clk`` must also run while
+``rst_n`` is low, so that the register side sees the core reset. ``clk``
+need not run during a register reset. ``rst_n`` must be held low for at
+least 42 ns and ``reg_rst_n`` for at least 60 ns. They may be asserted
+alone or together, with the outcomes given in ``doc/interface.rst``.
 
 Port timing
 -----------
@@ -154,8 +154,9 @@ The steering-memory writer must never make ``tone_ready`` wait for
 ``tone_valid``. The block samples ``tone_ready`` into a flop and stalls in
 the following cycle, so a writer that waits for valid before raising ready
 deadlocks an idle block. Ready may be withdrawn at any time and for any
-length. While it is low, the output stops after at most two beats and the
-grouped stream after two further beats.
+length. While it is low, the output stops after at most two beats, and the
+grouped port accepts at most two beats after the first rising edge of
+``clk`` that samples ``tone_ready`` low.
 
 Power and the grid
 ------------------

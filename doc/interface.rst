@@ -56,7 +56,9 @@ with the last one. ``tone_data`` and ``tone_last`` are stable while
 ``tone_valid`` is high and ``tone_ready`` is low. The writer must never make
 ``tone_ready`` depend on ``tone_valid``. The block reacts to ``tone_ready``
 one cycle late, so a writer that holds ``tone_ready`` low stops the output,
-then the datapath, and after at most two further beats the grouped stream.
+then the datapath and the grouped stream. While ``tone_ready`` is low, the
+grouped port accepts at most two beats after the first rising edge of
+``clk`` that samples it low.
 
 Register port
 -------------
@@ -67,8 +69,8 @@ A transfer is a request held by the host and a one-cycle acknowledge.
    ``reg_wdata``, and raises ``reg_req``. It holds them until the
    acknowledge.
 2. The block raises ``reg_ack`` for one ``reg_clk`` cycle, in the cycle after
-   it first samples ``reg_req`` high. For a read ``reg_rdata`` is valid while
-   ``reg_ack`` is high, and is zero otherwise.
+   it first samples ``reg_req`` high. ``reg_rdata`` is zero except while
+   ``reg_ack`` is high for a read.
 3. The transfer completes on the rising edge at which ``reg_req`` and
    ``reg_ack`` are both high. A write takes effect on that edge.
 
@@ -101,7 +103,8 @@ set, so the configuration is stable while the core copies it. They are
 accepted while a report runs and apply to the next START.
 
 A write of 1 to CONTROL.START when busy and pending are both 0 sets pending
-and clears dropped. At any other time it is ignored and sets dropped.
+and clears dropped. At any other time it is ignored and sets dropped. A
+write of 0 to CONTROL.START does nothing.
 Pending clears when the core reports busy, which means the start was taken.
 If the core is reset while a start is pending, pending clears and dropped is
 set. Dropped is sticky, so a host that polls STATUS after a START learns
@@ -113,7 +116,8 @@ from two or three ``reg_clk`` cycles after the core takes a start until two
 or three cycles after the report ends, and while the core is held in reset.
 A report ends when its last output beat has been taken and every grouped
 beat has been written. So a START has run to its end when STATUS reads busy
-0, pending 0 and dropped 0 after it.
+0, pending 0 and dropped 0 after it, unless ``rst_n`` has fallen since. A
+core reset aborts a report without a mark in STATUS.
 
 When the core takes a start, it clamps the configuration into range, in
 this order: rows 0 is read as 1 and rows above 8 as 8; cols 0 as 1 and above
@@ -126,6 +130,9 @@ Resets
 
 Each reset input is taken on its own clock by a two-stage synchronizer, on
 its fall as well as its rise, so that clock must run while the reset is low.
+``reg_clk`` must also run while ``rst_n`` is low, so that the register side
+sees the core reset. ``clk`` need not run during a register reset.
+
 Counting the rising edges of the domain's clock (``clk`` for ``rst_n``,
 ``reg_clk`` for ``reg_rst_n``) after the input falls, the domain goes through
 these steps:
@@ -167,6 +174,9 @@ in the window ends as follows:
   and STATUS.dropped is set), even if the core took it in its window. The
   core's reset level crosses to the register side from the synchronizer,
   one edge before any busy that such a start can raise.
+* A START that completes less than 10 ns before ``rst_n`` falls is either
+  taken, and its report aborted with dropped 0, or dropped. One that
+  completes earlier is taken.
 
 ==============  ================  ==========================================
 Reset           Minimum low time  Outcome
@@ -175,13 +185,14 @@ Reset           Minimum low time  Outcome
                                   core state returns to idle and both stores
                                   are left undefined. STATUS reads busy 1
                                   and core_reset 1 on reads that the
-                                  register block samples from three
-                                  ``reg_clk`` cycles after ``rst_n`` falls
-                                  until up to three cycles after the core
-                                  leaves reset. A pending start is dropped,
-                                  so the host must write START again once
-                                  busy reads 0. The configuration
-                                  registers keep their values.
+                                  register block samples from 30 ns after
+                                  ``rst_n`` falls until at most 30 ns after
+                                  the fourth rising edge of ``clk`` after
+                                  ``rst_n`` rises. A pending start is
+                                  dropped, so the host must write START
+                                  again once busy reads 0. The
+                                  configuration registers keep their
+                                  values.
 ``reg_rst_n``   60 ns             The registers return to their reset
                                   values and pending clears. A report in
                                   progress runs to its end with the
@@ -193,8 +204,8 @@ Reset           Minimum low time  Outcome
                                   shows. A register reset while a start is
                                   pending either starts the report with the
                                   configuration written before the reset,
-                                  or starts nothing. STATUS.busy then tells
-                                  which.
+                                  or starts nothing. STATUS.busy tells
+                                  which only while that report still runs.
 Both            42 ns and 60 ns   Everything is idle, as after power up.
 ==============  ================  ==========================================
 

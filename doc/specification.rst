@@ -215,9 +215,9 @@ every pipeline register and all six SRAM enables in the following cycle. The
 output stage holds two beats, the one refused and the one already on its way,
 so no beat is lost or repeated. A beat moves on every rising edge of ``clk``
 where ``tone_valid`` and ``tone_ready`` are both high. The writer must never
-make ``tone_ready`` wait for ``tone_valid``: with ready low, the block stops
-after filling its output stage, and the grouped port stops after two more
-beats.
+make ``tone_ready`` wait for ``tone_valid``, because with ready low the block
+stops after filling its output stage. The grouped port stops too, and
+``doc/interface.rst`` (Streams) gives how many beats it still accepts.
 
 Floorplan and clocks
 --------------------
