@@ -154,9 +154,9 @@ The steering-memory writer must never make ``tone_ready`` wait for
 ``tone_valid``. The block samples ``tone_ready`` into a flop and stalls in
 the following cycle, so a writer that waits for valid before raising ready
 deadlocks an idle block. Ready may be withdrawn at any time and for any
-length. While it is low, the output stops after at most two beats, and the
-grouped port accepts at most two beats after the first rising edge of
-``clk`` that samples ``tone_ready`` low.
+length. No output beat moves while it is low. While ``tone_ready`` is low,
+the grouped port accepts at most two beats after the first rising edge of
+``clk`` that samples it low.
 
 Power and the grid
 ------------------
