@@ -174,7 +174,7 @@ picture: $(BUILD)/6_final.gds
 	$(PYTHON_EXE) scripts/gds_png.py $< $(BUILD)/layout.png
 
 # checks of our own
-.PHONY: xcheck utilization clocks view-timing
+.PHONY: xcheck utilization clocks scan-en view-timing
 
 ci-place: $(BUILD)/3_1_place_global.odb
 
@@ -211,6 +211,15 @@ clocks: $(BUILD)/6_final.odb
 	done; \
 	exit $$status
 
+# Paths from scan_en to every SE pin, clock gate and macro enable, in shift
+SCAN_EN_RUNS = ss ff tt
+scan-en: $(BUILD)/6_final.odb
+	status=0; \
+	for corner in $(SCAN_EN_RUNS); do \
+	    DB=$< MODE=scan_shift CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/scan_en_$$corner.log scripts/scan_en_report.tcl || status=1; \
+	done; \
+	exit $$status
+
 # Every check runs whatever the others gave, and any failure fails the target.
 # Sign-off judges the layout under $(BUILD); SIGNOFF_OUT, if set, is the
 # folder for its logs (default: build/signoff/alassio_smi), and
@@ -220,7 +229,7 @@ clocks: $(BUILD)/6_final.odb
 # in the own checks' sub-make (which does not inherit -o), for sign-off of a
 # database kept from an earlier run. Name the same files with -o too, for
 # this make: make signoff BUILD=DIR KEEP="DIR/6_final.odb ..." -o DIR/6_final.odb ...
-OWN_CHECKS = check xcheck scan-sim utilization clocks vt-share view-timing
+OWN_CHECKS = check xcheck scan-sim utilization clocks scan-en vt-share view-timing
 SIGNOFF_OUT ?=
 SIGNOFF_ARGS ?=
 KEEP ?=

@@ -55,6 +55,9 @@ set_input_delay {*}$clk_outside -max 4000 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max 4000 $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+# scan_en also enables chain 15, so it is counted from reg_clk as well
+set_input_delay {*}$reg_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$reg_outside -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$reg_outside -max 4000 [get_ports {scan_out[15]}]

@@ -201,9 +201,13 @@ from its net's driver to the nearest leaf net under the same root, when
 that leaf buffer is less than half as far away.
 
 The flow reads ``constraints/flow.sdc``, which is the functional SDC with
-``scan_en`` released. The scan path between neighbouring flops then gets
-hold repair, while the setup of ``scan_en`` itself is left to the shift
-mode.
+``scan_en`` released, so the scan path between neighbouring flops gets hold
+repair. The ``scan_en`` tree itself is held to the shift mode's budget, a
+4,000 ps input delay and a 10 ns bound. At the core period it would have
+about 510 ps to reach some 29,000 loads, which no data tree does: repair
+after placement saw -1,732.5 ps at 26,163 SE pins when the port had only
+its functional input delay. The shift mode then times the same paths
+without an exception (``make scan-en``, ``doc/verification.rst``).
 
 Routing, ECO and final
 ----------------------

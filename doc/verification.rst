@@ -294,7 +294,7 @@ and the target fails if any of them did. Each check prints its figures
 and says what failed. ``BUILD`` names the layout under sign-off, and
 ``KEEP`` the files of a database kept from an earlier run that make is
 to take as they are (``Makefile``). The reports of ``xcheck``,
-``utilization``, ``clocks`` and ``view-timing`` are written to
+``utilization``, ``clocks``, ``scan-en`` and ``view-timing`` are written to
 ``build/flow/reports/``.
 
 ================  ===============================  =========================================
@@ -309,6 +309,10 @@ Target            Script                           Fails when
 ``utilization``   ``scripts/utilization.tcl``      the die aspect is over 1.3
 ``clocks``        ``scripts/clock_report.tcl``     a clock target below is missed, or a
                                                    file, clock pin or value is missing
+``scan-en``       ``scripts/scan_en_report.tcl``   in ``scan_shift``, an SE pin of a scan
+                                                   flop or clock gate, or a macro's
+                                                   ``ce_in``, has no timed path from
+                                                   ``scan_en`` or a negative slack
 ``vt-share``      ``scripts/vt_share.tcl``         SLVT cells are over 32% of the logic
                                                    cells
 ``view-timing``   ``scripts/check_views.tcl``      a Liberty view's port arc or clock-tree
@@ -395,10 +399,9 @@ ICG's Liberty model has an arc for the case where ``SE`` is high that
 carries only the falling edge. With ``scan_en`` held at 1, OpenSTA takes
 that arc and disables the unconditional one, so the rising clock stops at
 every clock gate (``report_edges`` on ``u_aligner/gate/icg`` gives
-"Disabled by constant"). The tree is the same cells and wires in both
-modes, so the script now reads the ``scan_shift`` arrivals with
-``scan_en`` left free. The flow's own timing of ``scan_shift`` has the same
-blind spot, and only the sign-off command times those registers in shift.
+"Disabled by constant"). ``constraints/scan_shift.sdc`` now leaves
+``scan_en`` free, so the clock passes every gate in that mode and the
+port's own paths are timed (see below).
 
 Each check seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~
