@@ -28,14 +28,18 @@ read_db $db
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source flow/corner.tcl
 read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${stem}_nldm_2*.lib.gz]
-read_sdc $sdc
-set_propagated_clock [all_clocks]
 if {$parasitics eq "placement"} {
     source flow/linked.tcl
     estimate_parasitics -placement
 } else {
     read_spef $parasitics
 }
+
+# Port delays count from the tree's mean arrival, as in sign-off, so the
+# parasitics come first.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # scan_en tree, through buffers and inverters to its loads
 set block [ord::get_db_block]
