@@ -113,7 +113,12 @@ Interface   Inside the block                    Left for the neighbour
 
 Every output comes from a flop through at most one gate, and every input
 goes to a flop at the edge of the block, so these figures hold for any
-neighbour that meets its own share.
+neighbour that meets its own share. ``scan_en`` is the exception. It has
+the ``scan_`` budget counted from both clocks, so in shift the test
+program must change it no earlier than a rising edge of ``clk`` and
+``reg_clk`` and no later than 4 ns after it. Inside the block it drives a
+buffer tree to 29,239 loads rather than one flop, and the tree's figures
+are in ``runs/scan_en.rst``. In the functional mode it is held at 0.
 
 The Liberty views state the same boundary as arcs at the block's pins,
 relative to the clock edge at the clock pin. The worst arc of each
