@@ -119,5 +119,10 @@ Known limits
   not by proof.
 * Verification. Five mutants survive the bench; each was run beside the
   RTL over every bench run with no output changed (``doc/verification.rst``).
+* Scan enable. The constraints of this release time no path from
+  ``scan_en``, because both modes hold it by case analysis, so no figure
+  bounds the time between a change of ``scan_en`` and the next shift edge
+  on this layout. The constraints after the release time it in the shift
+  mode (``runs/scan_en.rst``), on a layout not yet signed off.
 * Scan. Shift is simulated through all 16 chains; no ATPG pattern set or
   fault coverage is delivered.

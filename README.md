@@ -39,6 +39,24 @@ timing. The first `make signoff` on the same database (commit c9bbb5d)
 had failed only `record`, against a `runs/signoff.csv` that still held
 run `v3`'s figures.
 
+**Not covered: scan_en.** Release 1.0's constraints time no path from
+`scan_en`. Both sign-off modes hold the port by case analysis (0 in
+`func`, 1 in `scan_shift`) and the flow's SDC had a setup false path from
+it, so release 1.0's sign-off says nothing of the scan-enable tree or of
+the time a test program must leave after changing it. Commits 0c9d686,
+98f902d and fa12513 leave the port free in `scan_shift`, counted from both
+clocks, hold its paths in the flow to the same shift budget (a reason
+stands in `constraints/flow.sdc`), and add `make scan-en`, which fails
+when an SE pin, a clock gate's test enable or a macro's `ce_in` has no
+timed path from the port (`runs/scan_en.rst`). Run `v5e2`'s database is no
+longer on the build machine, so the change cannot be signed off by an ECO
+on release 1.0's layout. A clean `make` of commit 98f902d (run `c10`)
+stands in for it: on its clock tree `make scan-en` fails on release 1.0's
+constraints (0 of 29,239 loads timed) and passes on the new ones at SS, FF
+and TT (setup +3,505.4 ps at SS, hold +19.8 ps at FF, placement
+parasitics). No layout with these constraints has yet been through
+`signoff`.
+
 **Open.** No `make signoff` from a clean checkout has ended. Run `v5e2`
 was built stage by stage over several days, with two ECO rounds of
 different commits on run `v5`'s routed database, and this commit's flow
@@ -95,6 +113,7 @@ commit c9bbb5d, gave the same figures.
 | Routing | M2 to M7 signals, detailed route clean | no router violation after five ECO passes; sign-off's routing check passes, 6 of 6 items, 1.1001e+06 um of wire (no marker, open or short) | 77be17d, make signoff (routing) | met |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | 77be17d, make signoff (`make check` on run `v5`'s placement, which `v5e2` keeps) | met |
+| Scan enable in shift | every SE pin, clock-gate test enable and macro enable timed from `scan_en`, no negative slack | release 1.0: none timed. Run `c10`'s tree (placement parasitics): 29,091 scan flops, 142 clock gates and 6 macros timed; setup +3,505.4 ps at SS, hold +19.8 ps at FF | fa12513, `make scan-en` on run `c10`'s `4_cts.odb` (`runs/scan_en.rst`) | open: no sign-off of a layout with these constraints |
 | Constraints | locked budgets, derates, bounded crossings, reasons | lock 2 of 2, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 (14 exceptions, 144 endpoints), crossings 7 of 7, corners 11 of 11 | 77be17d, make signoff | met |
 | SLVT share | at most 32% of cells | 2.7% (5,016 of 184,334 cells) | 77be17d, make signoff (`make vt-share`) | met |
 | Static IR drop | 3% at SS with 3 mW per macro | worst 7.10 mV (1.13%), average 3.16 mV, fed at the twelve M9 `VDD` straps; ir 2 of 2, grid 7 of 7 | 77be17d, make signoff (ir, grid) | met (the macros' share is an estimate) |
@@ -117,7 +136,7 @@ runs `v3`, `v4` and `v5` (`runs/route_v3.rst`, `runs/route_v4.rst`,
 `runs/signoff_v4.rst`, `runs/signoff_v5.rst`, `runs/signoff_v5e2.rst`),
 the router's single-step experiments (`runs/route_steps.rst`), the ECO rounds on run `v5`
 (`runs/eco_v5.rst`, `runs/eco_v5e2.rst`), the scan chains stitched by
-clock gate (`runs/place_v6.rst`) and the hand-off views
+clock gate (`runs/place_v6.rst`), the timing of `scan_en` (`runs/scan_en.rst`) and the hand-off views
 (`runs/views_v4.rst`). `runs/signoff.csv` holds run `v5e2`'s main figures (`runs/signoff_v5e2.rst`).
 
 ## Layout of the repository
@@ -151,6 +170,7 @@ Makefile).
 | `make views` | The hand-off views of the final database, under `build/flow/views/` (`doc/integration.rst`) |
 | `make view-timing` | Each Liberty view against flat timing of the routed block at its corner |
 | `make signoff` | The full `signoff` run and the project's own checks |
+| `make scan-en` | Paths from `scan_en` to every SE pin, clock gate and macro enable in shift, at SS, FF and TT |
 | `make unit` | Unit benches of the RTL blocks |
 | `make lockstep` | Each surviving mutant beside the RTL over every bench run, output by output |
 | `make ci-place` and `make check` | The flow through global placement, and the floorplan and scan target check |
