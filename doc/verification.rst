@@ -419,6 +419,8 @@ Check               Bad input
 ``clocks``          the ``lean`` database at SS, and a build folder
                     without SPEF
 ``vt-share``        a copy of the script with the limit at 0%
+``scan-en``         release 1.0's ``scan_shift.sdc``, which holds
+                    ``scan_en`` at 1, on run ``c10``'s clock tree
 ==================  ===================================================
 
 The failing lines were::
@@ -437,7 +439,14 @@ The failing lines were::
     FIGURE slvt_pct 0.0 (3 of 220343 cells)
     vt_share: FAIL SLVT over 0% of cells
 
+    scan_en_report scan_shift ss: 29091 of 29091 scan_flop pins with no timed path from scan_en, ...
+    scan_en_report scan_shift ss: FAIL
+
 On the same inputs without the fault, ``xcheck`` passes on the current RTL
 (``XCHECK PASS``, 80 beats out), ``vt-share`` passes at 32% with 3 SLVT
-cells of 220,343, and ``clocks`` passes in ``func`` at FF. Not run yet:
-every script on a final database with extracted parasitics.
+cells of 220,343, ``clocks`` passes in ``func`` at FF, and ``scan-en``
+passes at SS, FF and TT with the current ``scan_shift.sdc``
+(``runs/scan_en.rst``). The other scripts have since run on run
+``v5e2``'s final database with extracted parasitics (``make signoff``,
+``runs/signoff_v5e2.rst``), and ``scan-en`` has not yet run on a final
+database.
