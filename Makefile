@@ -96,8 +96,13 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key
 
 # DRT_END_ITER=N stops the detailed route after its pass N (0 is the
 # first pass alone; the router counts from 0), leaving the violations in
-# the layout; empty, the router runs to its own end.
-DRT_END_ITER ?=
+# the layout; empty, the router runs to its own end. The flow stops after
+# pass 2, and the ECO round's route clears what is left together with the
+# nets that its repair changes. Run c9's route spent 3 h 4 min of its 5 h
+# 41 min on passes 5 to 13 over one cluster, and its ECO round sweeps the
+# whole die again anyway; on run c10's machine the first two passes alone
+# took 2 h 3 min, so a route to the end outlasts a working session.
+DRT_END_ITER ?= 2
 $(BUILD)/detail_route.key: KEY_EXTRA = $(if $(DRT_END_ITER),passes $(DRT_END_ITER))
 $(BUILD)/detail_route.key: flow/detail_route.tcl $(SETUP) FORCE
 	$(key)
@@ -108,6 +113,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_global_route.odb $(BUILD)/detail_route.key
 route: $(BUILD)/5_route.odb
 
 # timing repair on the routed database, with extracted parasitics
+$(BUILD)/eco.key: KEY_EXTRA = $(if $(DRT_END_ITER),route passes $(DRT_END_ITER))
 $(BUILD)/eco.key: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/stray_sinks.tcl flow/hold_cells.tcl $(SETUP) FORCE
 	$(key)
 
@@ -120,7 +126,7 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.key
 	rm -f $(BUILD)/5_eco_retry.odb
 	for attempt in 1 2 3 4 5; do \
 	    if test $$attempt -gt 1; then export ECO_ROUTE_INPUT=$(BUILD)/5_eco_retry.odb; fi; \
-	    $(DRT) -log $(BUILD)/logs/5_eco_route_$$attempt.log flow/eco_route.tcl && break; \
+	    DRT_END_ITER=$(DRT_END_ITER) $(DRT) -log $(BUILD)/logs/5_eco_route_$$attempt.log flow/eco_route.tcl && break; \
 	    status=$$?; \
 	    if test $$status -ne 3 || test $$attempt = 5; then exit 1; fi; \
 	    echo "5_eco.odb: route attempt $$attempt stopped on DRT-1231, next attempt"; \
@@ -130,7 +136,8 @@ eco: $(BUILD)/5_eco.odb
 
 # fill, final database and GDS
 # The final stage takes the ECO stage's database; FINAL_INPUT=5_route
-# takes the detailed route's directly, leaving the ECO round out.
+# takes the detailed route's directly, leaving the ECO round out (with
+# DRT_END_ITER= too, so that the route runs to its end).
 FINAL_INPUT ?= 5_eco
 $(BUILD)/final.key: KEY_EXTRA = input $(FINAL_INPUT)
 $(BUILD)/final.key: flow/final.tcl flow/extract.tcl $(SETUP) FORCE

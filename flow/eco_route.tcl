@@ -51,7 +51,11 @@ puts "eco_route: $open_nets nets without wires"
 # The folder is made here, and a route that ends in any error other than
 # DRT-1231 still writes its database, as 5_eco_failed.odb, before stopping.
 file mkdir $build/reports
-if {$open_nets > 0} {
+
+# A detailed route cut short (DRT_END_ITER) left violations, which this
+# route clears as well.
+set route_cut [expr {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""}]
+if {$open_nets > 0 || $route_cut} {
     # The error names only its code, so the pins are read from the router's
     # messages. One attempt can name several pins (run c9's second attempt
     # named two), and the nets of all of them lose their wires.
