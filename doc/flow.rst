@@ -276,8 +276,15 @@ attempt to the next (``runs/runs.rst``).
 ``ECO_REROUTE`` names such pins ahead of a rerun. The router builds workers
 over the whole die in its first two passes even for a few hundred nets, so
 a routed ECO on this block takes an hour or more (``runs/eco_v5.rst``).
-The repair before routing is meant to leave it nothing to do, and
-``flow/eco_route.tcl`` then skips the router.
+The detailed route itself stops after its third pass
+(``DRT_END_ITER=2``), and the ECO route clears the violations that it
+leaves together with the nets that the repair changed, so that the whole
+die is swept once more rather than twice. On run c10's machine passes 0
+and 1 of the detailed route took 2 h 3 min, and run c9's route to its end
+spent 3 h 4 min of its 5 h 41 min on passes 5 to 13 over one cluster, so a
+route to the end outlasts a working session there. With the route run to
+its end (``DRT_END_ITER=``) and nothing for the repair to do,
+``flow/eco_route.tcl`` skips the router.
 
 The final stage fills every row with filler cells (no decap, which can
 break spacing to wires placed before it) and writes the database, DEF and

@@ -107,6 +107,16 @@ c9f   runs.rst                   ECO detailed      n/a     n/a        n/a    n/a
                                  route, one                                                              named pins' nets freed: 3,308 and 1,440
                                  process                                                                 after passes 0 and 1; pass 2 stopped at 90%
                                                                                                          on DRT-1231 at a fifth pin (1 h 18 min)
+c10a  scan_en.rst                placement,        -1,732  n/a        n/a    n/a       n/a      n/a      0c9d686, scan_en timed at the core period in
+                                 stopped                                                                 the flow: repair after placement starts with
+                                                                                                         26,163 failing endpoints, nearly all SE
+                                                                                                         pins; stopped
+c10   scan_en.rst                global route;     +1.53   n/a        -9.33  0         5,685    n/a      clean make of 98f902d on a new machine: 1 h
+                                 detailed route                                        after             25 min to global route, figures as run c9;
+                                 stopped, then                                         pass 1            make scan-en passes on its tree; pass 0 49
+                                 cut at pass 2                                                           min (43,854, as c9), pass 1 74 min; stopped
+                                                                                                         in pass 2 and run again to pass 2 at
+                                                                                                         4a02874, not ended at landing
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -168,6 +178,14 @@ placement and its repair            c9                         45.9 min    2.1 G
 clock tree and its repair           c9                         25.0 min    3.9 GB
 global route and its repair         c9                         30.3 min    6.3 GB
 detailed route, 14 passes           c9, commit 8090514         5 h 41 min  49.0 GB
+synthesis                           c10 (clean make, new       2 min       0.5 GB
+                                    machine)
+floorplan                           c10                        39 s        1.1 GB
+global placement                    c10                        4.4 min     2.5 GB
+placement and its repair            c10                        26.3 min    2.1 GB
+clock tree and its repair           c10                        16.3 min    3.9 GB
+global route and its repair         c10                        30.3 min    6.3 GB
+detailed route, passes 0 and 1      c10                        2 h 3 min   47.8 GB
 ``make signoff`` on a kept          v5e2, commit c9bbb5d,      3 h 21 min  18.0 GB
 database                            -j 14
 ``make signoff`` on a kept          v5e2, commit 77be17d,      2 h 16 min  17.0 GB
@@ -283,4 +301,18 @@ pin one; the 1,601 pins without one are all macro pins. The five pins
 that stopped the route are among those with an access point, so the
 stops cannot be foreseen from pin access's result, and their cause in
 the router's pass 2 has not been traced.
+
+Run ``c10`` is a clean ``make`` of commit 98f902d on a new machine, whose
+build cache held nothing of run ``c9``. Its stages to the global route
+took 1 h 25 min, and the global route's repair ended with the same
+figures as run ``c9`` (setup +1.53 ps, hold -9.33 ps, 176,369 cells), so
+the change to ``scan_en``'s constraints moved nothing there. Its
+detailed route's first pass also ended with 43,854 violations, as run
+``c9``'s did, but took 49 min against 31:52, and its second pass took 74
+min (5,685 violations after it) with a peak of 47,831 MB. At that rate
+the route to its end would take some 8 to 9 hours, longer than a working
+session. The route was stopped in its third pass, and commit 4a02874
+stops the flow's detailed route after pass 2 and leaves the rest to the
+ECO round's route (``doc/flow.rst``). The same ``make`` then ran the
+route again to pass 2; it had not ended when this record was written.
 

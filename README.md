@@ -76,7 +76,15 @@ now runs each attempt in a new process and frees every named pin's net,
 the one change to the flow since release 1.0; it has not been routed in
 `make`. One new process on the same database (run `c9f`) no longer
 showed the rise, but its third pass stopped on a fifth pin, so the ECO
-round of this layout has not been shown to end (`runs/runs.rst`). Three targets of the flow are not met, and stand in
+round of this layout has not been shown to end (`runs/runs.rst`). The
+build machine has since been replaced and run `c9`'s stages were lost
+with it. A clean `make` of commit 98f902d (run `c10`) reached global
+routing in 1 h 25 min with run `c9`'s figures, but its detailed route
+took 49 min for the first pass and 74 min for the second (32 min for the
+first on run `c9`), too slow to end within a working session. Commit
+4a02874 therefore stops the detailed route after its third pass and
+leaves the rest to the ECO round's route, which sweeps the whole die
+anyway; that flow has not yet been routed to its end. Three targets of the flow are not met, and stand in
 `signoff/pending` with their figures, causes and the attempts made: a
 `make signoff` takes 10 to 13 hours against the 6 h 30 min allowed,
 detailed routing peaks at 48.9 GB against the 44 GB allowed (a first
@@ -122,7 +130,7 @@ commit c9bbb5d, gave the same figures.
 | DRC, LVS | clean | drc 3 of 3, lvs 7 of 7 | 77be17d, make signoff (drc, lvs) | met |
 | Power, workload activity at TT | reported | 118.2 mW (clock 21.2, macros 36.1); 4 of 4 power items. The macros' share rests on their typical-only Liberty and 3 mW each, and is an estimate | 77be17d, make signoff (power) | reported |
 | Hand-off views | Liberty within 2 ps of flat timing | worst -1.06 ps at SS and -0.70 at FF over 1,010 arcs each | a8be27c (`make views`); 77be17d, make signoff (`make view-timing`) | met |
-| `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run end to end: 1 h 55 min to global route (run `c9`), detailed routing 4 h 1 min and 48.9 GB (run `v5`; 5 h 41 min and 49.0 GB on run `c9`), ECO round 1 h 30 min to 3 h 30 min (run `c9`: not ended after 4 h 45 min, four route attempts stopped on DRT-1231), `make signoff` 2 h 16 min to 3 h 21 min; 10 to 13 h in all | c9bbb5d and 8090514, run `c9`; `runs/runs.rst` | open (`signoff/pending`) |
+| `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run end to end: 1 h 55 min to global route (run `c9`), detailed routing 4 h 1 min and 48.9 GB (run `v5`; 5 h 41 min and 49.0 GB on run `c9`), ECO round 1 h 30 min to 3 h 30 min (run `c9`: not ended after 4 h 45 min, four route attempts stopped on DRT-1231), `make signoff` 2 h 16 min to 3 h 21 min; 10 to 13 h in all | c9bbb5d and 8090514, run `c9`; 98f902d and 4a02874, run `c10` (1 h 25 min to global route, detailed route passes 0 and 1 in 2 h 3 min on a slower machine); `runs/runs.rst` | open (`signoff/pending`) |
 
 `signoff/pending` holds the three targets of the flow that are not met
 (run time, peak memory and the ECO route's time), each with its figure,
