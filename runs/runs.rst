@@ -316,3 +316,13 @@ stops the flow's detailed route after pass 2 and leaves the rest to the
 ECO round's route (``doc/flow.rst``). The same ``make`` then ran the
 route again to pass 2; it had not ended when this record was written.
 
+Run ``c9``'s passes 5 to 13 worked on one cluster near (77.6, 28.2) um.
+Run ``c10``'s global-route database is the same there, and a 12 um square
+around that point holds 538 instances: 233 scan flops, 45 clock gates
+(``ICGx1``), 85 ``BUFx12`` and 23 tap cells, with 15.6 signal pins per
+um2 against 10.3 over the whole die. Forty-five clock gates and their
+clock buffers in 144 um2 put many clock nets, which route on M4 and
+above, through the M2 and M3 pin access of a dense patch. Spreading the
+clock gates there (placement padding, or a lower density over the patch)
+is the next change to judge at placement; it has not been run.
+
