@@ -322,7 +322,11 @@ around that point holds 538 instances: 233 scan flops, 45 clock gates
 (``ICGx1``), 85 ``BUFx12`` and 23 tap cells, with 15.6 signal pins per
 um2 against 10.3 over the whole die. Forty-five clock gates and their
 clock buffers in 144 um2 put many clock nets, which route on M4 and
-above, through the M2 and M3 pin access of a dense patch. Spreading the
-clock gates there (placement padding, or a lower density over the patch)
-is the next change to judge at placement; it has not been run.
+above, through the M2 and M3 pin access of a dense patch. After run ``c10``'s
+second pass, 1,753 of its 5,685 markers (31%) lay in the 60 by 50 um
+patch from x = 60 um to 120 um and y = 0 to 50 um, which is 4.8% of the
+die; the patch below the scalar table was the densest on the die in run
+``v5`` too (``runs/place_v6.rst``). Spreading the clock gates there
+(placement padding, or a lower density over the patch) is the next change
+to judge at placement; it has not been run.
 
