@@ -44,7 +44,7 @@ run `v3`'s figures.
 `func`, 1 in `scan_shift`) and the flow's SDC had a setup false path from
 it, so release 1.0's sign-off says nothing of the scan-enable tree or of
 the time a test program must leave after changing it. Commits 0c9d686,
-98f902d and fa12513 leave the port free in `scan_shift`, counted from both
+98f902d, 5080ea5 and fa12513 leave the port free in `scan_shift`, counted from both
 clocks, hold its paths in the flow to the same shift budget (a reason
 stands in `constraints/flow.sdc`), and add `make scan-en`, which fails
 when an SE pin, a clock gate's test enable or a macro's `ce_in` has no
