@@ -97,12 +97,14 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key
 # DRT_END_ITER=N stops the detailed route after its pass N (0 is the
 # first pass alone; the router counts from 0), leaving the violations in
 # the layout; empty, the router runs to its own end. The flow stops after
-# pass 2, and the ECO round's route clears what is left together with the
-# nets that its repair changes. Run c9's route spent 3 h 4 min of its 5 h
-# 41 min on passes 5 to 13 over one cluster, and its ECO round sweeps the
-# whole die again anyway; on run c10's machine the first two passes alone
-# took 2 h 3 min, so a route to the end outlasts a working session.
-DRT_END_ITER ?= 2
+# pass 4, and the ECO round's route clears what is left together with the
+# nets that its repair changes. Run c9's passes 0 to 4 took its 43,854
+# violations down to 53 in 2 h 30 min; its passes 5 to 13 then spent 3 h
+# 4 min on one cluster in the scalar table's patch, which placement now
+# keeps less dense (flow/place_global.tcl). On run c10's machine passes 0
+# and 1 alone took 2 h 3 min, so the stop keeps the stage, and the saving
+# of its database, within a working session.
+DRT_END_ITER ?= 4
 $(BUILD)/detail_route.key: KEY_EXTRA = $(if $(DRT_END_ITER),passes $(DRT_END_ITER))
 $(BUILD)/detail_route.key: flow/detail_route.tcl $(SETUP) FORCE
 	$(key)

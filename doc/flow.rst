@@ -120,6 +120,19 @@ that their order follows the logic. Global placement is routability-driven
 only, because its timing-driven mode spent over 25 minutes in one round of
 net reweighting at 330,000 cells (``runs/place_global_first.rst``).
 
+The scalar table's 4,608 registers, on 128 gated clocks of 36 registers
+each, land in one patch of about 55 by 50 um at the bottom of the die.
+The clock tree builder adds a root and four ``BUFx12`` leaves for each of
+the 128 gated clocks among them and moves the 128 clock gates into their
+middle, so the patch went from 0.61-0.68 of its area after global
+placement to 0.71-0.90 after the clock tree (run ``c10``, 10 um bins,
+``scripts/density_map.tcl``), and run ``c9``'s detailed route spent its
+passes 5 to 13 there. During global placement a partial blockage over
+x = 55 to 130 um and y = 2.16 to 65 um caps the patch at 79% of the
+placer's density, and it is removed before the database is written: left
+in, the legalizer had not ended after 15 minutes, where it takes seconds
+without it (``runs/place_c11.rst``).
+
 Power grid
 ----------
 
@@ -276,13 +289,14 @@ attempt to the next (``runs/runs.rst``).
 ``ECO_REROUTE`` names such pins ahead of a rerun. The router builds workers
 over the whole die in its first two passes even for a few hundred nets, so
 a routed ECO on this block takes an hour or more (``runs/eco_v5.rst``).
-The detailed route itself stops after its third pass
-(``DRT_END_ITER=2``), and the ECO route clears the violations that it
-leaves together with the nets that the repair changed, so that the whole
-die is swept once more rather than twice. On run c10's machine passes 0
-and 1 of the detailed route took 2 h 3 min, and run c9's route to its end
-spent 3 h 4 min of its 5 h 41 min on passes 5 to 13 over one cluster, so a
-route to the end outlasts a working session there. With the route run to
+The detailed route itself stops after its fifth pass
+(``DRT_END_ITER=4``), and the ECO route clears the violations that it
+leaves together with the nets that the repair changed. Run ``c9``'s
+passes 0 to 4 took 43,854 violations down to 53 in 2 h 30 min, and its
+passes 5 to 13 spent 3 h 4 min on the scalar table's patch. On run
+``c10``'s machine passes 0 and 1 took 2 h 3 min, so a route to the end
+could outlast a working session there, and a stage cut short by the
+session's end saves nothing. With the route run to
 its end (``DRT_END_ITER=``) and nothing for the repair to do,
 ``flow/eco_route.tcl`` skips the router.
 

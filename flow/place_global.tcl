@@ -12,9 +12,21 @@ global_placement -skip_io -skip_nesterov_place
 source flow/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.384
 
+# The scalar table's 4,608 registers, on 128 gated clocks, land in one
+# patch near (90, 30) um at the placer's density of 0.72. The clock tree
+# then adds a root and four leaf buffers for each gated clock among them
+# and moves the 128 clock gates into their middle, which took the patch
+# to 0.80-0.90 of its area (run c10, 10 um bins) and held the detailed
+# route's last passes there (run c9). A partial blockage caps the patch at
+# 79% of the placer's density, about 0.57 of its area, leaving the room
+# that the tree takes. The blockage goes once the cells are spread: the
+# legalizer would take it for a hard one.
+set table_blockage [create_blockage -region {55 2.16 130 65} -max_density 79]
+
 # Timing-driven placement is left out. At 330,000 cells one round of its
 # net reweighting ran for over 25 minutes without an end in sight.
 global_placement -routability_driven -density 0.72 -pad_left 1 -pad_right 1
+odb::dbBlockage_destroy $table_blockage
 
 source flow/scan_stitch.tcl
 set unchecked $build/3_1_place_global.unchecked.odb
