@@ -66,13 +66,13 @@ Changes at global placement
 ===========  ==========================================  ==================================================
 Run          Change                                      Result
 ===========  ==========================================  ==================================================
-``c11-pad``  three sites of padding on each side of      the placer's movable area stayed 32,463.35 um2 with
+``c11p``     three sites of padding on each side of      the placer's movable area stayed 32,463.35 um2 with
              every table register                        and without it: global placement ignores padding
                                                          set on instances; stopped
-``c11-b50``  partial blockage at 50% over x 65-125,      bins under it 0.28-0.36 after global placement,
+``c11b``     partial blockage at 50% over x 65-125,      bins under it 0.28-0.36 after global placement,
              y 5-55 um                                   the table moved to x 78.3..134.8, y 16.9..79.9 um
                                                          with bins at 0.63-0.68 beside it; not pursued
-``c11-d65``  placer density 0.65 instead of 0.72         patch 0.51-0.64 after global placement; WNS -2.28
+``c11d``     placer density 0.65 instead of 0.72         patch 0.51-0.64 after global placement; WNS -2.28
                                                          ps after placement (``c10``: -1.82); after the
                                                          tree the densest bin 0.82, hold -20.17 ps; stopped
                                                          after the tree

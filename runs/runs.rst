@@ -116,7 +116,23 @@ c10   scan_en.rst                global route;     +1.53   n/a        -9.33  0  
                                  stopped, then                                         pass 1            make scan-en passes on its tree; pass 0 49
                                  cut at pass 2                                                           min (43,854, as c9), pass 1 74 min; stopped
                                                                                                          in pass 2 and run again to pass 2 at
-                                                                                                         4a02874, not ended at landing
+                                                                                                         4a02874, lost at a session's stop; resumed
+                                                                                                         at 24a3c49 and stopped in pass 0 for c11
+c11p  place_c11.rst              global            n/a     n/a        n/a    n/a       n/a      n/a      padding on the table's registers: ignored by
+                                 placement,                                                              global placement (movable area unchanged)
+                                 stopped
+c11b  place_c11.rst              global            n/a     n/a        n/a    n/a       n/a      n/a      50% partial blockage over the table: bins
+                                 placement                                                               under it 0.28-0.36, the table moved out of it
+c11d  place_c11.rst              clock tree        +1.27   0          -20.2  n/a       n/a      35,822   placer density 0.65: patch 0.51-0.64 after
+                                                                                                         global placement, densest bin 0.82 after the
+                                                                                                         tree
+c11   place_c11.rst              global route;     +8.30   0          -9.47  0         n/a      n/a      6da9c57: 79% partial blockage over the
+                                 detailed route                                                          table's patch during global placement; patch
+                                 started                                                                 0.52-0.77 after the tree (c10: 0.71-0.90),
+                                                                                                         176,453 cells; 1 h 44 min from global
+                                                                                                         placement to global route, with other runs
+                                                                                                         on the machine; detailed route to pass 4
+                                                                                                         started
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed

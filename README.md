@@ -81,10 +81,17 @@ build machine has since been replaced and run `c9`'s stages were lost
 with it. A clean `make` of commit 98f902d (run `c10`) reached global
 routing in 1 h 25 min with run `c9`'s figures, but its detailed route
 took 49 min for the first pass and 74 min for the second (32 min for the
-first on run `c9`), too slow to end within a working session. Commit
-4a02874 therefore stops the detailed route after its third pass and
-leaves the rest to the ECO round's route, which sweeps the whole die
-anyway; that flow has not yet been routed to its end. Three targets of the flow are not met, and stand in
+first on run `c9`), too slow to end within a working session. Run
+`c9`'s route had spent its passes 5 to 13 (3 h 4 min) on the scalar
+table's patch, which the clock tree had taken to 0.71-0.90 of its area.
+Commit 6da9c57 caps the patch's density during global placement with a
+partial blockage and stops the detailed route after its fifth pass,
+leaving the rest to the ECO round's route. Its clean `make` from the
+floorplan (run `c11`) has the patch at 0.52-0.77 after the tree and
+reached global routing with setup +8.3 ps, hold -9.5 ps and no overflow
+(`runs/place_c11.rst`); its detailed route had not ended when this was
+written, and the ECO round, the views and `signoff` have not been run on
+it. Three targets of the flow are not met, and stand in
 `signoff/pending` with their figures, causes and the attempts made: a
 `make signoff` takes 10 to 13 hours against the 6 h 30 min allowed,
 detailed routing peaks at 48.9 GB against the 44 GB allowed (a first
