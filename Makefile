@@ -94,10 +94,12 @@ $(BUILD)/route.key: flow/route.tcl $(SETUP) FORCE
 $(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key
 	$(OPENROAD) -log $(BUILD)/logs/5_1_global_route.log flow/route.tcl
 
-# DRT_END_ITER=N stops the detailed route after its pass N (0 is the
-# first pass alone; the router counts from 0), leaving the violations in
-# the layout; empty, the router runs to its own end. The flow stops after
-# pass 4, and the ECO round's route clears what is left together with the
+# DRT_END_ITER=N gives the detailed route -droute_end_iter N (the router
+# counts its passes from 0) and leaves its last violations in the layout;
+# empty, the router runs to its own end. It does not stop at once: with 4,
+# run c11's route ran passes 0 to 3 over the die, passes 4 to 6 over the
+# tiles of its last markers and a pass 7 over its stubborn tiles. The ECO
+# round's route clears what is left together with the
 # nets that its repair changes. Run c9's passes 0 to 4 took its 43,854
 # violations down to 53 in 2 h 30 min; its passes 5 to 13 then spent 3 h
 # 4 min on one cluster in the scalar table's patch, which placement now

@@ -112,3 +112,53 @@ densest bins, 0.77 and 0.72, are followed by bins of 0.70 to 0.74 near
 x = 180 to 230 um. Whether the
 detailed route's last passes leave the patch is judged by the route
 itself, in ``runs/runs.rst``.
+
+Detailed route
+--------------
+
+The flow's detailed route (``DRT_END_ITER=4``, 14 threads, alone on the
+machine) ran twice on run ``c11``'s global-route database at commit
+a0e8673 (the flow of 6da9c57). The first run was stopped by the end of a
+working session in its pass 3; the second is ``make final`` started
+again on the same database, and gave the same counts pass by pass. The
+patch below counts the markers of the router's reports
+(``5_route_drc.rpt-N.rpt``) whose box starts at x = 60 to 120 um and
+y = 0 to 50 um, the patch in which 31% of run ``c10``'s markers lay
+after its pass 1.
+
+====  ==================================  ===============  =========================
+Pass  Second run: time, violations        First run: time  Run ``c10``: time,
+      (in the patch)                                       violations (in the patch)
+====  ==================================  ===============  =========================
+0     52 min 43 s, 42,760                 58 min 51 s      49 min, 43,854
+1     72 min 14 s, 5,346 (1,097, 20.5%)   72 min 44 s      74 min, 5,685 (1,753,
+                                                           31%)
+2     55 min 30 s, 3,277 (799, 24.4%)     64 min 46 s      n/a
+3     37 min 23 s, 90 (59, 65.6%)         stopped          n/a
+4     37 min 7 s, 9 (6), guides tiles                      n/a
+5     5 min 4 s, 8 (5), guides tiles                       n/a
+6     3 min 7 s, 8 (5), guides tiles                       n/a
+7     stubborn tiles, running at 80%                       n/a
+      after 11 min 7 s
+====  ==================================  ===============  =========================
+
+Pin access and track assignment took 8 min, and the peak memory was
+47,844 MB, in passes 1 and 2. The router did not stop after pass 4: the
+flow gives it ``-droute_end_iter 4``, and after passes 0 to 3 over the
+die, passes 4 to 6 worked over the tiles of the remaining markers
+("guides tiles") and it went on with pass 7 over its stubborn tiles, as
+run ``v4``'s route, which had no end set, did (``runs/route_v4.rst``). Pass 4 ran 37 min at 57 min of CPU, so mostly
+on one thread. Pass 7 was still running when this record was written,
+2 h 30 min before the end of the session that started it.
+
+After pass 2 the densest 25 um square of the die was still x = 100 to
+125 um, y = 25 to 50 um, the east end of the table, with 322 markers
+(9.8%); after pass 3 it held 35 of the 90. Of the eight markers left
+after pass 6, five lie at x = 83 um, y = 38 to 46 um in the patch, M3
+spacing between ``VSS`` and nets of the table, two of them clock nets
+of its entries 25 and 37; the other three are M3 spacing to ``VSS`` at
+(207.7, 129.0), (164.5, 115.6) and (78.1, 187.4) um. The blockage took
+the patch's share of the markers after pass 1 from 31% to 20.5% and the
+route from 53 markers after pass 4 (run ``c9``) to 9, and left the first
+three passes as long as before: the whole-die passes, not the patch, set
+their length. The patch still holds most of the last markers.
