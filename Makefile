@@ -98,7 +98,8 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.key
 # counts its passes from 0) and leaves its last violations in the layout;
 # empty, the router runs to its own end. It does not stop at once: with 4,
 # run c11's route ran passes 0 to 3 over the die, passes 4 to 6 over the
-# tiles of its last markers and a pass 7 over its stubborn tiles. The ECO
+# tiles of its last markers and a pass 7 over its stubborn tiles, which
+# left no marker. The ECO
 # round's route clears what is left together with the
 # nets that its repair changes. Run c9's passes 0 to 4 took its 43,854
 # violations down to 53 in 2 h 30 min; its passes 5 to 13 then spent 3 h

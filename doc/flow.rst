@@ -293,8 +293,8 @@ The flow gives the detailed route ``-droute_end_iter 4``
 (``DRT_END_ITER=4``), and the ECO route clears the violations that it
 leaves together with the nets that the repair changed. The router does
 not stop at once after pass 4: on run ``c11`` it went on with two passes
-over the tiles of its last markers and a pass over its stubborn tiles
-(``runs/place_c11.rst``). Run ``c9``'s
+over the tiles of its last markers and a pass over its stubborn tiles,
+and ended with no marker (``runs/place_c11.rst``). Run ``c9``'s
 passes 0 to 4 took 43,854 violations down to 53 in 2 h 30 min, and its
 passes 5 to 13 spent 3 h 4 min on the scalar table's patch. On run
 ``c10``'s machine passes 0 and 1 took 2 h 3 min, so a route to the end

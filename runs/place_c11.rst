@@ -138,18 +138,20 @@ Pass  Second run: time, violations        First run: time  Run ``c10``: time,
 4     37 min 7 s, 9 (6), guides tiles                      n/a
 5     5 min 4 s, 8 (5), guides tiles                       n/a
 6     3 min 7 s, 8 (5), guides tiles                       n/a
-7     stubborn tiles, running at 80%                       n/a
-      after 11 min 7 s
+7     25 min 53 s, 0, stubborn tiles                       n/a
 ====  ==================================  ===============  =========================
 
 Pin access and track assignment took 8 min, and the peak memory was
-47,844 MB, in passes 1 and 2. The router did not stop after pass 4: the
+47,844 MB, in passes 0 to 2. The router did not stop after pass 4: the
 flow gives it ``-droute_end_iter 4``, and after passes 0 to 3 over the
 die, passes 4 to 6 worked over the tiles of the remaining markers
 ("guides tiles") and it went on with pass 7 over its stubborn tiles, as
 run ``v4``'s route, which had no end set, did (``runs/route_v4.rst``). Pass 4 ran 37 min at 57 min of CPU, so mostly
-on one thread. Pass 7 was still running when this record was written,
-2 h 30 min before the end of the session that started it.
+on one thread. Pass 7 ended with no marker. The route
+took 4 h 49 min in the router (52 h 2 min of CPU) and the stage 4 h 58
+min at 48,992,024 kB peak resident memory (``logs/stage_times.txt``),
+with 1,138,527 um of wire and 1,808,288 vias; the ECO round then started
+on its database.
 
 After pass 2 the densest 25 um square of the die was still x = 100 to
 125 um, y = 25 to 50 um, the east end of the table, with 322 markers
@@ -161,4 +163,5 @@ of its entries 25 and 37; the other three are M3 spacing to ``VSS`` at
 the patch's share of the markers after pass 1 from 31% to 20.5% and the
 route from 53 markers after pass 4 (run ``c9``) to 9, and left the first
 three passes as long as before: the whole-die passes, not the patch, set
-their length. The patch still holds most of the last markers.
+their length. The patch held most of the last markers, and pass 7 cleared them in 26
+min, where run ``c9`` spent 3 h 4 min there.

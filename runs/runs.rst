@@ -126,18 +126,19 @@ c11b  place_c11.rst              global            n/a     n/a        n/a    n/a
 c11d  place_c11.rst              clock tree        +1.27   0          -20.2  n/a       n/a      35,822   placer density 0.65: patch 0.51-0.64 after
                                                                                                          global placement, densest bin 0.82 after the
                                                                                                          tree
-c11   place_c11.rst              global route;     +8.30   0          -9.47  0         8        n/a      6da9c57: 79% partial blockage over the table's
-                                 detailed route,                                                         patch during global placement; patch 0.52-0.77
-                                 pass 7 running                                                          after the tree (c10: 0.71-0.90), 176,453
+c11   place_c11.rst              detailed route    +8.30   0          -9.47  0         0        n/a      6da9c57: 79% partial blockage over the table's
+                                 (clean)                                                                 patch during global placement; patch 0.52-0.77
+                                                                                                         after the tree (c10: 0.71-0.90), 176,453
                                                                                                          cells; 1 h 44 min from global placement to
-                                                                                                         global route, with other runs on the machine.
-                                                                                                         Detailed route (make final at a0e8673, alone,
-                                                                                                         14 threads): 42,760, 5,346, 3,277, 90 and 9
-                                                                                                         markers after passes 0 to 4 (c9: 53 after pass
-                                                                                                         4) in 4 h 15 min, 47,844 MB; the router went
-                                                                                                         on past pass 4 (DRT_END_ITER=4) with tile
-                                                                                                         passes, 8 markers after pass 6, five of them
-                                                                                                         in the table's patch
+                                                                                                         global route (WNS and hold here), with other
+                                                                                                         runs on the machine. Detailed route (make
+                                                                                                         final at a0e8673, alone, 14 threads): 42,760,
+                                                                                                         5,346, 3,277, 90 and 9 markers after passes 0
+                                                                                                         to 4 (c9: 53 after pass 4) in 4 h 15 min; the
+                                                                                                         router went on past pass 4 (DRT_END_ITER=4)
+                                                                                                         with tile passes, 8 markers after pass 6, five
+                                                                                                         in the table's patch, none after pass 7; stage
+                                                                                                         4 h 58 min, 49.0 GB; ECO round started
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -207,7 +208,7 @@ placement and its repair            c10                        26.3 min    2.1 G
 clock tree and its repair           c10                        16.3 min    3.9 GB
 global route and its repair         c10                        30.3 min    6.3 GB
 detailed route, passes 0 and 1      c10                        2 h 3 min   47.8 GB
-detailed route, passes 0 to 6       c11 (make at a0e8673,      4 h 31 min  47.8 GB
+detailed route, 8 passes, clean     c11 (make at a0e8673,      4 h 58 min  49.0 GB
                                     alone)
 ``make signoff`` on a kept          v5e2, commit c9bbb5d,      3 h 21 min  18.0 GB
 database                            -j 14

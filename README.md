@@ -91,11 +91,11 @@ floorplan (run `c11`) has the patch at 0.52-0.77 after the tree and
 reached global routing with setup +8.3 ps, hold -9.5 ps and no overflow
 (`runs/place_c11.rst`). Its detailed route (`make final` at commit
 a0e8673, alone on the machine at 14 threads) left 9 markers after pass 4
-(run `c9`: 53) in 4 h 15 min at 47.8 GB peak, and did not stop there: it
-went on over the tiles of its last markers, with 8 markers after pass 6,
-five of them in the table's patch, and was in pass 7 when this was
-written. The ECO round, the views, `make scan-en` on the routed layout
-and `signoff` have not been run on it. Three targets of the flow are not met, and stand in
+(run `c9`: 53) in 4 h 15 min, and did not stop there: it went on over the
+tiles of its last markers and ended clean after pass 7, the stage taking
+4 h 58 min at 49.0 GB peak. Its ECO round had started when this was
+written; the final database, the views, `make scan-en` on the routed
+layout and `signoff` have not been run on it. Three targets of the flow are not met, and stand in
 `signoff/pending` with their figures, causes and the attempts made: a
 `make signoff` takes 10 to 13 hours against the 6 h 30 min allowed,
 detailed routing peaks at 48.9 GB against the 44 GB allowed (a first
@@ -141,7 +141,7 @@ commit c9bbb5d, gave the same figures.
 | DRC, LVS | clean | drc 3 of 3, lvs 7 of 7 | 77be17d, make signoff (drc, lvs) | met |
 | Power, workload activity at TT | reported | 118.2 mW (clock 21.2, macros 36.1); 4 of 4 power items. The macros' share rests on their typical-only Liberty and 3 mW each, and is an estimate | 77be17d, make signoff (power) | reported |
 | Hand-off views | Liberty within 2 ps of flat timing | worst -1.06 ps at SS and -0.70 at FF over 1,010 arcs each | a8be27c (`make views`); 77be17d, make signoff (`make view-timing`) | met |
-| `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run end to end: 1 h 55 min to global route (run `c9`), detailed routing 4 h 1 min and 48.9 GB (run `v5`; 5 h 41 min and 49.0 GB on run `c9`), ECO round 1 h 30 min to 3 h 30 min (run `c9`: not ended after 4 h 45 min, four route attempts stopped on DRT-1231), `make signoff` 2 h 16 min to 3 h 21 min; 10 to 13 h in all | c9bbb5d and 8090514, run `c9`; 98f902d and 4a02874, run `c10` (1 h 25 min to global route, detailed route passes 0 and 1 in 2 h 3 min on a slower machine); a0e8673 (flow of 6da9c57), run `c11` (detailed route alone: 4 h 15 min to pass 4, not ended); `runs/runs.rst` | open (`signoff/pending`) |
+| `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run end to end: 1 h 55 min to global route (run `c9`), detailed routing 4 h 1 min and 48.9 GB (run `v5`; 5 h 41 min and 49.0 GB on run `c9`), ECO round 1 h 30 min to 3 h 30 min (run `c9`: not ended after 4 h 45 min, four route attempts stopped on DRT-1231), `make signoff` 2 h 16 min to 3 h 21 min; 10 to 13 h in all | c9bbb5d and 8090514, run `c9`; 98f902d and 4a02874, run `c10` (1 h 25 min to global route, detailed route passes 0 and 1 in 2 h 3 min on a slower machine); a0e8673 (flow of 6da9c57), run `c11` (detailed route alone: 4 h 58 min and 49.0 GB, clean after 8 passes; ECO round not ended); `runs/runs.rst` | open (`signoff/pending`) |
 
 `signoff/pending` holds the three targets of the flow that are not met
 (run time, peak memory and the ECO route's time), each with its figure,
