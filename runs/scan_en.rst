@@ -1,10 +1,11 @@
-Scan enable timing, run c10
-===========================
+Scan enable timing, runs c10 and c11
+====================================
 
 Run ``c10`` is a clean ``make`` of commit 98f902d on this machine, the
 first layout whose constraints time ``scan_en``. This record covers the
-constraint change and ``make scan-en`` up to the clock tree. Sign-off of
-the routed layout is still to come (``runs/runs.rst``).
+constraint change, ``make scan-en`` on run ``c10``'s clock tree, and the
+same check on run ``c11``'s detailed route. Sign-off of the final layout
+is still to come (``runs/runs.rst``).
 
 Cause
 -----
@@ -75,6 +76,32 @@ exceptions over 58,622 endpoints. Release 1.0's run had 14 over 144; the
 rise is the ``clk`` to ``reg_clk`` bounds, which now also cover
 ``scan_en`` launched from one clock into the other's flops.
 
+Routed layout, run c11
+----------------------
+
+The same script on run ``c11``'s detailed-route database
+(``5_route.odb``, clean after eight passes, ``runs/place_c11.rst``) with
+the parasitics that the ECO round extracted from it (``5_route.spef``),
+run by hand in the build folder with the environment of ``make
+scan-en`` (``DB`` and ``PARASITICS`` set to those files), before that
+round's repair. The tree has 749 buffers and inverters and 29,239 loads;
+every load is reached and timed at each corner, and each run ended
+``PASS`` (about 4 min a corner, 2.9 GB):
+
+======  =============  ============  ======  ===================  =======
+Corner  Scan flops     Clock gates   Macros  Setup (worst class)  Hold
+======  =============  ============  ======  ===================  =======
+SS      29,091         142           6       +3,294.5 (macro)     +54.5
+FF      29,091         142           6       +4,072.4 (macro)     +33.8
+TT      29,091         142           6       +3,802.8 (macro)     +41.9
+======  =============  ============  ======  ===================  =======
+
+The worst setup pin is ``u_tone_engine/xs_ram1/ram/ce_in`` at every
+corner, and the worst hold is a scan flop's SE pin. These are not the
+final layout's figures: the ECO round changes cells and wires after
+them, and ``make scan-en`` on the final database and sign-off's slack in
+the shift mode have not been run.
+
 Open
 ----
 
@@ -82,7 +109,7 @@ Open
   2.3 ns at SS from the pin to the last SE pin. It meets the 10 ns shift
   period with 3.5 ns to spare, but a balanced tree would be several times
   faster. Nothing in the flow asks for one.
-* Figures here use placement parasitics. The extracted figures and
-  sign-off's slack in the shift mode come with the routed layout.
+* The extracted figures above are from the detailed route before the ECO
+  round; sign-off's slack in the shift mode comes with the final layout.
 * No simulation crosses a change of ``scan_en``. The scan shift bench holds
   it at 1.

@@ -132,7 +132,7 @@ commit c9bbb5d, gave the same figures.
 | Routing | M2 to M7 signals, detailed route clean | no router violation after five ECO passes; sign-off's routing check passes, 6 of 6 items, 1.1001e+06 um of wire (no marker, open or short) | 77be17d, make signoff (routing) | met |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | 77be17d, make signoff (`make check` on run `v5`'s placement, which `v5e2` keeps) | met |
-| Scan enable in shift | every SE pin, clock-gate test enable and macro enable timed from `scan_en`, no negative slack | release 1.0: none timed. Run `c10`'s tree (placement parasitics): 29,091 scan flops, 142 clock gates and 6 macros timed; setup +3,505.4 ps at SS, hold +19.8 ps at FF | fa12513, `make scan-en` on run `c10`'s `4_cts.odb` (`runs/scan_en.rst`) | open: no sign-off of a layout with these constraints |
+| Scan enable in shift | every SE pin, clock-gate test enable and macro enable timed from `scan_en`, no negative slack | release 1.0: none timed. Run `c10`'s tree (placement parasitics): 29,091 scan flops, 142 clock gates and 6 macros timed; setup +3,505.4 ps at SS, hold +19.8 ps at FF. Run `c11`'s detailed route (extracted, before its ECO round): the same 29,239 loads timed; setup +3,294.5 ps at SS, hold +33.8 ps at FF | fa12513, `make scan-en` on run `c10`'s `4_cts.odb`; its script on run `c11`'s `5_route.odb` at a0e8673 (`runs/scan_en.rst`) | open: no sign-off of a layout with these constraints |
 | Constraints | locked budgets, derates, bounded crossings, reasons | lock 2 of 2, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 (14 exceptions, 144 endpoints), crossings 7 of 7, corners 11 of 11 | 77be17d, make signoff | met |
 | SLVT share | at most 32% of cells | 2.7% (5,016 of 184,334 cells) | 77be17d, make signoff (`make vt-share`) | met |
 | Static IR drop | 3% at SS with 3 mW per macro | worst 7.10 mV (1.13%), average 3.16 mV, fed at the twelve M9 `VDD` straps; ir 2 of 2, grid 7 of 7 | 77be17d, make signoff (ir, grid) | met (the macros' share is an estimate) |
