@@ -165,3 +165,20 @@ route from 53 markers after pass 4 (run ``c9``) to 9, and left the first
 three passes as long as before: the whole-die passes, not the patch, set
 their length. The patch held most of the last markers, and pass 7 cleared them in 26
 min, where run ``c9`` spent 3 h 4 min there.
+
+ECO round
+---------
+
+The ECO round (``flow/eco.tcl``) started on the routed database with its
+extracted parasitics at setup -17.93 ps and hold -12.68 ps, the worst of
+its corners (``logs/5_eco.log``). Its repair left hold at +8.00 ps and
+setup at -8.60 ps (TNS -12.89 ps), estimated for the wires that it
+removed: the hold repair stopped with RSZ-0064, and
+``flow/hold_cells.tcl`` then put 90 delay cells at the endpoints left
+under 8 ps, two of which it noted as taking setup below zero even with
+the smallest delay cell, ``u_tone_engine/output_stage/head_last``'s D
+pin (-8.60 ps) and ``head_data[27]``'s (-4.29 ps). So the round closes
+hold and not setup at these two output-stage endpoints: a setup miss of
+up to 8.6 ps is to be expected at sign-off unless the routed wires give
+it back. 620 nets lost their wires; the round's route had not ended when this
+was written.

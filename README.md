@@ -93,8 +93,10 @@ reached global routing with setup +8.3 ps, hold -9.5 ps and no overflow
 a0e8673, alone on the machine at 14 threads) left 9 markers after pass 4
 (run `c9`: 53) in 4 h 15 min, and did not stop there: it went on over the
 tiles of its last markers and ended clean after pass 7, the stage taking
-4 h 58 min at 49.0 GB peak. Its ECO round had started when this was
-written; the final database, the views, `make scan-en` on the routed
+4 h 58 min at 49.0 GB peak. Its ECO round's repair left hold at +8.0 ps
+and setup at -8.6 ps, estimated, at two output-stage endpoints whose
+hold delay cells cost setup (`runs/place_c11.rst`), and its route had not
+ended when this was written; the final database, the views, `make scan-en` on the routed
 layout and `signoff` have not been run on it. Three targets of the flow are not met, and stand in
 `signoff/pending` with their figures, causes and the attempts made: a
 `make signoff` takes 10 to 13 hours against the 6 h 30 min allowed,
