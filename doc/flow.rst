@@ -277,7 +277,12 @@ delay cells and an 8 ps margin. The hold repair stops with RSZ-0064 on the
 input ports' paths, and ``flow/hold_cells.tcl`` then gives each endpoint
 still under the margin a delay cell of its own at its D pin, sized by the
 shortfall and made smaller while the endpoint's setup slack would fall
-under 5 ps. Only added, resized and moved cells may move, and only the
+under 5 ps. Where even the smallest delay cell leaves setup under 5 ps
+(the window between the two checks narrower than both margins, as on
+run ``c11``'s ``tone_ready`` paths into the head register), the endpoint
+keeps whichever of that cell, a plain LVT or SLVT buffer or no cell leaves
+the larger of its two slacks above their margins, so that the shortfall
+falls on both checks. Only added, resized and moved cells may move, and only the
 nets whose pins or cells changed lose their wires and are routed again. A
 pin that the router finds no access to on an untouched net (DRT-1231)
 makes that net lose its wires as well, with the nets of every other pin
