@@ -139,6 +139,11 @@ c11   place_c11.rst              detailed route    +8.30   0          -9.47  0  
                                                                                                          with tile passes, 8 markers after pass 6, five
                                                                                                          in the table's patch, none after pass 7; stage
                                                                                                          4 h 58 min, 49.0 GB; ECO round started
+c12   run_c12.rst                detailed route    +8.30   0          -9.47  0         n/a      n/a      clean make final of 0400faf (c11's flow):
+                                 (running)                                                               global route and the first markers as c11,
+                                                                                                         1 h to global route, passes 0 to 2 in 1 h 27
+                                                                                                         min (c11: 3 h) on a faster machine; ECO round
+                                                                                                         with hold_cells.tcl of 555824d
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed

@@ -40,71 +40,45 @@ had failed only `record`, against a `runs/signoff.csv` that still held
 run `v3`'s figures.
 
 **Not covered: scan_en.** Release 1.0's constraints time no path from
-`scan_en`. Both sign-off modes hold the port by case analysis (0 in
+`scan_en`: both sign-off modes hold the port by case analysis (0 in
 `func`, 1 in `scan_shift`) and the flow's SDC had a setup false path from
 it, so release 1.0's sign-off says nothing of the scan-enable tree or of
-the time a test program must leave after changing it. Commits 0c9d686,
-98f902d, 5080ea5 and fa12513 leave the port free in `scan_shift`, counted from both
-clocks, hold its paths in the flow to the same shift budget (a reason
-stands in `constraints/flow.sdc`), and add `make scan-en`, which fails
-when an SE pin, a clock gate's test enable or a macro's `ce_in` has no
-timed path from the port (`runs/scan_en.rst`). Run `v5e2`'s database is no
-longer on the build machine, so the change cannot be signed off by an ECO
-on release 1.0's layout. A clean `make` of commit 98f902d (run `c10`)
-stands in for it: on its clock tree `make scan-en` fails on release 1.0's
-constraints (0 of 29,239 loads timed) and passes on the new ones at SS, FF
-and TT (setup +3,505.4 ps at SS, hold +19.8 ps at FF, placement
-parasitics). No layout with these constraints has yet been through
-`signoff`.
+the time a test program must leave after changing it. The constraints now
+leave the port free in `scan_shift`, counted from both clocks, and hold
+its paths in the flow to the same shift budget, with a reason in
+`constraints/flow.sdc` (commits 0c9d686, 98f902d, 5080ea5 and fa12513).
+`make scan-en` fails when an SE pin, a clock gate's test enable or a
+macro's `ce_in` has no timed path from the port or a negative slack. On
+release 1.0's constraints it times 0 of the 29,239 loads; on the new ones
+it passes at SS, FF and TT on run `c10`'s clock tree and on run `c11`'s
+detailed route with extracted parasitics (setup +3,294.5 ps at SS, hold
++33.8 ps at FF; `runs/scan_en.rst`). No layout with these constraints has
+been through `signoff`; that miss stands in `signoff/pending`
+(`flow:scan_en_signoff`).
 
-**Open.** No `make signoff` from a clean checkout has ended. Run `v5e2`
-was built stage by stage over several days, with two ECO rounds of
-different commits on run `v5`'s routed database, and this commit's flow
-(scan chains stitched by clock gate, the repair at global route with 10
-and 8 ps margins, one ECO round) has been taken to global routing (run
-`c9`, 1 h 55 min, setup +1.5 ps and hold -9.3 ps left for the ECO round)
-and then, resumed by `make` at commit 8090514 with the same flow, through
-detailed routing (no violation after 14 passes, 5 h 41 min, peak 49.0 GB;
-`runs/runs.rst`). So `make` from a clean checkout gives a layout of its
-own, not run `v5e2`'s, and that layout has not yet been through the
-views or sign-off: its ECO round's route stopped four times on pins that
-the router found no access to (DRT-1231), for 4 h 25 min, and its fifth
-attempt was stopped at its start. The release's script retried within
-one process and took only the first pin that a stop named; its
-violations after the first pass rose from attempt to attempt. The flow
-now runs each attempt in a new process and frees every named pin's net,
-the one change to the flow since release 1.0; it has not been routed in
-`make`. One new process on the same database (run `c9f`) no longer
-showed the rise, but its third pass stopped on a fifth pin, so the ECO
-round of this layout has not been shown to end (`runs/runs.rst`). The
-build machine has since been replaced and run `c9`'s stages were lost
-with it. A clean `make` of commit 98f902d (run `c10`) reached global
-routing in 1 h 25 min with run `c9`'s figures, but its detailed route
-took 49 min for the first pass and 74 min for the second (32 min for the
-first on run `c9`), too slow to end within a working session. Run
-`c9`'s route had spent its passes 5 to 13 (3 h 4 min) on the scalar
-table's patch, which the clock tree had taken to 0.71-0.90 of its area.
-Commit 6da9c57 caps the patch's density during global placement with a
-partial blockage and ends the detailed route's passes at pass 4
-(`-droute_end_iter 4`), leaving the rest to the ECO round's route. Its clean `make` from the
-floorplan (run `c11`) has the patch at 0.52-0.77 after the tree and
-reached global routing with setup +8.3 ps, hold -9.5 ps and no overflow
-(`runs/place_c11.rst`). Its detailed route (`make final` at commit
-a0e8673, alone on the machine at 14 threads) left 9 markers after pass 4
-(run `c9`: 53) in 4 h 15 min, and did not stop there: it went on over the
-tiles of its last markers and ended clean after pass 7, the stage taking
-4 h 58 min at 49.0 GB peak. Its ECO round's repair left hold at +8.0 ps
-and setup at -8.6 ps, estimated, at two output-stage endpoints whose
-hold delay cells cost setup (`runs/place_c11.rst`), and its route had not
-ended when this was written; the final database, the views, `make scan-en` on the routed
-layout and `signoff` have not been run on it. Three targets of the flow are not met, and stand in
-`signoff/pending` with their figures, causes and the attempts made: a
-`make signoff` takes 10 to 13 hours against the 6 h 30 min allowed,
-detailed routing peaks at 48.9 GB against the 44 GB allowed (a first
-pass with workers twice the stock size peaked at 26.0 GB in run
-`v5e2-s14`, `runs/route_steps.rst`, but no whole route has used it), and an ECO
-round's detailed route takes 2 h 37 min or more against 30 minutes
-(`runs/runs.rst`, `runs/route_steps.rst`).
+**Open.** No `make` from a clean checkout has yet reached a signed-off
+layout with this flow. Release 1.0's layout was built stage by stage over
+several days (runs `v5`, `v5e`, `v5e2`). By stage times a clean `make`
+and `make signoff` take 10 to 13 hours against the 6 h 30 min allowed:
+1 h 25 min to 1 h 55 min to the end of global routing, 4 h 1 min to 5 h 41
+min of detailed routing, 1 h 30 min to 3 h 30 min for the ECO round and
+2 h 16 min to 3 h 21 min for `make signoff` (`runs/runs.rst`). The
+detailed route peaks at 49.0 GB against the 44 GB allowed, and an ECO
+round's route takes 2 h 37 min or more against 30 minutes. These three
+stand in `signoff/pending` with their causes and the attempts made. The
+latest layout of this flow, run `c11` (`runs/place_c11.rst`), routed clean
+in 4 h 58 min at 49.0 GB. Its ECO repair left hold at +8.0 ps and setup at
+-8.6 ps, estimated, at two output-stage endpoints where even the smallest
+delay cell costs more setup than the window between the two checks
+leaves, and its stages were lost with its build machine before its ECO
+round's route ended. At such an endpoint `flow/hold_cells.tcl` now keeps
+whichever of that cell, a plain buffer or no cell leaves both slacks
+furthest above their margins (commit 555824d); on the same global-route
+database it left setup at -2.19 ps (the aligner's, unchanged) where the
+old choice left -12.79 ps, with hold at +1.86 ps (`runs/run_c12.rst`).
+Run `c12`, a clean `make final` of commit 0400faf whose ECO round takes
+that script, repeats run `c11`'s stages exactly and was in its detailed
+route when this was written.
 
 ## Targets and results
 
@@ -134,7 +108,7 @@ commit c9bbb5d, gave the same figures.
 | Routing | M2 to M7 signals, detailed route clean | no router violation after five ECO passes; sign-off's routing check passes, 6 of 6 items, 1.1001e+06 um of wire (no marker, open or short) | 77be17d, make signoff (routing) | met |
 | Outline | die area at most 62,038 um2, aspect 0.7692 to 1.3 | 249.75 x 248.4 um (62,037.9 um2, aspect 1.005) | bc00291, every run since | met |
 | Floorplan and scan targets | pins by edge, macro orientation, keep-outs, 16 chains | all items pass | 77be17d, make signoff (`make check` on run `v5`'s placement, which `v5e2` keeps) | met |
-| Scan enable in shift | every SE pin, clock-gate test enable and macro enable timed from `scan_en`, no negative slack | release 1.0: none timed. Run `c10`'s tree (placement parasitics): 29,091 scan flops, 142 clock gates and 6 macros timed; setup +3,505.4 ps at SS, hold +19.8 ps at FF. Run `c11`'s detailed route (extracted, before its ECO round): the same 29,239 loads timed; setup +3,294.5 ps at SS, hold +33.8 ps at FF | fa12513, `make scan-en` on run `c10`'s `4_cts.odb`; its script on run `c11`'s `5_route.odb` at a0e8673 (`runs/scan_en.rst`) | open: no sign-off of a layout with these constraints |
+| Scan enable in shift | every SE pin, clock-gate test enable and macro enable timed from `scan_en`, no negative slack | release 1.0: none timed. Run `c10`'s tree (placement parasitics): 29,091 scan flops, 142 clock gates and 6 macros timed; setup +3,505.4 ps at SS, hold +19.8 ps at FF. Run `c11`'s detailed route (extracted, before its ECO round): the same 29,239 loads timed; setup +3,294.5 ps at SS, hold +33.8 ps at FF | fa12513, `make scan-en` on run `c10`'s `4_cts.odb`; its script on run `c11`'s `5_route.odb` at a0e8673 (`runs/scan_en.rst`) | open: no sign-off of a layout with these constraints (`signoff/pending`) |
 | Constraints | locked budgets, derates, bounded crossings, reasons | lock 2 of 2, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 (14 exceptions, 144 endpoints), crossings 7 of 7, corners 11 of 11 | 77be17d, make signoff | met |
 | SLVT share | at most 32% of cells | 2.7% (5,016 of 184,334 cells) | 77be17d, make signoff (`make vt-share`) | met |
 | Static IR drop | 3% at SS with 3 mW per macro | worst 7.10 mV (1.13%), average 3.16 mV, fed at the twelve M9 `VDD` straps; ir 2 of 2, grid 7 of 7 | 77be17d, make signoff (ir, grid) | met (the macros' share is an estimate) |
@@ -145,9 +119,10 @@ commit c9bbb5d, gave the same figures.
 | Hand-off views | Liberty within 2 ps of flat timing | worst -1.06 ps at SS and -0.70 at FF over 1,010 arcs each | a8be27c (`make views`); 77be17d, make signoff (`make view-timing`) | met |
 | `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run end to end: 1 h 55 min to global route (run `c9`), detailed routing 4 h 1 min and 48.9 GB (run `v5`; 5 h 41 min and 49.0 GB on run `c9`), ECO round 1 h 30 min to 3 h 30 min (run `c9`: not ended after 4 h 45 min, four route attempts stopped on DRT-1231), `make signoff` 2 h 16 min to 3 h 21 min; 10 to 13 h in all | c9bbb5d and 8090514, run `c9`; 98f902d and 4a02874, run `c10` (1 h 25 min to global route, detailed route passes 0 and 1 in 2 h 3 min on a slower machine); a0e8673 (flow of 6da9c57), run `c11` (detailed route alone: 4 h 58 min and 49.0 GB, clean after 8 passes; ECO round not ended); `runs/runs.rst` | open (`signoff/pending`) |
 
-`signoff/pending` holds the three targets of the flow that are not met
-(run time, peak memory and the ECO route's time), each with its figure,
-cause and attempts; it holds no row of a sign-off check. The records under `runs/` give the causes
+`signoff/pending` holds the four targets that are not met (run time,
+peak memory, the ECO route's time and the sign-off of `scan_en`'s
+timing), each with its figure, cause and attempts; it holds no row of a
+sign-off check. The records under `runs/` give the causes
 and fixes: the synthesis recipe and the cell count
 (`runs/synth_recipe.rst`, `runs/synth_size.rst`), the buffer ladders that
 cost the aligner 1.1 ns after placement (`runs/place_buffer_chains.rst`),
@@ -157,7 +132,7 @@ runs `v3`, `v4` and `v5` (`runs/route_v3.rst`, `runs/route_v4.rst`,
 `runs/signoff_v4.rst`, `runs/signoff_v5.rst`, `runs/signoff_v5e2.rst`),
 the router's single-step experiments (`runs/route_steps.rst`), the ECO rounds on run `v5`
 (`runs/eco_v5.rst`, `runs/eco_v5e2.rst`), the scan chains stitched by
-clock gate (`runs/place_v6.rst`), the timing of `scan_en` (`runs/scan_en.rst`) and the hand-off views
+clock gate (`runs/place_v6.rst`), the timing of `scan_en` (`runs/scan_en.rst`), the clean make of run `c11`'s flow and the hold cells at narrow windows (`runs/run_c12.rst`) and the hand-off views
 (`runs/views_v4.rst`). `runs/signoff.csv` holds run `v5e2`'s main figures (`runs/signoff_v5e2.rst`).
 
 ## Layout of the repository
