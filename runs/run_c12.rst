@@ -85,3 +85,39 @@ instead. The global-route stage does not call the script (its margins
 are left to the ECO round); this trial only compares the two choices on
 the same paths. The ECO round of run ``c12`` runs the new script on the
 routed database.
+
+Detailed route
+--------------
+
+The detailed route ended clean in 9,376 s (2 h 36 min) at 48,981,904 kB
+peak, with the markers of run ``c11`` after every pass (42,760, 5,346,
+3,277, 90, 9, 8, 8, 0): against run ``c11``'s 4 h 58 min, the same route
+on a faster machine.
+
+ECO round
+---------
+
+The round (``logs/5_eco.log``) started, as run ``c11``'s, at setup
+-17.93 ps and hold -12.68 ps with the extracted parasitics (TNS -95.31
+ps). It moved 21 port registers to a leaf net nearer the mean arrival,
+mended 21 slew violations (21 buffers, 8 resized cells), resized 30
+cells for setup (15 to another Vt) and repaired hold on 218 endpoints,
+stopping with RSZ-0064. ``flow/hold_cells.tcl`` then gave 88 endpoints a
+cell of their own. Two narrow windows, ``head_last`` and
+``head_data[27]`` (the endpoints where run ``c11``'s round had left
+-8.60 and -4.29 ps of setup), were left without a cell: with none their
+hold was +7.66 and +7.34 ps and their setup +12.44 and +15.72 ps, and
+with each cell tried the worse of the two slacks above their margins
+(5 ps of setup, 8 ps of hold) was lower than with none. The round ended at setup +3.87 ps, hold +7.34 ps
+and no negative setup, estimated for the 302 nets (beside those of the
+resizer's own edits) that lost their wires:
+
+=====================  ==================  ==================
+Figure                 Run ``c11``         Run ``c12``
+=====================  ==================  ==================
+``hold_cells.tcl``     of a0e8673          of 555824d
+Cells it added         90                  88
+Worst setup            -8.60 ps            +3.87 ps
+Setup TNS              -12.89 ps           0
+Worst hold             +8.00 ps            +7.34 ps
+=====================  ==================  ==================

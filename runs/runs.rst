@@ -139,11 +139,13 @@ c11   place_c11.rst              detailed route    +8.30   0          -9.47  0  
                                                                                                          with tile passes, 8 markers after pass 6, five
                                                                                                          in the table's patch, none after pass 7; stage
                                                                                                          4 h 58 min, 49.0 GB; ECO round started
-c12   run_c12.rst                detailed route    +8.30   0          -9.47  0         n/a      n/a      clean make final of 0400faf (c11's flow):
-                                 (running)                                                               global route and the first markers as c11,
-                                                                                                         1 h to global route, passes 0 to 2 in 1 h 27
-                                                                                                         min (c11: 3 h) on a faster machine; ECO round
-                                                                                                         with hold_cells.tcl of 555824d
+c12   run_c12.rst                ECO route         +8.30   0          -9.47  0         0        n/a      clean make final of 0400faf (c11's flow):
+                                 (running)                                                               global route and every pass's markers as c11,
+                                                                                                         1 h to global route, detailed route clean in
+                                                                                                         2 h 36 min (c11: 4 h 58 min) on a faster
+                                                                                                         machine, 49.0 GB; ECO repair with
+                                                                                                         hold_cells.tcl of 555824d: setup +3.87, hold
+                                                                                                         +7.34 (estimated; c11: -8.60 and +8.00)
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -215,6 +217,9 @@ global route and its repair         c10                        30.3 min    6.3 G
 detailed route, passes 0 and 1      c10                        2 h 3 min   47.8 GB
 detailed route, 8 passes, clean     c11 (make at a0e8673,      4 h 58 min  49.0 GB
                                     alone)
+global placement to global route    c12 (clean make of         56.3 min    6.3 GB
+                                    0400faf, faster machine)
+detailed route, 8 passes, clean     c12                        2 h 36 min  49.0 GB
 ``make signoff`` on a kept          v5e2, commit c9bbb5d,      3 h 21 min  18.0 GB
 database                            -j 14
 ``make signoff`` on a kept          v5e2, commit 77be17d,      2 h 16 min  17.0 GB

@@ -77,8 +77,11 @@ furthest above their margins (commit 555824d); on the same global-route
 database it left setup at -2.19 ps (the aligner's, unchanged) where the
 old choice left -12.79 ps, with hold at +1.86 ps (`runs/run_c12.rst`).
 Run `c12`, a clean `make final` of commit 0400faf whose ECO round takes
-that script, repeats run `c11`'s stages exactly and was in its detailed
-route when this was written.
+that script, repeats run `c11`'s stages exactly: its detailed route ended
+clean after the same passes, in 2 h 36 min on this faster machine at
+49.0 GB, and its ECO repair left setup at +3.87 ps and hold at +7.34 ps,
+estimated (`runs/run_c12.rst`). Its ECO round's route was running when
+this was written.
 
 ## Targets and results
 
