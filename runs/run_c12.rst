@@ -121,3 +121,21 @@ Worst setup            -8.60 ps            +3.87 ps
 Setup TNS              -12.89 ps           0
 Worst hold             +8.00 ps            +7.34 ps
 =====================  ==================  ==================
+
+The round's route (``flow/eco_route.tcl``) took 618 nets without wires.
+Its first attempt ran pass 0 over the whole die in 29 min 0 s (2,799
+violations; run ``c11``'s: 2,786) and pass 1 in 23 min 28 s (1,414), at
+47,834 MB peak, and stopped at the start of pass 2 on DRT-1231::
+
+    [ERROR DRT-1231] Pin u_tone_engine/scalar/table_entry\[66\].value\[11\]$_DFF_P_/SI does not have access point
+    eco_route: no access to u_tone_engine/scalar/table_entry\[66\].value\[11\]$_DFF_P_/SI, net u_tone_engine/scalar/_03472_ is routed again
+
+The attempt took 3,766 s (48,982,424 kB), and its passes are lost: the
+second attempt starts from pass 0 again on the database that the first
+wrote (``5_eco_retry.odb``), with 619 nets without wires. The pin is a
+scan-in pin of the scalar table, in the patch whose density placement
+caps (``runs/place_c11.rst``), on a net that had kept its wires through
+the repair (hence 619 nets without wires against 618).
+The second attempt was in its first pass when this was written, so the
+final database, the views, ``make scan-en`` on the final layout and
+``signoff`` have not been run on run ``c12``.

@@ -145,7 +145,9 @@ c12   run_c12.rst                ECO route         +8.30   0          -9.47  0  
                                                                                                          2 h 36 min (c11: 4 h 58 min) on a faster
                                                                                                          machine, 49.0 GB; ECO repair with
                                                                                                          hold_cells.tcl of 555824d: setup +3.87, hold
-                                                                                                         +7.34 (estimated; c11: -8.60 and +8.00)
+                                                                                                         +7.34 (estimated; c11: -8.60 and +8.00); ECO
+                                                                                                         route's first attempt stopped on DRT-1231
+                                                                                                         after passes 0 and 1 (63 min), second running
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed
@@ -220,6 +222,8 @@ detailed route, 8 passes, clean     c11 (make at a0e8673,      4 h 58 min  49.0 
 global placement to global route    c12 (clean make of         56.3 min    6.3 GB
                                     0400faf, faster machine)
 detailed route, 8 passes, clean     c12                        2 h 36 min  49.0 GB
+ECO route, first attempt, stopped    c12                        63 min      49.0 GB
+on DRT-1231 after 2 passes
 ``make signoff`` on a kept          v5e2, commit c9bbb5d,      3 h 21 min  18.0 GB
 database                            -j 14
 ``make signoff`` on a kept          v5e2, commit 77be17d,      2 h 16 min  17.0 GB
