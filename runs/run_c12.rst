@@ -136,6 +136,13 @@ wrote (``5_eco_retry.odb``), with 619 nets without wires. The pin is a
 scan-in pin of the scalar table, in the patch whose density placement
 caps (``runs/place_c11.rst``), on a net that had kept its wires through
 the repair (hence 619 nets without wires against 618).
-The second attempt was in its first pass when this was written, so the
-final database, the views, ``make scan-en`` on the final layout and
-``signoff`` have not been run on run ``c12``.
+The second attempt repeated the first attempt's passes (2,799 and 1,414
+violations, in about 52 min) and stopped at the start of pass 2 again,
+on another scan-in pin of the table::
+
+    [ERROR DRT-1231] Pin u_tone_engine/scalar/table_entry\[69\].value\[9\]$_DFF_P_/SI does not have access point
+
+So each attempt costs about an hour and ends where the first did, as
+run ``c9``'s retries did. The third attempt had started when this was
+written; the final database, the views, ``make scan-en`` on the final
+layout and ``signoff`` have not been run on run ``c12``.

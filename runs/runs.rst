@@ -146,8 +146,8 @@ c12   run_c12.rst                ECO route         +8.30   0          -9.47  0  
                                                                                                          machine, 49.0 GB; ECO repair with
                                                                                                          hold_cells.tcl of 555824d: setup +3.87, hold
                                                                                                          +7.34 (estimated; c11: -8.60 and +8.00); ECO
-                                                                                                         route's first attempt stopped on DRT-1231
-                                                                                                         after passes 0 and 1 (63 min), second running
+                                                                                                         route's attempts 1 and 2 stopped on DRT-1231
+                                                                                                         after passes 0 and 1 (about 1 h each)
 ====  =========================  ================  ======  =========  =====  ========  =======  =======  ==============================================
 
 WNS and TNS of runs 1, 2 and 6 are from the synthesized netlist timed

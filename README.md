@@ -82,9 +82,10 @@ clean after the same passes, in 2 h 36 min on this faster machine at
 49.0 GB, and its ECO repair left setup at +3.87 ps and hold at +7.34 ps,
 estimated (`runs/run_c12.rst`). Its ECO round's route ran two whole-die
 passes in 52 min (2,799 and then 1,414 violations) and stopped on
-DRT-1231 at a scan-in pin of the scalar table; the second attempt starts
-again from the first pass, and was running when this was written, so run
-`c12`'s final database, views and `signoff` are still to come.
+DRT-1231 at a scan-in pin of the scalar table; the second attempt
+repeated both passes and stopped at another such pin, and the third was
+running when this was written, so run `c12`'s final database, views and
+`signoff` are still to come.
 
 ## Targets and results
 
@@ -123,7 +124,7 @@ commit c9bbb5d, gave the same figures.
 | DRC, LVS | clean | drc 3 of 3, lvs 7 of 7 | 77be17d, make signoff (drc, lvs) | met |
 | Power, workload activity at TT | reported | 118.2 mW (clock 21.2, macros 36.1); 4 of 4 power items. The macros' share rests on their typical-only Liberty and 3 mW each, and is an estimate | 77be17d, make signoff (power) | reported |
 | Hand-off views | Liberty within 2 ps of flat timing | worst -1.06 ps at SS and -0.70 at FF over 1,010 arcs each | a8be27c (`make views`); 77be17d, make signoff (`make view-timing`) | met |
-| `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run end to end: 1 h 55 min to global route (run `c9`), detailed routing 4 h 1 min and 48.9 GB (run `v5`; 5 h 41 min and 49.0 GB on run `c9`), ECO round 1 h 30 min to 3 h 30 min (run `c9`: not ended after 4 h 45 min, four route attempts stopped on DRT-1231), `make signoff` 2 h 16 min to 3 h 21 min; 10 to 13 h in all | c9bbb5d and 8090514, run `c9`; 98f902d and 4a02874, run `c10` (1 h 25 min to global route, detailed route passes 0 and 1 in 2 h 3 min on a slower machine); a0e8673 (flow of 6da9c57), run `c11` (detailed route alone: 4 h 58 min and 49.0 GB, clean after 8 passes; ECO round not ended); 0400faf with the ECO round of 555824d, run `c12` (56 min from global placement to global route and 2 h 36 min of detailed routing at 49.0 GB on a faster machine; ECO route's first attempt stopped on DRT-1231 after 63 min); `runs/runs.rst`, `runs/run_c12.rst` | open (`signoff/pending`) |
+| `make signoff` from a clean checkout | within 6 h 30 min, peak under 44 GB | not run end to end: 1 h 55 min to global route (run `c9`), detailed routing 4 h 1 min and 48.9 GB (run `v5`; 5 h 41 min and 49.0 GB on run `c9`), ECO round 1 h 30 min to 3 h 30 min (run `c9`: not ended after 4 h 45 min, four route attempts stopped on DRT-1231), `make signoff` 2 h 16 min to 3 h 21 min; 10 to 13 h in all | c9bbb5d and 8090514, run `c9`; 98f902d and 4a02874, run `c10` (1 h 25 min to global route, detailed route passes 0 and 1 in 2 h 3 min on a slower machine); a0e8673 (flow of 6da9c57), run `c11` (detailed route alone: 4 h 58 min and 49.0 GB, clean after 8 passes; ECO round not ended); 0400faf with the ECO round of 555824d, run `c12` (56 min from global placement to global route and 2 h 36 min of detailed routing at 49.0 GB on a faster machine; ECO route's first two attempts stopped on DRT-1231 after about an hour each); `runs/runs.rst`, `runs/run_c12.rst` | open (`signoff/pending`) |
 
 `signoff/pending` holds the four targets that are not met (run time,
 peak memory, the ECO route's time and the sign-off of `scan_en`'s
